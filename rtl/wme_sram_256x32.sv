@@ -1,0 +1,20 @@
+module wme_sram_256x32
+  import wme_pkg::*;
+(
+  input  logic clk,
+  input  logic test_mode,
+  input  logic ce,
+  input  logic we,
+  input  logic [8-1:0] addr,
+  input  logic [32-1:0] wdata,
+  output logic [32-1:0] rdata,
+  input  logic bist_run,
+  input  logic bist_clear,
+  input  logic bist_we,
+  input  logic bist_re,
+  input  logic [BIST_ADDR_W-1:0] bist_addr,
+  input  logic bist_value,
+  output logic bist_fail
+);
+
+endmodule
