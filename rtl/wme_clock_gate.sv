@@ -7,4 +7,11 @@ module wme_clock_gate
   output logic gclk
 );
 
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
 endmodule

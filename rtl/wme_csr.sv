@@ -56,4 +56,468 @@ module wme_csr
   input  logic [BIST_MACROS-1:0] bist_fail_flags
 );
 
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h014;
+  localparam logic [11:0] ADDR_TBL_CMD = 12'h020;
+  localparam logic [11:0] ADDR_TBL_DATA = 12'h040;
+  localparam logic [11:0] ADDR_CNT_WRITES = 12'h080;
+  localparam logic [11:0] ADDR_CNT_MIRRORED = 12'h084;
+  localparam logic [11:0] ADDR_CNT_BEATS = 12'h088;
+  localparam logic [11:0] ADDR_CNT_BRESP = 12'h08C;
+  localparam logic [11:0] ADDR_CNT_RACKS = 12'h090;
+
+  localparam logic [31:0] ID_VALUE = 32'h574D_4501;
+
+  localparam logic [1:0] TABLE_DESC = 2'd0;
+  localparam logic [1:0] TABLE_PSN = 2'd1;
+  localparam logic [1:0] TABLE_ENABLE = 2'd2;
+  localparam logic [1:0] TABLE_NONE = 2'd3;
+
+  localparam int DATA_WORDS = DESC_W / 32;
+
+  // core clock side state read by the register side
+  logic core_busy;
+  logic core_ack;
+  logic [DESC_W-1:0] hold_desc;
+  logic hold_enable;
+  logic [PSN_W-1:0] hold_psn;
+  logic [1:0] irq_status;
+  logic [31:0] count_writes;
+  logic [31:0] count_mirrored;
+  logic [31:0] count_beats;
+  logic [31:0] count_bresp;
+  logic [31:0] count_racks;
+
+  // register side, out of reset
+  logic regs_open;
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      regs_open <= 1'b0;
+    end else begin
+      regs_open <= 1'b1;
+    end
+  end
+
+  // write address and data, one write at a time
+  logic aw_full;
+  logic [11:0] aw_addr;
+  logic w_full;
+  logic [31:0] w_data;
+  logic [3:0] w_strb;
+  logic b_pending;
+  logic table_req;
+  logic write_fire;
+  logic b_done;
+
+  assign csr_awready = ~aw_full & regs_open & ~test_mode;
+  assign csr_wready = ~w_full & regs_open & ~test_mode;
+  assign csr_bvalid = b_pending & ~test_mode;
+  assign csr_bresp = 2'b00;
+  assign b_done = csr_bvalid & csr_bready;
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      aw_full <= 1'b0;
+    end else if (b_done) begin
+      aw_full <= 1'b0;
+    end else if (csr_awvalid & csr_awready) begin
+      aw_full <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (csr_awvalid & csr_awready) begin
+      aw_addr <= csr_awaddr;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      w_full <= 1'b0;
+    end else if (b_done) begin
+      w_full <= 1'b0;
+    end else if (csr_wvalid & csr_wready) begin
+      w_full <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (csr_wvalid & csr_wready) begin
+      w_data <= csr_wdata;
+      w_strb <= csr_wstrb;
+    end
+  end
+
+  // a write waits while the core still works on a table access that a
+  // register reset has abandoned, because that access reads TBL_DATA
+  assign write_fire = aw_full & w_full & ~b_pending & ~table_req & ~core_busy;
+
+  // byte strobes
+  logic [31:0] write_mask;
+
+  assign write_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
+
+  // control and interrupt registers
+  logic irq_clear_toggle;
+  logic [1:0] irq_clear_mask;
+  logic [1:0] irq_enable;
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      port_open <= 1'b1;
+      irq_enable <= 2'b00;
+      irq_clear_toggle <= 1'b0;
+      irq_clear_mask <= 2'b00;
+    end else if (write_fire) begin
+      if ((aw_addr == ADDR_CTRL) & w_strb[0]) begin
+        port_open <= w_data[0];
+      end
+      if ((aw_addr == ADDR_IRQ_ENABLE) & w_strb[0]) begin
+        irq_enable <= w_data[1:0];
+      end
+      if (aw_addr == ADDR_IRQ_STATUS) begin
+        irq_clear_toggle <= ~irq_clear_toggle;
+        irq_clear_mask <= w_data[1:0] & write_mask[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      csr_irq <= 1'b0;
+    end else begin
+      csr_irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // table command
+  logic [7:0] cmd_index;
+  logic cmd_write;
+  logic [1:0] cmd_table;
+  logic cmd_enable_value;
+  logic cmd_enable_read;
+  logic [31:0] cmd_word;
+  logic [1:0] cmd_table_next;
+  logic cmd_start;
+  logic table_start;
+  logic table_done;
+
+  assign cmd_word = {table_req | core_busy, 6'd0, cmd_enable_read, 7'd0, cmd_enable_value, 2'd0, cmd_table, 3'd0, cmd_write, cmd_index};
+  assign cmd_table_next = w_strb[1] ? w_data[13:12] : cmd_table;
+  assign cmd_start = write_fire & (aw_addr == ADDR_TBL_CMD);
+  assign table_start = cmd_start & (cmd_table_next != TABLE_NONE);
+  assign table_done = table_req & core_ack;
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      cmd_index <= 8'd0;
+      cmd_write <= 1'b0;
+      cmd_table <= TABLE_DESC;
+      cmd_enable_value <= 1'b0;
+    end else if (cmd_start) begin
+      if (w_strb[0]) begin
+        cmd_index <= w_data[7:0];
+      end
+      if (w_strb[1]) begin
+        cmd_write <= w_data[8];
+        cmd_table <= w_data[13:12];
+      end
+      if (w_strb[2]) begin
+        cmd_enable_value <= w_data[16];
+      end
+    end
+  end
+
+  // four-phase request, raised only while the core side is idle
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      table_req <= 1'b0;
+    end else if (table_done) begin
+      table_req <= 1'b0;
+    end else if (table_start) begin
+      table_req <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      b_pending <= 1'b0;
+    end else if (b_done) begin
+      b_pending <= 1'b0;
+    end else if (table_done | (write_fire & ~table_start)) begin
+      b_pending <= 1'b1;
+    end
+  end
+
+  // table data, written by software and by read results
+  logic [31:0] table_data [DATA_WORDS];
+  logic result_desc;
+  logic result_psn;
+  logic result_enable;
+
+  assign result_desc = table_done & ~cmd_write & (cmd_table == TABLE_DESC);
+  assign result_psn = table_done & ~cmd_write & (cmd_table == TABLE_PSN);
+  assign result_enable = table_done & ~cmd_write & (cmd_table == TABLE_ENABLE);
+
+  always_ff @(posedge regs_clk) begin
+    if (result_desc) begin
+      for (int k = 0; k < DATA_WORDS; k++) begin
+        table_data[k] <= hold_desc[32*k +: 32];
+      end
+    end else if (result_psn) begin
+      table_data[0] <= 32'(hold_psn);
+    end else if (result_enable) begin
+      table_data[0] <= {31'd0, hold_enable};
+    end else if (write_fire) begin
+      for (int k = 0; k < DATA_WORDS; k++) begin
+        if (aw_addr == ADDR_TBL_DATA + 12'(4 * k)) begin
+          table_data[k] <= (table_data[k] & ~write_mask) | (w_data & write_mask);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      cmd_enable_read <= 1'b0;
+    end else if (result_desc | result_enable) begin
+      cmd_enable_read <= hold_enable;
+    end
+  end
+
+  // read channel
+  logic ar_full;
+  logic [11:0] ar_addr;
+  logic r_pending;
+  logic [31:0] read_value;
+
+  assign csr_arready = ~ar_full & regs_open & ~test_mode;
+  assign csr_rvalid = r_pending & ~test_mode;
+  assign csr_rresp = 2'b00;
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      ar_full <= 1'b0;
+    end else if (csr_rvalid & csr_rready) begin
+      ar_full <= 1'b0;
+    end else if (csr_arvalid & csr_arready) begin
+      ar_full <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (csr_arvalid & csr_arready) begin
+      ar_addr <= csr_araddr;
+    end
+  end
+
+  always_comb begin
+    read_value = 32'd0;
+    case (ar_addr)
+      ADDR_ID:           read_value = ID_VALUE;
+      ADDR_CTRL:         read_value = {31'd0, port_open};
+      ADDR_STATUS:       read_value = {15'd0, trk_count, 4'd0, bist_refused, bist_done, bist_busy, engine_idle};
+      ADDR_IRQ_STATUS:   read_value = {30'd0, irq_status};
+      ADDR_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
+      ADDR_BIST_FAIL:    read_value = 32'(bist_fail_flags);
+      ADDR_TBL_CMD:      read_value = cmd_word;
+      ADDR_CNT_WRITES:   read_value = count_writes;
+      ADDR_CNT_MIRRORED: read_value = count_mirrored;
+      ADDR_CNT_BEATS:    read_value = count_beats;
+      ADDR_CNT_BRESP:    read_value = count_bresp;
+      ADDR_CNT_RACKS:    read_value = count_racks;
+      default: begin
+        for (int k = 0; k < DATA_WORDS; k++) begin
+          if (ar_addr == ADDR_TBL_DATA + 12'(4 * k)) begin
+            read_value = table_data[k];
+          end
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (!regs_rst_n) begin
+      r_pending <= 1'b0;
+    end else if (csr_rvalid & csr_rready) begin
+      r_pending <= 1'b0;
+    end else if (ar_full) begin
+      r_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (ar_full & ~r_pending) begin
+      csr_rdata <= read_value;
+    end
+  end
+
+  // core side: events registered at the boundary
+  logic event_alloc;
+  logic event_mirror;
+  logic event_beat;
+  logic event_bresp;
+  logic event_bresp_error;
+  logic event_rack;
+  logic event_unexpected;
+  logic unused_bresp_exokay;
+
+  assign unused_bresp_exokay = ev_b_resp[0];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      event_alloc <= 1'b0;
+      event_mirror <= 1'b0;
+      event_beat <= 1'b0;
+      event_bresp <= 1'b0;
+      event_bresp_error <= 1'b0;
+      event_rack <= 1'b0;
+      event_unexpected <= 1'b0;
+    end else begin
+      event_alloc <= ev_alloc;
+      event_mirror <= ev_alloc & ev_mirror;
+      event_beat <= ev_beat;
+      event_bresp <= ev_b_valid & ev_b_ready;
+      event_bresp_error <= ev_b_valid & ev_b_ready & ev_b_resp[1];
+      event_rack <= ev_rack;
+      event_unexpected <= ev_unexpected_b;
+    end
+  end
+
+  // counters
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      count_writes <= 32'd0;
+      count_mirrored <= 32'd0;
+      count_beats <= 32'd0;
+      count_bresp <= 32'd0;
+      count_racks <= 32'd0;
+    end else begin
+      count_writes <= count_writes + 32'(event_alloc);
+      count_mirrored <= count_mirrored + 32'(event_mirror);
+      count_beats <= count_beats + 32'(event_beat);
+      count_bresp <= count_bresp + 32'(event_bresp);
+      count_racks <= count_racks + 32'(event_rack);
+    end
+  end
+
+  // interrupt status: a register write toggles irq_clear_toggle, and the
+  // core takes exactly one clear from each toggle, whichever of the two
+  // core cycles of the register clock it lands in
+  logic irq_clear_seen;
+  logic irq_clear;
+
+  always_ff @(posedge core_clk) begin
+    irq_clear_seen <= irq_clear_toggle;
+  end
+
+  assign irq_clear = irq_clear_toggle ^ irq_clear_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      irq_status <= 2'b00;
+    end else begin
+      irq_status[0] <= event_unexpected | (irq_status[0] & ~(irq_clear & irq_clear_mask[0]));
+      irq_status[1] <= event_bresp_error | (irq_status[1] & ~(irq_clear & irq_clear_mask[1]));
+    end
+  end
+
+  // core side of the table access
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_WAIT,
+    CORE_ACK
+  } core_state_t;
+
+  core_state_t core_state;
+  logic core_take;
+
+  assign core_take = (core_state == CORE_IDLE) & table_req;
+  assign core_busy = (core_state != CORE_IDLE);
+  assign core_ack = (core_state == CORE_ACK);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_state <= CORE_IDLE;
+    end else begin
+      case (core_state)
+        CORE_IDLE: begin
+          if (table_req) begin
+            core_state <= CORE_WAIT;
+          end
+        end
+        CORE_WAIT: begin
+          if (dt_done | pt_done) begin
+            core_state <= CORE_ACK;
+          end
+        end
+        default: begin
+          if (!table_req) begin
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // request pulses, with the command held from the register side
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      dt_req <= 1'b0;
+      pt_req <= 1'b0;
+    end else begin
+      dt_req <= core_take & (cmd_table != TABLE_PSN);
+      pt_req <= core_take & (cmd_table == TABLE_PSN);
+    end
+  end
+
+  logic [7:0] core_index;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_index <= 8'd0;
+      dt_write <= 1'b0;
+      dt_en_write <= 1'b0;
+      dt_en_value <= 1'b0;
+      pt_write <= 1'b0;
+    end else if (core_take) begin
+      core_index <= cmd_index;
+      dt_write <= cmd_write & (cmd_table == TABLE_DESC);
+      dt_en_write <= cmd_write & (cmd_table == TABLE_ENABLE);
+      dt_en_value <= cmd_enable_value;
+      pt_write <= cmd_write;
+    end
+  end
+
+  assign dt_index = core_index;
+  assign pt_index = core_index;
+
+  always_comb begin
+    for (int k = 0; k < DATA_WORDS; k++) begin
+      dt_wdata[32*k +: 32] = table_data[k];
+    end
+  end
+
+  assign pt_wdata = table_data[0][PSN_W-1:0];
+
+  // read results held for the register side
+  always_ff @(posedge core_clk) begin
+    if (dt_done) begin
+      hold_desc <= dt_rdata;
+      hold_enable <= dt_en_rdata;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pt_done) begin
+      hold_psn <= pt_rdata;
+    end
+  end
+
 endmodule

@@ -28,4 +28,99 @@ module wme_desc_table
   output logic [1:0] bist_fail
 );
 
+  localparam int FUNCTIONS = 1 << FN_W;
+  localparam int HALF_W = DESC_W / 2;
+
+  // register access
+  // a request waits for a cycle without a lookup, then runs through the
+  // same three-cycle pipeline as a lookup so that its read data lines up.
+  logic csr_wait;
+  logic csr_serve;
+  logic [2:0] csr_stage;
+  logic [2:0] lookup_stage;
+  logic [2:0] enable_stage;
+  logic [FUNCTIONS-1:0] enable;
+
+  assign csr_serve = csr_wait & ~lk_valid & ~bist_run;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      csr_wait <= 1'b0;
+      busy <= 1'b0;
+      csr_stage <= '0;
+      lookup_stage <= '0;
+      enable_stage <= '0;
+    end else begin
+      csr_wait <= csr_req | (csr_wait & ~csr_serve);
+      busy <= csr_req | (busy & ~csr_done);
+      csr_stage <= {csr_stage[1:0], csr_serve};
+      lookup_stage <= {lookup_stage[1:0], lk_valid};
+      enable_stage <= {enable_stage[1:0], lk_valid & enable[lk_fn]};
+    end
+  end
+
+  assign csr_done = csr_stage[2];
+  assign lk_rvalid = lookup_stage[2];
+
+  // macro ports
+  logic macro_ce;
+  logic macro_we;
+  logic [FN_W-1:0] macro_addr;
+
+  assign macro_ce = lk_valid | (csr_serve & ~csr_en_write);
+  assign macro_we = csr_serve & csr_write;
+  assign macro_addr = lk_valid ? lk_fn : csr_index;
+
+  wme_sram_256x128 u_low (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .ce         (macro_ce),
+    .we         (macro_we),
+    .addr       (macro_addr),
+    .wdata      (csr_wdata[HALF_W-1:0]),
+    .rdata      (lk_desc[HALF_W-1:0]),
+    .bist_run   (bist_run),
+    .bist_clear (bist_clear),
+    .bist_we    (bist_we),
+    .bist_re    (bist_re),
+    .bist_addr  (bist_addr),
+    .bist_value (bist_value),
+    .bist_fail  (bist_fail[0])
+  );
+
+  wme_sram_256x128 u_high (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .ce         (macro_ce),
+    .we         (macro_we),
+    .addr       (macro_addr),
+    .wdata      (csr_wdata[DESC_W-1:HALF_W]),
+    .rdata      (lk_desc[DESC_W-1:HALF_W]),
+    .bist_run   (bist_run),
+    .bist_clear (bist_clear),
+    .bist_we    (bist_we),
+    .bist_re    (bist_re),
+    .bist_addr  (bist_addr),
+    .bist_value (bist_value),
+    .bist_fail  (bist_fail[1])
+  );
+
+  assign csr_rdata = lk_desc;
+
+  // window enables
+  // cleared by reset and at bist start, so that no window mirrors with a
+  // sequence number that the destination does not expect.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      enable <= '0;
+    end else if (bist_clear) begin
+      enable <= '0;
+    end else if (csr_serve & csr_en_write) begin
+      enable[csr_index] <= csr_en_value;
+    end
+  end
+
+  assign lk_enable = enable_stage[2];
+  assign csr_en_rdata = enable[csr_index];
+
 endmodule

@@ -25,4 +25,94 @@ module wme_dup
   output logic idle
 );
 
+  localparam int ROUTES = 4;
+
+  logic route_mirror [ROUTES];
+  logic [LEN_W-1:0] route_len [ROUTES];
+  logic [1:0] route_wr_ptr;
+  logic [1:0] route_rd_ptr;
+  logic [2:0] route_count;
+  logic route_push;
+  logic route_pop;
+  logic head_valid;
+  logic head_mirror;
+  logic [LEN_W-1:0] head_len;
+  logic [LEN_W-1:0] beat_count;
+  logic last_beat;
+  logic staging_ok;
+  logic beat_fire;
+
+  // route fifo
+  assign route_push = rt_valid;
+  assign route_pop = beat_fire & last_beat;
+  assign route_ready = (route_count != 3'(ROUTES));
+  assign head_valid = (route_count != 3'd0);
+  assign head_mirror = route_mirror[route_rd_ptr];
+  assign head_len = route_len[route_rd_ptr];
+
+  always_ff @(posedge core_clk) begin
+    if (route_push) begin
+      route_mirror[route_wr_ptr] <= rt_mirror;
+      route_len[route_wr_ptr] <= rt_len;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      route_wr_ptr <= '0;
+      route_rd_ptr <= '0;
+      route_count <= '0;
+    end else begin
+      if (route_push) begin
+        route_wr_ptr <= route_wr_ptr + 2'd1;
+      end
+      if (route_pop) begin
+        route_rd_ptr <= route_rd_ptr + 2'd1;
+      end
+      route_count <= route_count + 3'(route_push) - 3'(route_pop);
+    end
+  end
+
+  // beat fan-out
+  assign staging_ok = !head_mirror || sw_ready;
+  assign w_ready = head_valid & fw_ready & staging_ok;
+  assign fw_valid = head_valid & w_valid & staging_ok;
+  assign sw_valid = head_valid & w_valid & head_mirror & fw_ready;
+  assign beat_fire = w_valid & w_ready;
+
+  assign fw_data = w_data;
+  assign fw_strb = w_strb;
+  assign fw_last = last_beat;
+  assign sw_data = w_data;
+  assign sw_strb = w_strb;
+
+  // beats of the head write
+  assign last_beat = (beat_count == head_len);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (beat_fire) begin
+      if (last_beat) begin
+        beat_count <= '0;
+      end else begin
+        beat_count <= beat_count + 8'd1;
+      end
+    end
+  end
+
+  // the burst length of the aw is the reference, wlast must agree with it
+  assert property (@(posedge core_clk) disable iff (!rst_n) beat_fire |-> (w_last == last_beat));
+
+  // beat event, registered for the counter at the far edge
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ev_beat <= 1'b0;
+    end else begin
+      ev_beat <= beat_fire;
+    end
+  end
+
+  assign idle = !head_valid;
+
 endmodule

@@ -54,4 +54,311 @@ module wme_intercept
   output logic idle
 );
 
+  // every accepted write holds a slot from its aw handshake until its
+  // allocation, and slots allocate in the order they were filled
+  localparam int SLOTS = 8;
+  localparam int SLOT_W = 3;
+  localparam int PAGE_LSB = 12;
+
+  // write slots
+  logic [ID_W-1:0] slot_id [SLOTS];
+  logic [ADDR_W-1:0] slot_addr [SLOTS];
+  logic [LEN_W-1:0] slot_len [SLOTS];
+  logic [2:0] slot_size [SLOTS];
+  logic [1:0] slot_burst [SLOTS];
+  logic [3:0] slot_cache [SLOTS];
+  logic [2:0] slot_prot [SLOTS];
+  logic [FN_W-1:0] slot_fn [SLOTS];
+  logic [KEY_W-1:0] slot_key [SLOTS];
+  logic [QP_W-1:0] slot_qp [SLOTS];
+  logic slot_mirror [SLOTS];
+  logic [ADDR_W-1:0] slot_raddr [SLOTS];
+  logic [PSN_W-1:0] slot_psn [SLOTS];
+  logic [SLOTS-1:0] slot_ready;
+
+  logic [SLOT_W-1:0] tail;
+  logic [SLOT_W-1:0] head;
+  logic [SLOT_W-1:0] head_plus_one;
+  logic [SLOT_W-1:0] tail_plus_one;
+  logic [SLOT_W:0] count;
+  logic [SLOT_W:0] count_next;
+
+  assign head_plus_one = head + 1'b1;
+  assign tail_plus_one = tail + 1'b1;
+
+  // intake
+  // writes are taken only in every second cycle, which puts every psn read
+  // on one parity and every write-back on the other. A rising hold takes
+  // one intake slot away, so its psn read cycle is left free for the
+  // register access.
+  logic intake_phase;
+  logic hold_taken;
+  logic accept;
+
+  assign accept = aw_valid & aw_ready;
+  assign count_next = count + (SLOT_W + 1)'(accept) - (SLOT_W + 1)'(alloc_valid);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      intake_phase <= 1'b0;
+      hold_taken <= 1'b0;
+      aw_ready <= 1'b0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      intake_phase <= ~intake_phase;
+      hold_taken <= ps_hold & (hold_taken | ~intake_phase);
+      aw_ready <= ~intake_phase & (count_next != (SLOT_W + 1)'(SLOTS)) & ~(ps_hold & ~hold_taken);
+      count <= count_next;
+      if (accept) begin
+        tail <= tail_plus_one;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      slot_id[tail] <= aw_id;
+      slot_addr[tail] <= aw_addr;
+      slot_len[tail] <= aw_len;
+      slot_size[tail] <= aw_size;
+      slot_burst[tail] <= aw_burst;
+      slot_cache[tail] <= aw_cache;
+      slot_prot[tail] <= aw_prot;
+      slot_fn[tail] <= aw_user;
+    end
+  end
+
+  // descriptor lookup
+  logic [2:0] lookup_valid;
+  logic [SLOT_W-1:0] lookup_slot [4];
+  logic [ADDR_W-1:0] compare_addr;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lookup_valid <= '0;
+    end else begin
+      lookup_valid <= {lookup_valid[1:0], accept};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      lookup_slot[0] <= tail;
+      lk_fn <= aw_user;
+    end
+    lookup_slot[1] <= lookup_slot[0];
+    lookup_slot[2] <= lookup_slot[1];
+    lookup_slot[3] <= lookup_slot[2];
+    if (lookup_valid[2]) begin
+      compare_addr <= slot_addr[lookup_slot[2]];
+    end
+  end
+
+  assign lk_valid = lookup_valid[0];
+
+  // window compare and offset
+  logic [ADDR_W-1:0] desc_base;
+  logic [ADDR_W-1:PAGE_LSB] desc_limit_page;
+  logic [ADDR_W-1:0] desc_rbase;
+  logic [KEY_W-1:0] desc_key;
+  logic [QP_W-1:0] desc_qp;
+  logic [DESC_W-DESC_QP_LSB-QP_W+PAGE_LSB-1:0] desc_spare_unused;
+  logic above_base;
+  logic below_limit;
+
+  assign desc_base = lk_desc[DESC_BASE_LSB +: ADDR_W];
+  assign desc_limit_page = lk_desc[DESC_LIMIT_LSB + PAGE_LSB +: ADDR_W - PAGE_LSB];
+  assign desc_rbase = lk_desc[DESC_RBASE_LSB +: ADDR_W];
+  assign desc_key = lk_desc[DESC_KEY_LSB +: KEY_W];
+  assign desc_qp = lk_desc[DESC_QP_LSB +: QP_W];
+  assign desc_spare_unused = {lk_desc[DESC_W-1:DESC_QP_LSB+QP_W], lk_desc[DESC_LIMIT_LSB +: PAGE_LSB]};
+  assign above_base = compare_addr[ADDR_W-1:PAGE_LSB] >= desc_base[ADDR_W-1:PAGE_LSB];
+  assign below_limit = compare_addr[ADDR_W-1:PAGE_LSB] <= desc_limit_page;
+
+  logic class_valid;
+  logic class_mirror;
+  logic [SLOT_W-1:0] class_slot;
+  logic [ADDR_W-1:0] class_offset;
+  logic [ADDR_W-1:0] class_rbase;
+  logic [QP_W-1:0] class_qp;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      class_valid <= 1'b0;
+    end else begin
+      class_valid <= lk_rvalid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lk_rvalid) begin
+      class_mirror <= lk_enable & above_base & below_limit;
+      class_slot <= lookup_slot[3];
+      class_offset <= compare_addr - desc_base;
+      class_rbase <= desc_rbase;
+      class_qp <= desc_qp;
+      slot_key[lookup_slot[3]] <= desc_key;
+      slot_qp[lookup_slot[3]] <= desc_qp;
+    end
+  end
+
+  // class, remote address and psn read
+  logic [SLOT_W-1:0] psn_slot [3];
+  logic [QP_W-1:0] psn_qp [3];
+
+  assign ps_rd_valid = class_valid & class_mirror;
+  assign ps_rd_qp = class_qp;
+
+  always_ff @(posedge core_clk) begin
+    if (class_valid) begin
+      slot_mirror[class_slot] <= class_mirror;
+      slot_raddr[class_slot] <= class_rbase + class_offset;
+    end
+    if (ps_rd_valid) begin
+      psn_slot[0] <= class_slot;
+      psn_qp[0] <= class_qp;
+    end
+    psn_slot[1] <= psn_slot[0];
+    psn_qp[1] <= psn_qp[0];
+    psn_slot[2] <= psn_slot[1];
+    psn_qp[2] <= psn_qp[1];
+  end
+
+  // psn capture and write-back
+  // a read misses only the write-back issued one cycle after it, which is
+  // the one made two cycles before the read data returns; that value is
+  // taken from the write-back register instead of the macro.
+  logic [QP_W-1:0] writeback_qp;
+  logic [PSN_W-1:0] writeback_psn;
+  logic [1:0] writeback_age;
+  logic forward;
+  logic [PSN_W-1:0] psn_value;
+
+  assign forward = writeback_age[1] & (writeback_qp == psn_qp[2]);
+  assign psn_value = forward ? writeback_psn : ps_rd_psn;
+  assign ps_wr_valid = ps_rd_rvalid;
+  assign ps_wr_qp = psn_qp[2];
+  assign ps_wr_psn = psn_value + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      writeback_age <= '0;
+    end else begin
+      writeback_age <= {writeback_age[0], ps_wr_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ps_wr_valid) begin
+      writeback_qp <= ps_wr_qp;
+      writeback_psn <= ps_wr_psn;
+      slot_psn[psn_slot[2]] <= psn_value;
+    end
+  end
+
+  // ordering hazard query
+  // one query a cycle, each answered two cycles later. A result is used when
+  // its query was for the current head. The query moves on to the next slot
+  // once the head has a result in this cycle and another on the way, so
+  // that a head which allocates now is followed two cycles later.
+  logic query_valid [2];
+  logic [SLOT_W-1:0] query_slot [2];
+  logic decide;
+  logic query_next;
+  logic [SLOT_W-1:0] query_target;
+
+  assign decide = query_valid[1] & (query_slot[1] == head);
+  assign query_next = decide & query_valid[0] & (query_slot[0] == head);
+  assign query_target = query_next ? head_plus_one : head;
+  assign hz_valid = query_next ? (count > (SLOT_W + 1)'(1)) : (count != '0);
+  assign hz_page = slot_addr[query_target][PAGE_LSB +: PAGE_HASH_W];
+  assign hz_id = slot_id[query_target];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      query_valid[0] <= 1'b0;
+      query_valid[1] <= 1'b0;
+    end else begin
+      query_valid[0] <= hz_valid;
+      query_valid[1] <= query_valid[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    query_slot[0] <= query_target;
+    query_slot[1] <= query_slot[0];
+  end
+
+  // allocation
+  // the tracker answers for allocations up to the cycle before the query,
+  // the last-allocation register for the two cycles after it. Allocations
+  // never come in consecutive cycles, so only the one two cycles back needs
+  // the compare.
+  logic [1:0] alloc_age;
+  logic [PAGE_HASH_W-1:0] last_page;
+  logic [ID_W-1:0] last_id;
+  logic own_hit;
+  logic hazard_clear;
+  logic mirror_ready;
+
+  assign alloc_id = slot_id[head];
+  assign alloc_addr = slot_addr[head];
+  assign alloc_len = slot_len[head];
+  assign alloc_size = slot_size[head];
+  assign alloc_burst = slot_burst[head];
+  assign alloc_cache = slot_cache[head];
+  assign alloc_prot = slot_prot[head];
+  assign alloc_fn = slot_fn[head];
+  assign alloc_mirror = slot_mirror[head];
+  assign alloc_qp = slot_qp[head];
+  assign alloc_psn = slot_psn[head];
+  assign alloc_raddr = slot_raddr[head];
+  assign alloc_key = slot_key[head];
+  assign alloc_tag = trk_tag;
+
+  assign own_hit = alloc_age[1] & (last_page == alloc_addr[PAGE_LSB +: PAGE_HASH_W]) & (last_id != alloc_id);
+  assign hazard_clear = decide & ~hz_hit & ~own_hit;
+  assign mirror_ready = hq_ready & (ring_free > (RING_W + 1)'(alloc_len)) & hazard_clear;
+  assign alloc_valid = slot_ready[head] & ~alloc_age[0] & trk_ready & fab_aw_ready & route_ready & (~alloc_mirror | mirror_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      alloc_age <= '0;
+    end else begin
+      alloc_age <= {alloc_age[0], alloc_valid};
+      if (alloc_valid) begin
+        head <= head_plus_one;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (alloc_valid) begin
+      last_page <= alloc_addr[PAGE_LSB +: PAGE_HASH_W];
+      last_id <= alloc_id;
+    end
+  end
+
+  // slot ready
+  // a local write is ready once classified, a mirrored one once its psn is in
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_ready <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (alloc_valid & (head == SLOT_W'(i))) begin
+          slot_ready[i] <= 1'b0;
+        end else if (class_valid & ~class_mirror & (class_slot == SLOT_W'(i))) begin
+          slot_ready[i] <= 1'b1;
+        end else if (ps_wr_valid & (psn_slot[2] == SLOT_W'(i))) begin
+          slot_ready[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign idle = count == '0;
+
 endmodule

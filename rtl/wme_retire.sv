@@ -8,16 +8,131 @@ module wme_retire
   input  logic [ENTRIES-1:0] done,
   input  logic [2*ENTRIES-1:0] resp,
   input  logic alloc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TAG_W-1:0] alloc_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic free_valid,
   output logic [TAG_W-1:0] free_tag,
   output logic cr_ren,
   output logic [TAG_W-1:0] cr_raddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CMPL_W-1:0] cr_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic b_valid,
   input  logic b_ready,
   output logic [ID_W-1:0] b_id,
   output logic [1:0] b_resp
 );
+
+  localparam int DEPTH = 8;
+  localparam int SLOT_W = $clog2(DEPTH);
+  localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ENTRIES - 1);
+
+  logic [ENTRIES-1:0] done_q;
+  logic [TAG_W-1:0] head_q;
+  logic fire;
+
+  // done vector
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      done_q <= '0;
+    end else begin
+      done_q <= done;
+    end
+  end
+
+  // record fetch, in allocation order and only for tags already allocated
+  logic [TAG_W:0] pending_q;
+  logic [SLOT_W:0] credit_q;
+  logic [TAG_W-1:0] fetch_tag_q;
+  logic [2:0] read_valid_q;
+  logic fetch;
+
+  assign fetch = (pending_q != '0) & (credit_q != (SLOT_W + 1)'(DEPTH));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      credit_q <= '0;
+      fetch_tag_q <= '0;
+      read_valid_q <= '0;
+    end else begin
+      pending_q <= pending_q + (TAG_W + 1)'(alloc_valid) - (TAG_W + 1)'(fetch);
+      credit_q <= credit_q + (SLOT_W + 1)'(fetch) - (SLOT_W + 1)'(fire);
+      read_valid_q <= {read_valid_q[1:0], fetch};
+      if (fetch) begin
+        fetch_tag_q <= (fetch_tag_q == LAST_TAG) ? '0 : fetch_tag_q + 1'b1;
+      end
+    end
+  end
+
+  assign cr_ren = fetch;
+  assign cr_raddr = fetch_tag_q;
+
+  // returned records
+  logic [ID_W-1:0] record_id_q [DEPTH];
+  logic [SLOT_W-1:0] write_slot_q;
+  logic [SLOT_W-1:0] read_slot_q;
+  logic [SLOT_W:0] held_q;
+  logic record_in;
+
+  assign record_in = read_valid_q[2];
+
+  always_ff @(posedge core_clk) begin
+    if (record_in) begin
+      record_id_q[write_slot_q] <= cr_rdata[CMPL_ID_LSB +: ID_W];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_slot_q <= '0;
+      read_slot_q <= '0;
+      held_q <= '0;
+    end else begin
+      write_slot_q <= write_slot_q + SLOT_W'(record_in);
+      read_slot_q <= read_slot_q + SLOT_W'(fire);
+      held_q <= held_q + (SLOT_W + 1)'(record_in) - (SLOT_W + 1)'(fire);
+    end
+  end
+
+  // b response for the head, and-or select so that a tag past the last entry reads zero
+  logic head_done;
+  logic [1:0] head_resp;
+
+  always_comb begin
+    head_done = 1'b0;
+    head_resp = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_done = head_done | (done_q[i] & (head_q == TAG_W'(i)));
+      head_resp = head_resp | (resp[2*i +: 2] & {2{head_q == TAG_W'(i)}});
+    end
+  end
+
+  assign b_valid = head_done & (held_q != '0);
+  assign b_id = record_id_q[read_slot_q];
+  assign b_resp = head_resp;
+  assign fire = b_valid & b_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+    end else if (fire) begin
+      head_q <= (head_q == LAST_TAG) ? '0 : head_q + 1'b1;
+    end
+  end
+
+  // free, registered because it is broadcast to every segment
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_tag <= '0;
+    end else begin
+      free_valid <= fire;
+      if (fire) begin
+        free_tag <= head_q;
+      end
+    end
+  end
 
 endmodule

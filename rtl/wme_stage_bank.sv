@@ -18,4 +18,69 @@ module wme_stage_bank
   output logic [1:0] bist_fail
 );
 
+  localparam int HALF_W = DATA_W / 2;
+  localparam int SLICES = 8;
+  localparam int SLICE_W = DATA_W / SLICES;
+
+  logic macro_ce;
+  logic [5:0] macro_addr;
+  logic [DATA_W-1:0] macro_rdata;
+  logic [1:0] read_return;
+  logic [SLICES-1:0] read_return_slice;
+
+  // the wrappers register the request at the macros, so the broadcast
+  // registers in staging feed them directly
+  assign macro_ce = wr_en | rd_en;
+  assign macro_addr = wr_en ? wr_addr : rd_addr;
+
+  // two macros side by side in data width
+  wme_sram_64x256 u_low (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .ce         (macro_ce),
+    .we         (wr_en),
+    .addr       (macro_addr),
+    .wdata      (wr_data[HALF_W-1:0]),
+    .rdata      (macro_rdata[HALF_W-1:0]),
+    .bist_run   (bist_run),
+    .bist_clear (bist_clear),
+    .bist_we    (bist_we),
+    .bist_re    (bist_re),
+    .bist_addr  (bist_addr),
+    .bist_value (bist_value),
+    .bist_fail  (bist_fail[0])
+  );
+
+  wme_sram_64x256 u_high (
+    .clk        (core_clk),
+    .test_mode  (test_mode),
+    .ce         (macro_ce),
+    .we         (wr_en),
+    .addr       (macro_addr),
+    .wdata      (wr_data[DATA_W-1:HALF_W]),
+    .rdata      (macro_rdata[DATA_W-1:HALF_W]),
+    .bist_run   (bist_run),
+    .bist_clear (bist_clear),
+    .bist_we    (bist_we),
+    .bist_re    (bist_re),
+    .bist_addr  (bist_addr),
+    .bist_value (bist_value),
+    .bist_fail  (bist_fail[1])
+  );
+
+  // read return, three cycles after the request
+  always_ff @(posedge core_clk) begin
+    read_return <= {read_return[0], rd_en};
+  end
+
+  // the last stage is kept once per slice to split the fanout of 512 gates
+  always_ff @(posedge core_clk) begin
+    read_return_slice <= {SLICES{read_return[1]}};
+  end
+
+  // zero unless this bank's read returns, so staging can or the banks together
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    assign rd_data[s*SLICE_W +: SLICE_W] = macro_rdata[s*SLICE_W +: SLICE_W] & {SLICE_W{read_return_slice[s]}};
+  end
+
 endmodule

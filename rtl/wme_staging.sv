@@ -26,4 +26,255 @@ module wme_staging
   output logic [2*BANKS-1:0] bist_fail
 );
 
+  localparam int WORD_W = RING_W - 3;
+  localparam int OUT_DEPTH = 6;
+  localparam int PARTIALS = 16;
+
+  logic sw_fire;
+  logic sw_full;
+  logic st_fire;
+  logic st_full;
+
+  // ring space
+  logic reserve;
+  logic [RING_W:0] reserve_beats;
+
+  assign reserve = rs_valid & rs_mirror;
+  assign reserve_beats = reserve ? (RING_W+1)'(rs_len) + (RING_W+1)'(1) : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ring_free <= (RING_W+1)'(RING_BEATS);
+    end else begin
+      ring_free <= ring_free - reserve_beats + (RING_W+1)'(st_fire);
+    end
+  end
+
+  // every beat of a reservation has left once the whole ring is free again
+  assign idle = (ring_free == (RING_W+1)'(RING_BEATS));
+
+  // strobe store
+  logic beat_full [RING_BEATS];
+  logic [STRB_W-1:0] partial_strb [PARTIALS];
+  logic [3:0] partial_wr_ptr;
+  logic [3:0] partial_rd_ptr;
+  logic [4:0] partial_count;
+  logic partial_push;
+  logic partial_pop;
+  logic partial_stop;
+
+  assign sw_full = &sw_strb;
+  assign partial_stop = (partial_count == 5'(PARTIALS));
+  assign sw_ready = !(partial_stop && !sw_full);
+  assign sw_fire = sw_valid & sw_ready;
+  assign partial_push = sw_fire & !sw_full;
+  assign partial_pop = st_fire & !st_full;
+
+  always_ff @(posedge core_clk) begin
+    if (partial_push) begin
+      partial_strb[partial_wr_ptr] <= sw_strb;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      partial_wr_ptr <= '0;
+      partial_rd_ptr <= '0;
+      partial_count <= '0;
+    end else begin
+      if (partial_push) begin
+        partial_wr_ptr <= partial_wr_ptr + 4'd1;
+      end
+      if (partial_pop) begin
+        partial_rd_ptr <= partial_rd_ptr + 4'd1;
+      end
+      partial_count <= partial_count + 5'(partial_push) - 5'(partial_pop);
+    end
+  end
+
+  // write pointer and write broadcast register
+  logic [RING_W:0] write_ptr;
+  logic [BANKS-1:0] write_sel;
+  logic [WORD_W-1:0] write_word;
+  logic [DATA_W-1:0] write_data;
+
+  always_ff @(posedge core_clk) begin
+    if (sw_fire) begin
+      beat_full[write_ptr[RING_W-1:0]] <= sw_full;
+      write_word <= write_ptr[RING_W-1:3];
+      write_data <= sw_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      write_sel <= '0;
+    end else begin
+      if (sw_fire) begin
+        write_ptr <= write_ptr + (RING_W+1)'(1);
+      end
+      write_sel <= sw_fire ? (BANKS'(1) << write_ptr[2:0]) : '0;
+    end
+  end
+
+  // read sequencer and read broadcast register
+  logic [RING_W:0] read_ptr;
+  logic [BANKS-1:0] read_sel;
+  logic [WORD_W-1:0] read_word;
+  logic [2:0] pending;
+  logic read_avail;
+  logic read_conflict;
+  logic read_room;
+  logic read_issue;
+  logic [3:0] return_valid;
+  logic [3:0] return_full;
+
+  // a beat in the write broadcast register can already be read, since the read
+  // reaches the macro one cycle after the write. an offered write that a full
+  // strobe fifo holds back must not block the read, because only the stream
+  // drains that fifo
+  assign read_avail = (write_ptr != read_ptr);
+  assign read_conflict = sw_fire & (write_ptr[2:0] == read_ptr[2:0]);
+  assign read_room = (pending != 3'(OUT_DEPTH)) | st_fire;
+  assign read_issue = read_avail & !read_conflict & read_room;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      read_sel <= '0;
+      pending <= '0;
+      return_valid <= '0;
+    end else begin
+      if (read_issue) begin
+        read_ptr <= read_ptr + (RING_W+1)'(1);
+      end
+      read_sel <= read_issue ? (BANKS'(1) << read_ptr[2:0]) : '0;
+      pending <= pending + 3'(read_issue) - 3'(st_fire);
+      return_valid <= {return_valid[2:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_issue) begin
+      read_word <= read_ptr[RING_W-1:3];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    return_full <= {return_full[2:0], beat_full[read_ptr[RING_W-1:0]]};
+  end
+
+  // bist bus, registered once more in each bank pair
+  localparam int PAIRS = BANKS / 2;
+
+  logic bist_run_q [PAIRS];
+  logic bist_clear_q [PAIRS];
+  logic bist_we_q [PAIRS];
+  logic bist_re_q [PAIRS];
+  logic [BIST_ADDR_W-1:0] bist_addr_q [PAIRS];
+  logic bist_value_q [PAIRS];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        bist_run_q[p] <= 1'b0;
+        bist_clear_q[p] <= 1'b0;
+        bist_we_q[p] <= 1'b0;
+        bist_re_q[p] <= 1'b0;
+      end else begin
+        bist_run_q[p] <= bist_run;
+        bist_clear_q[p] <= bist_clear;
+        bist_we_q[p] <= bist_we;
+        bist_re_q[p] <= bist_re;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      bist_addr_q[p] <= bist_addr;
+      bist_value_q[p] <= bist_value;
+    end
+  end
+
+  // banks
+  logic [DATA_W-1:0] bank_rdata [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    wme_stage_bank u_bank (
+      .core_clk   (core_clk),
+      .test_mode  (test_mode),
+      .wr_en      (write_sel[b]),
+      .wr_addr    (write_word),
+      .wr_data    (write_data),
+      .rd_en      (read_sel[b]),
+      .rd_addr    (read_word),
+      .rd_data    (bank_rdata[b]),
+      .bist_run   (bist_run_q[b/2]),
+      .bist_clear (bist_clear_q[b/2]),
+      .bist_we    (bist_we_q[b/2]),
+      .bist_re    (bist_re_q[b/2]),
+      .bist_addr  (bist_addr_q[b/2]),
+      .bist_value (bist_value_q[b/2]),
+      .bist_fail  (bist_fail[2*b +: 2])
+    );
+  end
+
+  // read collection, only the returning bank drives its data
+  logic [DATA_W-1:0] collected;
+
+  always_comb begin
+    collected = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      collected = collected | bank_rdata[b];
+    end
+  end
+
+  // output fifo, written straight from the collection, pointers one-hot
+  logic [DATA_W-1:0] out_data [OUT_DEPTH];
+  logic [OUT_DEPTH-1:0] out_full;
+  logic [OUT_DEPTH-1:0] out_wr_sel;
+  logic [OUT_DEPTH-1:0] out_rd_sel;
+  logic [2:0] out_count;
+  logic out_push;
+
+  assign out_push = return_valid[3];
+
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    always_ff @(posedge core_clk) begin
+      if (out_push && out_wr_sel[e]) begin
+        out_data[e] <= collected;
+        out_full[e] <= return_full[3];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_wr_sel <= OUT_DEPTH'(1);
+      out_rd_sel <= OUT_DEPTH'(1);
+      out_count <= '0;
+    end else begin
+      if (out_push) begin
+        out_wr_sel <= {out_wr_sel[OUT_DEPTH-2:0], out_wr_sel[OUT_DEPTH-1]};
+      end
+      if (st_fire) begin
+        out_rd_sel <= {out_rd_sel[OUT_DEPTH-2:0], out_rd_sel[OUT_DEPTH-1]};
+      end
+      out_count <= out_count + 3'(out_push) - 3'(st_fire);
+    end
+  end
+
+  // stream
+  always_comb begin
+    st_data = '0;
+    for (int e = 0; e < OUT_DEPTH; e++) begin
+      st_data = st_data | (out_data[e] & {DATA_W{out_rd_sel[e]}});
+    end
+  end
+
+  assign st_valid = (out_count != 3'd0);
+  assign st_fire = st_valid & st_ready;
+  assign st_full = |(out_full & out_rd_sel);
+  assign st_strb = st_full ? '1 : partial_strb[partial_rd_ptr];
+
 endmodule

@@ -29,4 +29,171 @@ module wme_track_seg
   output logic [2*SIZE-1:0] resp
 );
 
+  // broadcast registers
+  logic alloc_here;
+  logic alloc_valid_q;
+  logic [TAG_W-1:0] alloc_tag_q;
+  logic alloc_mirror_q;
+  logic [QP_W-1:0] alloc_qp_q;
+  logic [PSN_W-1:0] alloc_psn_q;
+  logic [ID_W-1:0] alloc_id_q;
+  logic [PAGE_HASH_W-1:0] alloc_page_q;
+  logic rack_valid_q;
+  logic [QP_W-1:0] rack_qp_q;
+  logic [PSN_W-1:0] rack_psn_q;
+  logic lb_valid_q;
+  logic [TAG_W-1:0] lb_tag_q;
+  logic [1:0] lb_resp_q;
+  logic free_valid_q;
+  logic [TAG_W-1:0] free_tag_q;
+  logic hz_valid_q;
+  logic [PAGE_HASH_W-1:0] hz_page_q;
+  logic [ID_W-1:0] hz_id_q;
+
+  // the allocation payload is the widest broadcast, so only the segment that owns the tag loads it
+  assign alloc_here = alloc_valid & ((alloc_tag - TAG_W'(BASE)) < TAG_W'(SIZE));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      alloc_valid_q <= 1'b0;
+      rack_valid_q <= 1'b0;
+      lb_valid_q <= 1'b0;
+      free_valid_q <= 1'b0;
+      hz_valid_q <= 1'b0;
+    end else begin
+      alloc_valid_q <= alloc_here;
+      rack_valid_q <= rack_valid;
+      lb_valid_q <= lb_valid;
+      free_valid_q <= free_valid;
+      hz_valid_q <= hz_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (alloc_here) begin
+      alloc_tag_q <= alloc_tag;
+      alloc_mirror_q <= alloc_mirror;
+      alloc_qp_q <= alloc_qp;
+      alloc_psn_q <= alloc_psn;
+      alloc_id_q <= alloc_id;
+      alloc_page_q <= alloc_page;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rack_valid) begin
+      rack_qp_q <= rack_qp;
+      rack_psn_q <= rack_psn;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lb_valid) begin
+      lb_tag_q <= lb_tag;
+      lb_resp_q <= lb_resp;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (free_valid) begin
+      free_tag_q <= free_tag;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hz_valid) begin
+      hz_page_q <= hz_page;
+      hz_id_q <= hz_id;
+    end
+  end
+
+  // entries
+  logic [SIZE-1:0] hz_match;
+
+  for (genvar i = 0; i < SIZE; i++) begin : g_entry
+    localparam logic [TAG_W-1:0] TAG = TAG_W'(BASE + i);
+
+    logic valid_q;
+    logic local_q;
+    logic remote_q;
+    logic done_q;
+    logic [1:0] bresp_q;
+    logic [QP_W-1:0] qp_q;
+    logic [PSN_W-1:0] psn_q;
+    logic [ID_W-1:0] id_q;
+    logic [PAGE_HASH_W-1:0] page_q;
+
+    logic alloc_hit;
+    logic free_hit;
+    logic lb_hit;
+    logic ack_hit;
+    logic [PSN_W-1:0] psn_distance;
+    logic valid_next;
+    logic local_next;
+    logic remote_next;
+
+    assign alloc_hit = alloc_valid_q & (alloc_tag_q == TAG);
+    assign free_hit = free_valid_q & (free_tag_q == TAG);
+    assign lb_hit = lb_valid_q & (lb_tag_q == TAG);
+
+    // cumulative acknowledgment, serial comparison over the 24-bit sequence space
+    assign psn_distance = rack_psn_q - psn_q;
+    assign ack_hit = rack_valid_q & (rack_qp_q == qp_q) & ~psn_distance[PSN_W-1];
+
+    assign valid_next = alloc_hit | (valid_q & ~free_hit);
+    assign local_next = ~alloc_hit & (local_q | lb_hit);
+    assign remote_next = alloc_hit ? ~alloc_mirror_q : (remote_q | ack_hit);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        done_q <= 1'b0;
+      end else begin
+        valid_q <= valid_next;
+        done_q <= valid_next & local_next & remote_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (alloc_hit | lb_hit) begin
+        local_q <= local_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (alloc_hit | ack_hit) begin
+        remote_q <= remote_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (lb_hit) begin
+        bresp_q <= lb_resp_q;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (alloc_hit) begin
+        qp_q <= alloc_qp_q;
+        psn_q <= alloc_psn_q;
+        id_q <= alloc_id_q;
+        page_q <= alloc_page_q;
+      end
+    end
+
+    // ordering hazard
+    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q) & (id_q != hz_id_q);
+
+    assign done[i] = done_q;
+    assign resp[2*i +: 2] = bresp_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      hz_hit <= 1'b0;
+    end else begin
+      hz_hit <= hz_valid_q & (|hz_match);
+    end
+  end
+
 endmodule

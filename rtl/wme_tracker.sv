@@ -33,4 +33,100 @@ module wme_tracker
   output logic ev_rack
 );
 
+  localparam int SIZE = ENTRIES / SEGMENTS;
+  localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ENTRIES - 1);
+  localparam logic [TAG_W:0] FULL = (TAG_W + 1)'(ENTRIES);
+
+  // acknowledgment input register
+  logic rack_valid_q;
+  logic [QP_W-1:0] rack_qp_q;
+  logic [PSN_W-1:0] rack_psn_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rack_valid_q <= 1'b0;
+    end else begin
+      rack_valid_q <= rack_valid & ~test_mode;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rack_valid) begin
+      rack_qp_q <= rack_qp;
+      rack_psn_q <= rack_psn;
+    end
+  end
+
+  assign ev_rack = rack_valid_q;
+
+  // tail pointer
+  logic [TAG_W-1:0] tail_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tail_q <= '0;
+    end else if (alloc_valid) begin
+      tail_q <= (tail_q == LAST_TAG) ? '0 : tail_q + 1'b1;
+    end
+  end
+
+  assign alloc_tag = tail_q;
+
+  // occupancy, counted from the alloc pulse to the free pulse
+  logic [TAG_W:0] count_q;
+  logic [TAG_W:0] count_next;
+  logic ready_q;
+
+  assign count_next = count_q + (TAG_W + 1)'(alloc_valid) - (TAG_W + 1)'(free_valid);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      ready_q <= count_next != FULL;
+    end
+  end
+
+  assign alloc_ready = ready_q;
+  assign count = count_q;
+  assign empty = count_q == '0;
+
+  // segments
+  logic [SEGMENTS-1:0] segment_hit;
+
+  for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment
+    wme_track_seg #(
+      .BASE (s * SIZE),
+      .SIZE (SIZE)
+    ) u_segment (
+      .core_clk     (core_clk),
+      .rst_n        (rst_n),
+      .rack_valid   (rack_valid_q),
+      .rack_qp      (rack_qp_q),
+      .rack_psn     (rack_psn_q),
+      .alloc_valid  (alloc_valid),
+      .alloc_tag    (tail_q),
+      .alloc_mirror (alloc_mirror),
+      .alloc_qp     (alloc_qp),
+      .alloc_psn    (alloc_psn),
+      .alloc_id     (alloc_id),
+      .alloc_page   (alloc_page),
+      .lb_valid     (lb_valid),
+      .lb_tag       (lb_tag),
+      .lb_resp      (lb_resp),
+      .free_valid   (free_valid),
+      .free_tag     (free_tag),
+      .hz_valid     (hz_valid),
+      .hz_page      (hz_page),
+      .hz_id        (hz_id),
+      .hz_hit       (segment_hit[s]),
+      .done         (done[s*SIZE +: SIZE]),
+      .resp         (resp[2*s*SIZE +: 2*SIZE])
+    );
+  end
+
+  assign hz_hit = |segment_hit;
+
 endmodule
