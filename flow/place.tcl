@@ -1,0 +1,122 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/scan_swap.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# placement
+global_placement -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+
+# timing at the slow corner, with the derates and uncertainty of the constraints
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_worst_slack -max > $reports/place_timing.rpt
+report_tns >> $reports/place_timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.rpt
+report_design_area > $reports/place_area.rpt
+
+# regions found from the staging macros: west and east zones, the bands above and below the row, the bank channels
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap column $columns { lindex $column 2 }]]
+set row_top [tcl::mathfunc::max {*}[lmap column $columns { lindex $column 3 }]]
+set columns [lsort -integer -index 0 -unique $columns]
+set row_left [lindex $columns 0 0]
+set row_right [lindex $columns end 1]
+set regions [list \
+  west [list [$core xMin] [$core yMin] $row_left [$core yMax]] \
+  north [list $row_left $row_top $row_right [$core yMax]] \
+  south [list $row_left [$core yMin] $row_right $row_bottom] \
+  east [list $row_right [$core yMin] [$core xMax] [$core yMax]]]
+set channel 0
+for {set index 1} {$index < [llength $columns]} {incr index} {
+  set left [lindex $columns [expr {$index - 1}] 1]
+  set right [lindex $columns $index 0]
+  if {($right - $left) > 10 * $dbu} {
+    lappend regions channel$channel [list $left $row_bottom $right $row_top]
+    incr channel
+  }
+}
+
+proc overlap {low_a high_a low_b high_b} {
+  return [expr {max(0, min($high_a, $high_b) - max($low_a, $low_b))}]
+}
+
+# row area of each region, and the cells whose centres fall in it
+set names [dict keys $regions]
+foreach name $names {
+  set row_area($name) 0.0
+  set cell_area($name) 0.0
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach name $names {
+    lassign [dict get $regions $name] lx ly ux uy
+    set area [expr {double([overlap [$box xMin] [$box xMax] $lx $ux]) * [overlap [$box yMin] [$box yMax] $ly $uy]}]
+    set row_area($name) [expr {$row_area($name) + $area}]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  regexp {^([^./\\]+)} [$inst getName] -> unit
+  foreach name $names {
+    lassign [dict get $regions $name] lx ly ux uy
+    if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+      set cell_area($name) [expr {$cell_area($name) + $area}]
+      if {[info exists by_unit($name,$unit)]} {
+        set by_unit($name,$unit) [expr {$by_unit($name,$unit) + $area}]
+      } else {
+        set by_unit($name,$unit) $area
+      }
+      break
+    }
+  }
+}
+set report [open $reports/place_density.rpt w]
+puts $report [format "%-10s %10s %10s %8s  %s" region row_um2 cell_um2 density "largest units (um2)"]
+set total_rows 0.0
+set total_cells 0.0
+foreach name $names {
+  set units {}
+  foreach key [array names by_unit $name,*] {
+    lappend units [list [lindex [split $key ,] 1] $by_unit($key)]
+  }
+  set units [lrange [lsort -real -decreasing -index 1 $units] 0 3]
+  set largest [join [lmap unit $units { format "%s %.0f" [lindex $unit 0] [expr {[lindex $unit 1] / $dbu / $dbu}] }] ", "]
+  set rows_um2 [expr {$row_area($name) / $dbu / $dbu}]
+  set cells_um2 [expr {$cell_area($name) / $dbu / $dbu}]
+  set total_rows [expr {$total_rows + $rows_um2}]
+  set total_cells [expr {$total_cells + $cells_um2}]
+  puts $report [format "%-10s %10.0f %10.0f %7.1f%%  %s" $name $rows_um2 $cells_um2 [expr {100 * $cells_um2 / max($rows_um2, 1)}] $largest]
+}
+puts $report [format "%-10s %10.0f %10.0f %7.1f%%" all $total_rows $total_cells [expr {100 * $total_cells / $total_rows}]]
+close $report

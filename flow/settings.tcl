@@ -1,0 +1,117 @@
+# every stage runs from the repository's root and sources this file first
+
+# platform
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+} else {
+  set flow_home /opt/orfs/flow
+}
+set platform_dir $flow_home/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# slow corner, standard cells first since the first library sets the units
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend slow_libs $lib_dir/$master.lib
+}
+
+# inputs and outputs
+set build_dir build/flow
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set netlist $::env(FLOW_NETLIST)
+} else {
+  set netlist build/synth/fanon_wme.v
+}
+set func_sdc constraints/fanon_wme_func.sdc
+set top fanon_wme
+
+# all stages
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+} else {
+  set threads 8
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low_master TIELOx1_ASAP7_75t_R
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# floorplan
+set target_utilization 0.57
+set aspect_ratio 3.5
+set row_height 0.27
+set site_width 0.054
+# the die edge keeps the core on the M1 and M2 track pattern
+set core_margin_x 2.160
+set core_margin_y 2.160
+set macro_halo 2.0
+set tap_distance 25
+set bank_channel 20.0
+set pair_gap [expr {2 * $macro_halo}]
+set descriptor_channel 8.0
+set intercept_channel 10.0
+set psn_channel 8.0
+set regfile_channel 6.0
+set east_zone_min 12.0
+set mouth_depth 4.0
+# units whose cells belong to the west and east zones, by instance prefix
+set west_units {u_fabric u_id_order u_intercept u_desc_table u_seq_table u_cmpl_table u_dup u_retire}
+set east_units {u_csr u_tap u_mbist u_clk_div u_core_rst_sync u_regs_rst_sync}
+set pin_pitch_tracks 2
+
+# power grid
+set supply_voltage 0.63
+set bump_pitch 50.0
+set bump_pad 20.0
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+# the deck's widest M8 and M9 wire; pdngen drops a strap of a group closer than 3 um to the next
+set top_strap_width 2.0
+set top_strap_spacing 3.0
+set m9_straps_per_bump 3
+set m8_straps_per_row 2
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.114
+set cut_pitch_m8_m9 0.114
+# resistances the platform leaves out of M8 and M9, from the extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_enable_port scan_en
+set scan_exclude {^u_tap[./]}
+set scan_tie_group 32
+set scan_chains 16
+
+# placement
+set place_seed 1
+set place_density 0.65
+set place_overflow 0.10
+
+# static drop at placement, by the lock's macro powers and an estimated activity
+set macro_power_mw {fakeram7_64x256 5.0 fakeram_256x128 5.0 fakeram7_256x32 2.0 fakeregfile_128x64 2.0}
+set logic_activity 0.15
+set clock_activity 1.0

@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan targets.
+
+Macro orientations are accepted as the DEF writes them: N (R0) and FN (MY) only.
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+EDGE_OF_PREFIX = {
+    "dev_": "north",
+    "mem_": "west",
+    "mir_": "south",
+    "rack_": "south",
+    "csr_": "east",
+    "tap_": "east",
+    "scan_": "east",
+}
+EAST_PORTS = {"core_clk", "tck", "core_rst_n", "regs_rst_n", "regs_phase"}
+MACRO_ORIENTS = {"N", "FN"}
+UTILIZATION_TOLERANCE = 1.0
+RATIO_TOLERANCE = 0.02
+MANUFACTURING_GRID = 0.001
+PIN_LAYERS = {"M4", "M5"}
+STAGING_MASTER = "fakeram7_64x256"
+
+
+def read_settings(path):
+    settings = {}
+    pattern = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                elif name and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(name)
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes, blocks
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.M | re.S)
+    if not match:
+        return []
+    return [part.strip() for part in match.group(1).split(";") if part.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    design["units"] = int(units.group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    components = []
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        if not words or words[0] != "-":
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        entry = {"name": words[1], "master": words[2], "placed": bool(place)}
+        if place:
+            entry["x"] = int(place.group(2))
+            entry["y"] = int(place.group(3))
+            entry["orient"] = place.group(4)
+        components.append(entry)
+    design["components"] = components
+
+    pins = []
+    for statement in statements(text, "PINS"):
+        words = statement.split()
+        if not words or words[0] != "-":
+            continue
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", statement):
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        pins.append({
+            "name": words[1],
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "layer": layer.group(1) if layer else None,
+        })
+    design["pins"] = pins
+
+    routed_layers = set()
+    for statement in statements(text, "NETS"):
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+    design["signal_layers"] = routed_layers
+    return design
+
+
+def oriented_size(size, orient):
+    width, height = size
+    if orient in {"W", "E", "FW", "FE"}:
+        return height, width
+    return width, height
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name or "")
+    return int(match.group(1)) if match else None
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def report(self, name, passed, detail):
+        print("%-24s %s  %s" % (name, "pass" if passed else "FAIL", detail))
+        if not passed:
+            self.failures += 1
+
+
+def boxes_overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", help="DEF of the scan netlist at the floorplan, for its utilization")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                       "platforms/asap7/lef"))
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    lefs = [path for path in glob.glob(os.path.join(args.lef_dir, "*.lef")) if "tech" not in os.path.basename(path)]
+    sizes, blocks = read_lef_sizes(lefs)
+    design = read_def(args.def_path)
+    units = design["units"]
+    lx, ly, ux, uy = design["die"]
+    die_width = (ux - lx) / units
+    die_height = (uy - ly) / units
+    check = Checker()
+
+    # outline
+    target_ratio = float(settings["aspect_ratio"])
+    ratio = die_width / die_height
+    check.report("outline_ratio", abs(ratio / target_ratio - 1) <= RATIO_TOLERANCE,
+                 "%.4f against %.2f +- %d%% (die %.3f x %.3f um)" % (ratio, target_ratio, RATIO_TOLERANCE * 100,
+                                                                     die_width, die_height))
+
+    # utilization of the scan netlist at the floorplan, taps included, over the core less the macros
+    core_width = die_width - 2 * float(settings["core_margin_x"])
+    core_height = die_height - 2 * float(settings["core_margin_y"])
+    if args.floorplan_def:
+        floorplan = read_def(args.floorplan_def)
+        cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+                    if c["master"] not in blocks)
+        macros = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+                     if c["master"] in blocks)
+        utilization = 100 * cells / (core_width * core_height - macros)
+        target = 100 * float(settings["target_utilization"])
+        check.report("utilization_floorplan", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                     "%.2f%% against %.0f +- %.0f" % (utilization, target, UTILIZATION_TOLERANCE))
+
+    # macros: placed, orientation, manufacturing grid, inside the core, no overlaps
+    halo = float(settings["macro_halo"])
+    core_box = (float(settings["core_margin_x"]), float(settings["core_margin_y"]),
+                float(settings["core_margin_x"]) + core_width, float(settings["core_margin_y"]) + core_height)
+    macros = [c for c in design["components"] if c["master"] in blocks]
+    unplaced = [c["name"] for c in macros if not c["placed"]]
+    check.report("macros_placed", not unplaced and macros, "%d macros, %d unplaced %s" % (
+        len(macros), len(unplaced), " ".join(unplaced[:3])))
+    macros = [c for c in macros if c["placed"]]
+    bad_orient = ["%s %s" % (c["name"], c["orient"]) for c in macros if c["orient"] not in MACRO_ORIENTS]
+    check.report("macro_orientation", not bad_orient, "accepted %s; %s" % (
+        "/".join(sorted(MACRO_ORIENTS)), ", ".join(bad_orient[:4]) or "all accepted"))
+    grid = round(MANUFACTURING_GRID * units)
+    off_grid = [c["name"] for c in macros if c["x"] % grid or c["y"] % grid]
+    check.report("macro_grid", not off_grid, "%d off the %.3f um grid %s" % (
+        len(off_grid), MANUFACTURING_GRID, " ".join(off_grid[:3])))
+    macro_boxes = []
+    for component in macros:
+        width, height = oriented_size(sizes[component["master"]], component["orient"])
+        x, y = component["x"] / units, component["y"] / units
+        macro_boxes.append((component["name"], (x, y, x + width, y + height)))
+    outside = [name for name, box in macro_boxes
+               if box[0] < core_box[0] - 1e-6 or box[1] < core_box[1] - 1e-6
+               or box[2] > core_box[2] + 1e-6 or box[3] > core_box[3] + 1e-6]
+    check.report("macros_in_core", not outside, " ".join(outside[:3]) or "all inside")
+    overlaps = ["%s/%s" % (a[0], b[0]) for index, a in enumerate(macro_boxes) for b in macro_boxes[index + 1:]
+                if boxes_overlap(a[1], b[1])]
+    check.report("macro_overlap", not overlaps, " ".join(overlaps[:3]) or "none")
+
+    # staging banks: pairs of columns facing each other across the channel
+    channel = float(settings["bank_channel"])
+    staging = sorted((box for name, box in macro_boxes
+                      if next(c for c in macros if c["name"] == name)["master"] == STAGING_MASTER),
+                     key=lambda box: box[0])
+    columns = sorted({(round(box[0], 3), round(box[2], 3)) for box in staging})
+    staging_orients = {}
+    for component in macros:
+        if component["master"] == STAGING_MASTER:
+            staging_orients.setdefault(round(component["x"] / units, 3), set()).add(component["orient"])
+    faults = []
+    for index in range(0, len(columns) - 1, 2):
+        left, right = columns[index], columns[index + 1]
+        if staging_orients.get(left[0]) != {"FN"} or staging_orients.get(right[0]) != {"N"}:
+            faults.append("pair %d orientations %s %s" % (index // 2, staging_orients.get(left[0]),
+                                                         staging_orients.get(right[0])))
+        if right[0] - left[1] < channel - 1e-3:
+            faults.append("pair %d channel %.3f um" % (index // 2, right[0] - left[1]))
+    check.report("bank_pairs", not faults and len(columns) % 2 == 0,
+                 "%d columns; %s" % (len(columns), ", ".join(faults) or "each pair faces a channel of %.0f um" % channel))
+
+    # keep-out: no standard cell within the halo of a macro
+    intruders = []
+    halo_boxes = [(name, (box[0] - halo + 1e-6, box[1] - halo + 1e-6, box[2] + halo - 1e-6, box[3] + halo - 1e-6))
+                  for name, box in macro_boxes]
+    for component in design["components"]:
+        if component["master"] in blocks or not component["placed"]:
+            continue
+        width, height = oriented_size(sizes[component["master"]], component["orient"])
+        x, y = component["x"] / units, component["y"] / units
+        box = (x, y, x + width, y + height)
+        for name, keep_out in halo_boxes:
+            if boxes_overlap(box, keep_out):
+                intruders.append("%s in %s" % (component["name"], name))
+                break
+    check.report("macro_keep_out", not intruders, "%.1f um around each macro; %d cells inside %s" % (
+        halo, len(intruders), ", ".join(intruders[:2])))
+
+    # pins by edge and layer
+    staging_left = min(box[0] for box in staging) if staging else die_width
+    wrong_edge = []
+    wrong_layer = []
+    for pin in design["pins"]:
+        name = pin["name"]
+        if pin["x"] is None:
+            wrong_edge.append("%s unplaced" % name)
+            continue
+        x, y = pin["x"] / units, pin["y"] / units
+        # a pin's origin lies within its shape, at most a pin's length from the edge
+        distances = {"west": x - lx / units, "east": ux / units - x, "south": y - ly / units, "north": uy / units - y}
+        edge = min(distances, key=distances.get)
+        if distances[edge] > 1.0:
+            edge = "inside"
+        expected = "east" if name.split("[")[0] in EAST_PORTS else None
+        for prefix, side in EDGE_OF_PREFIX.items():
+            if name.startswith(prefix):
+                expected = side
+        if expected is None:
+            wrong_edge.append("%s has no planned edge" % name)
+        elif edge != expected:
+            wrong_edge.append("%s on %s, not %s" % (name, edge, expected))
+        elif name.startswith("mir_") and x > staging_left:
+            wrong_edge.append("%s east of the west zone" % name)
+        elif name.startswith("rack_") and abs(x - die_width / 2) > 0.1 * die_width:
+            wrong_edge.append("%s away from the middle of the south edge" % name)
+        if pin["layer"] not in PIN_LAYERS:
+            wrong_layer.append("%s on %s" % (name, pin["layer"]))
+    check.report("pin_sides", not wrong_edge, "%d pins; %s" % (len(design["pins"]), ", ".join(wrong_edge[:4]) or "all on their edges"))
+    check.report("pin_layers", not wrong_layer, ", ".join(wrong_layer[:4]) or "all on %s" % "/".join(sorted(PIN_LAYERS)))
+
+    # routing layers: signals on M7 at most, in the settings and in any routed net
+    top_allowed = 7
+    configured = [layer_number(part) for key in ("signal_layers", "clock_layers") if key in settings
+                  for part in settings[key].split("-")]
+    check.report("routing_layers_settings", configured and max(configured) <= top_allowed,
+                 "signal %s, clock %s" % (settings.get("signal_layers"), settings.get("clock_layers")))
+    above = sorted(layer for layer in design["signal_layers"] if (layer_number(layer) or 0) > top_allowed)
+    check.report("routing_layers_def", not above, " ".join(above) or "no signal wire above M%d" % top_allowed)
+
+    if check.failures:
+        print("check_floorplan: %d checks failed" % check.failures)
+        return 1
+    print("check_floorplan: all checks pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
