@@ -1,0 +1,29 @@
+Run table
+=========
+
+One row per run that decided something. Slack in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+20 ps of setup uncertainty; hold at the fast corner. Placement figures use estimated wires and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - core area (um2)
+     - record
+   * - place-1
+     - 637a552
+     - placement
+     - -604.3
+     - -1,646,501
+     - not run
+     - not run
+     - not run
+     - 65,762
+     - :doc:`place-1`
