@@ -35,14 +35,12 @@ proc scan_master {master_name} {
   return ""
 }
 
-# areas
+# areas of every cell, with each flop counted as its scan twin
 set macros {}
 set macro_area 0.0
 set logic_area 0.0
 set flop_count 0
-foreach unit [concat $west_units $east_units] {
-  set unit_area($unit) 0.0
-}
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -61,12 +59,121 @@ foreach inst [$block getInsts] {
   }
   set area [master_area $counted]
   set logic_area [expr {$logic_area + $area}]
-  regexp {^([^./]+)} $name -> unit
-  if {[info exists unit_area($unit)]} {
-    set unit_area($unit) [expr {$unit_area($unit) + $area}]
+  set cell_area($inst) $area
+  lappend cells $inst
+  regexp {^([^./\\]+)} $name -> unit
+  if {![info exists unit_area($unit)]} {
+    set unit_area($unit) 0.0
   }
+  set unit_area($unit) [expr {$unit_area($unit) + $area}]
 }
 puts "floorplan: [llength $macros] macros, $macro_area um2; cells $logic_area um2 with $flop_count scan flops"
+
+# groups by name: zones by unit, bank pairs by bank, segments by segment
+set staging_cells {}
+set tracker_cells {}
+set loose_cells {}
+foreach inst $cells {
+  set name [string map {\\ ""} [$inst getName]]
+  regexp {^([^./]+)} $name -> unit
+  set free 0
+  foreach pattern $free_patterns {
+    if {[regexp $pattern $name]} {
+      set free 1
+    }
+  }
+  if {$free} {
+    set group_of($inst) free
+  } elseif {$unit in $west_units} {
+    set group_of($inst) west
+  } elseif {$unit in $east_units} {
+    set group_of($inst) east
+  } elseif {[regexp $bank_pattern $name -> bank]} {
+    set group_of($inst) pair[expr {$bank / 2}]
+  } elseif {[regexp $segment_pattern $name -> segment]} {
+    set group_of($inst) segment$segment
+  } elseif {$unit eq $staging_prefix} {
+    lappend staging_cells $inst
+  } elseif {$unit eq $tracker_prefix} {
+    lappend tracker_cells $inst
+  } else {
+    lappend loose_cells $inst
+  }
+}
+
+# a cell without a group joins the group of most of its neighbours on nets of small fanout, repeated until no
+# cell changes; the choices of one pass are applied together, so the result does not depend on the order
+proc join_neighbours {candidates allowed} {
+  global group_of neighbour_fanout_max
+  set left $candidates
+  while {[llength $left] > 0} {
+    set joined {}
+    set rest {}
+    foreach inst $left {
+      array unset votes
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set pins [$net getITerms]
+        if {[llength $pins] > $neighbour_fanout_max} {
+          continue
+        }
+        foreach pin $pins {
+          set other [$pin getInst]
+          if {[info exists group_of($other)] && [regexp $allowed $group_of($other)]} {
+            incr votes($group_of($other))
+          }
+        }
+      }
+      set best ""
+      set most 0
+      foreach {group count} [array get votes] {
+        if {$count > $most || ($count == $most && [string compare $group $best] < 0)} {
+          set best $group
+          set most $count
+        }
+      }
+      if {$best eq ""} {
+        lappend rest $inst
+      } else {
+        lappend joined $inst $best
+      }
+    }
+    if {[llength $joined] == 0} {
+      break
+    }
+    foreach {inst group} $joined {
+      set group_of($inst) $group
+    }
+    set left $rest
+  }
+  return $left
+}
+set staging_left_over [join_neighbours $staging_cells {^pair}]
+set tracker_left_over [join_neighbours $tracker_cells {^segment}]
+# loose cells, such as the top's reset and scan enable buffers, join on nets of any fanout
+set neighbour_fanout_max [expr {1 << 30}]
+set loose_left_over [join_neighbours [concat $loose_cells $staging_left_over $tracker_left_over] {^(west|east|pair|segment)}]
+foreach inst $loose_left_over {
+  set group_of($inst) free
+}
+set groups {}
+foreach inst $cells {
+  set group $group_of($inst)
+  if {![info exists group_area($group)]} {
+    set group_area($group) 0.0
+    set group_members($group) {}
+    lappend groups $group
+  }
+  set group_area($group) [expr {$group_area($group) + $cell_area($inst)}]
+  lappend group_members($group) $inst
+}
+set groups [lsort -dictionary $groups]
+foreach group $groups {
+  puts [format "floorplan: group %-10s %6d cells %8.1f um2" $group [llength $group_members($group)] $group_area($group)]
+}
 
 # macros by master and hierarchy
 proc macros_of {macros master_name} {
@@ -108,22 +215,11 @@ set regfile_height [expr {double([$regfile_master getHeight]) / $dbu}]
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
 proc snap_near {value step} {
   return [expr {round($value / $step) * $step}]
-}
-
-# outline from the core area, the die 3.5 times as wide as tall
-proc outline {core_area} {
-  global aspect_ratio core_margin_x core_margin_y row_height site_width
-  set linear [expr {2 * $core_margin_x + 2 * $aspect_ratio * $core_margin_y}]
-  set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
-  set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
-  set rows [expr {int(round(($die_height - 2 * $core_margin_y) / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin_y}]
-  set sites [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width))}]
-  set core_width [expr {$sites * $site_width}]
-  return [list $core_width $core_height]
 }
 
 proc place_at {inst x y orient} {
@@ -134,13 +230,38 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# lays out the outline, macros and taps for one core area and returns the tap area
-proc lay_out {core_area} {
-  global block site core_margin_x core_margin_y macro_halo tap_distance tap_master target_utilization
+# row area inside a box in microns, from the rows that the taps left beside the macros
+proc read_rows {} {
+  global block dbu row_boxes
+  set row_boxes {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc rows_in {box} {
+  global row_boxes
+  lassign $box lx ly ux uy
+  set area 0.0
+  foreach row $row_boxes {
+    lassign $row rlx rly rux ruy
+    set width [expr {min($rux, $ux) - max($rlx, $lx)}]
+    set height [expr {min($ruy, $uy) - max($rly, $ly)}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + $width * $height}]
+    }
+  }
+  return $area
+}
+
+# lays out the outline, macros and taps for one core height and west zone width, and returns the tap area
+proc lay_out {core_height west_width} {
+  global block site core_margin_x core_margin_y macro_halo tap_distance tap_master aspect_ratio
   global bank_width bank_height bank_channel pair_gap banks staging
   global descriptor_macros descriptor_width descriptor_height descriptor_channel intercept_channel
   global psn_macros psn_width psn_height psn_channel regfile_macros regfile_width regfile_height regfile_channel
-  global west_units unit_area east_zone_min row_height site_width zone
+  global row_height site_width zone
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_master} {
@@ -150,11 +271,15 @@ proc lay_out {core_area} {
     }
   }
 
-  lassign [outline $core_area] core_width core_height
+  # outline, the die 3.5 times as wide as tall
+  set rows [expr {int(round($core_height / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+  set sites [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width))}]
+  set core_width [expr {$sites * $site_width}]
   set core_lx $core_margin_x
   set core_ly $core_margin_y
   set die_width [expr {$core_width + 2 * $core_margin_x}]
-  set die_height [expr {$core_height + 2 * $core_margin_y}]
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]
@@ -165,17 +290,6 @@ proc lay_out {core_area} {
   set staging_width [expr {$pairs * $pair_width + ($pairs - 1) * $pair_gap}]
   set pack_width [expr {$macro_halo + 2 * $descriptor_width + $descriptor_channel + $intercept_channel \
     + $psn_width + $psn_channel}]
-  set west_logic 0.0
-  foreach unit $west_units {
-    set west_logic [expr {$west_logic + $unit_area($unit)}]
-  }
-  set west_macros [expr {[llength $descriptor_macros] * ($descriptor_width + 2 * $macro_halo) * ($descriptor_height + 2 * $macro_halo) \
-    + ($psn_width + 2 * $macro_halo) * ($psn_height + 2 * $macro_halo) \
-    + [llength $regfile_macros] * ($regfile_width + $macro_halo) * ($regfile_height + 2 * $macro_halo)}]
-  set west_width [expr {max($pack_width, ($west_logic / $target_utilization + $west_macros) / $core_height)}]
-  if {$core_width - $west_width - $staging_width < $east_zone_min} {
-    set west_width [expr {$core_width - $staging_width - $east_zone_min}]
-  }
   if {$west_width < $pack_width} {
     error "floorplan: the west zone ($west_width um) is narrower than its macros ($pack_width um)"
   }
@@ -207,27 +321,33 @@ proc lay_out {core_area} {
   set zone(regfile_right) [expr {$x + $regfile_width}]
 
   # staging banks, a column each, centred in the height; left column of a pair mirrored
-  set staging_left [expr {ceil(($core_lx + $west_width) / $site_width - 1e-6) * $site_width}]
+  set staging_left [expr {$core_lx + [snap_up $west_width $site_width]}]
   set low_y [expr {$core_ly + [snap_near [expr {($core_height - 2 * $bank_height) / 2}] $row_height]}]
   set x $staging_left
   for {set bank 0} {$bank < $banks} {incr bank} {
     set pair [expr {$bank / 2}]
     set side [expr {$bank % 2}]
     # each column is snapped up from the last one's edge, so no channel or gap comes out short
-    set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    set x [snap_up $x $site_width]
     set orient [expr {$side ? "R0" : "MY"}]
     place_macro -macro_name [$staging($bank,low) getName] -location [list $x $low_y] -orientation $orient -exact
     place_macro -macro_name [$staging($bank,high) getName] -location [list $x [expr {$low_y + $bank_height}]] -orientation $orient -exact
     $staging($bank,low) setPlacementStatus FIRM
     $staging($bank,high) setPlacementStatus FIRM
     if {!$side} {
+      set zone(pair_left,$pair) $x
       set zone(channel_left,$pair) [expr {$x + $bank_width}]
     } else {
       set zone(channel_right,$pair) $x
+      set zone(pair_right,$pair) [expr {$x + $bank_width}]
     }
     set x [expr {$x + $bank_width + ($side ? $pair_gap : $bank_channel)}]
   }
   set x [expr {$x - $bank_width - $pair_gap}]
+  set zone(core_lx) $core_lx
+  set zone(core_ly) $core_ly
+  set zone(core_ux) [expr {$core_lx + $core_width}]
+  set zone(core_uy) [expr {$core_ly + $core_height}]
   set zone(west_right) $staging_left
   set zone(staging_right) [expr {$x + $bank_width}]
   set zone(staging_bottom) $low_y
@@ -250,15 +370,224 @@ proc lay_out {core_area} {
   return [expr {$taps * [master_area [[ord::get_db] findMaster $tap_master]]}]
 }
 
-# two passes, so that taps are counted in the cell area
-set core_area [expr {$macro_area + $logic_area / $target_utilization}]
-set tap_area [lay_out $core_area]
-set core_area [expr {$macro_area + ($logic_area + $tap_area) / $target_utilization}]
-set tap_area [lay_out $core_area]
+# outline and west zone. The core starts from the area alone and grows a row at a time until its rows hold every
+# cell at the target, since the macros' halos and gaps take rows that the area does not count. The west zone takes
+# the length that the staging row and the east strip leave, up to what its own cells need; any rows that it
+# still lacks come from the west ends of the outer bands.
+proc core_size {core_height} {
+  global row_height core_margin_x core_margin_y aspect_ratio site_width
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+  set sites [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width))}]
+  return [list [expr {$sites * $site_width}] $core_height]
+}
+set west_macros [expr {[llength $descriptor_macros] * ($descriptor_width + 2 * $macro_halo) * ($descriptor_height + 2 * $macro_halo) \
+  + ($psn_width + 2 * $macro_halo) * ($psn_height + 2 * $macro_halo) \
+  + [llength $regfile_macros] * ($regfile_width + $macro_halo) * ($regfile_height + 2 * $macro_halo)}]
+set pack_width [expr {$macro_halo + 2 * $descriptor_width + $descriptor_channel + $intercept_channel + $psn_width + $psn_channel}]
+set staging_width [expr {($banks / 2) * (2 * $bank_width + $bank_channel) + ($banks / 2 - 1) * $pair_gap}]
+set core_height [expr {sqrt(($macro_area + $logic_area / $target_utilization) / $aspect_ratio)}]
+set fill $target_utilization
+set west_width 0.0
+for {set pass 1} {$pass <= 80} {incr pass} {
+  lassign [core_size $core_height] core_width core_height
+  set east_strip [expr {max($east_strip_min, [snap_up [expr {$group_area(east) / $fill / $core_height}] $site_width])}]
+  set west_room [snap_down [expr {$core_width - $staging_width - $east_strip - 2 * $site_width}] $site_width]
+  if {$west_width == 0.0} {
+    set west_width [expr {($group_area(west) / $fill + $west_macros) / $core_height}]
+  }
+  set west_width [expr {min($west_room, [snap_up $west_width $site_width])}]
+  if {$west_width < $pack_width} {
+    puts [format "floorplan: pass %d core %.2f x %.2f leaves the west zone %.2f um" $pass $core_width $core_height $west_room]
+    set core_height [expr {$core_height + $row_height}]
+    continue
+  }
+  set tap_area [lay_out $core_height $west_width]
+  read_rows
+  set core_box [list $zone(core_lx) $zone(core_ly) $zone(core_ux) $zone(core_uy)]
+  set west_box [list $zone(core_lx) $zone(core_ly) $zone(west_right) $zone(core_uy)]
+  set total_rows [rows_in $core_box]
+  set west_rows [rows_in $west_box]
+  set fill [expr {$target_utilization - $tap_area / $total_rows}]
+  set west_short [expr {$group_area(west) / $fill - $west_rows}]
+  set total_short [expr {$logic_area / $fill - $total_rows}]
+  puts [format "floorplan: pass %d core %.2f x %.2f, west %.2f um short by %.0f um2, all rows short by %.0f um2" \
+    $pass $zone(core_width) $zone(core_height) $west_width $west_short $total_short]
+  if {($west_short > 0 && $west_width < $west_room) || ($west_short < -$zone(core_height) && $west_width > $pack_width + $site_width)} {
+    set west_width [expr {max($pack_width, $west_width + $west_short / $zone(core_height))}]
+    continue
+  }
+  if {$total_short > 0} {
+    set core_height [expr {$zone(core_height) + $row_height}]
+    continue
+  }
+  break
+}
+if {$pass > 80} {
+  error "floorplan: no outline found that holds every zone at the target"
+}
 source $platform_dir/openRoad/make_tracks.tcl
+set core_height $zone(core_height)
+
+# regions, in microns; x snapped to sites and y to rows
+proc site_x {x} {
+  global zone site_width
+  return [expr {$zone(core_lx) + [snap_near [expr {$x - $zone(core_lx)}] $site_width]}]
+}
+proc row_y {y} {
+  global zone row_height
+  return [expr {$zone(core_ly) + [snap_near [expr {$y - $zone(core_ly)}] $row_height]}]
+}
+proc rows_in_boxes {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    set area [expr {$area + [rows_in $box]}]
+  }
+  return $area
+}
+
+# east units in a strip along the east edge
+set east_left [site_x [expr {$zone(core_ux) - $east_strip}]]
+while {[rows_in [list $east_left $zone(core_ly) $zone(core_ux) $zone(core_uy)]] < $group_area(east) / $fill} {
+  set east_left [expr {$east_left - $site_width}]
+}
+set region_boxes(east) [list [list $east_left $zone(core_ly) $zone(core_ux) $zone(core_uy)]]
+
+# bank pairs: the channel and a strip above and below the pair, each strip grown a row at a time until the pair's
+# rows hold its cells at the target
+for {set pair 0} {$pair < $zone(pairs)} {incr pair} {
+  set left [expr {$pair == 0 ? $zone(west_right) : ($zone(pair_right,[expr {$pair - 1}]) + $zone(pair_left,$pair)) / 2}]
+  set right [expr {$pair == $zone(pairs) - 1 ? $zone(staging_right) : ($zone(pair_right,$pair) + $zone(pair_left,[expr {$pair + 1}])) / 2}]
+  set left [site_x $left]
+  set right [site_x $right]
+  set need [expr {$group_area(pair$pair) / $fill}]
+  set channel [list $zone(channel_left,$pair) $zone(staging_bottom) $zone(channel_right,$pair) $zone(staging_top)]
+  set depth 0.0
+  while 1 {
+    set south [list $left [row_y [expr {$zone(staging_bottom) - $depth}]] $right $zone(staging_bottom)]
+    set north [list $left $zone(staging_top) $right [row_y [expr {$zone(staging_top) + $depth}]]]
+    set boxes [list $channel $south $north]
+    if {[rows_in_boxes $boxes] >= $need} {
+      break
+    }
+    set depth [expr {$depth + $row_height}]
+    if {$zone(staging_bottom) - $depth < $zone(core_ly)} {
+      error "floorplan: bank pair $pair does not fit beside its banks"
+    }
+  }
+  set region_boxes(pair$pair) $boxes
+  set band_south($pair) [list $left $zone(core_ly) $right [lindex $south 1]]
+  set band_north($pair) [list $left [lindex $north 3] $right $zone(core_uy)]
+}
+
+# tracker: the outer bands and the east zone less the east strip, cut along the length into slices of equal rows,
+# one a segment, with the free box at the middle of the south edge left out
+set free_need [expr {[info exists group_area(free)] ? $group_area(free) / $fill : 0.0}]
+set middle [site_x [expr {($zone(core_lx) + $zone(core_ux)) / 2}]]
+set free_left [site_x [expr {$middle - $free_box_width / 2}]]
+set free_right [site_x [expr {$middle + $free_box_width / 2}]]
+set free_height [row_y [expr {$zone(core_ly) + max(2 * $row_height, $free_need / $free_box_width)}]]
+set free_box [list $free_left $zone(core_ly) $free_right $free_height]
+set tracker_space {}
+for {set pair 0} {$pair < $zone(pairs)} {incr pair} {
+  lappend tracker_space $band_south($pair) $band_north($pair)
+}
+lappend tracker_space [list $zone(staging_right) $zone(core_ly) $east_left $zone(core_uy)]
+
+proc box_minus {box hole} {
+  lassign $box lx ly ux uy
+  lassign $hole hlx hly hux huy
+  if {$hlx >= $ux || $hux <= $lx || $hly >= $uy || $huy <= $ly} {
+    return [list $box]
+  }
+  set parts {}
+  if {$hlx > $lx} { lappend parts [list $lx $ly $hlx $uy] }
+  if {$hux < $ux} { lappend parts [list $hux $ly $ux $uy] }
+  if {$hly > $ly} { lappend parts [list [expr {max($lx, $hlx)}] $ly [expr {min($ux, $hux)}] $hly] }
+  if {$huy < $uy} { lappend parts [list [expr {max($lx, $hlx)}] $huy [expr {min($ux, $hux)}] $uy] }
+  return $parts
+}
+proc clip {boxes from to} {
+  set clipped {}
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    set lx [expr {max($lx, $from)}]
+    set ux [expr {min($ux, $to)}]
+    if {$ux > $lx} {
+      lappend clipped [list $lx $ly $ux $uy]
+    }
+  }
+  return $clipped
+}
+set spaced {}
+foreach box $tracker_space {
+  foreach part [box_minus $box $free_box] {
+    if {[lindex $part 2] > [lindex $part 0] && [lindex $part 3] > [lindex $part 1]} {
+      lappend spaced $part
+    }
+  }
+}
+set tracker_space $spaced
+
+# the length of outer band from the west end, in microns, that holds a given row area
+proc band_length {space from area} {
+  global zone site_width
+  set low $from
+  set high $zone(core_ux)
+  while {$high - $low > $site_width / 2} {
+    set cut [expr {($low + $high) / 2}]
+    if {[rows_in_boxes [clip $space $from $cut]] < $area} {
+      set low $cut
+    } else {
+      set high $cut
+    }
+  }
+  return [site_x $high]
+}
+
+# rows that the west zone still lacks, from the west ends of the outer bands
+set west_short [expr {$group_area(west) / $fill - [rows_in $west_box]}]
+set from $zone(west_right)
+set region_boxes(west) [list $west_box]
+if {$west_short > 0} {
+  set from [band_length $tracker_space $zone(west_right) $west_short]
+  set region_boxes(west) [concat [list $west_box] [clip $tracker_space $zone(west_right) $from]]
+}
+set segments [llength [lsearch -all -glob $groups segment*]]
+set tracker_start $from
+set tracker_rows [rows_in_boxes [clip $tracker_space $tracker_start $east_left]]
+for {set segment 0} {$segment < $segments} {incr segment} {
+  if {$segment == $segments - 1} {
+    set to $east_left
+  } else {
+    set to [band_length $tracker_space $tracker_start [expr {$tracker_rows * ($segment + 1) / $segments}]]
+  }
+  set region_boxes(segment$segment) [clip $tracker_space $from $to]
+  set from $to
+}
+
+# regions and groups in the database; cells outside them stay free
+set region_groups {}
+foreach group $groups {
+  if {$group eq "free"} {
+    continue
+  }
+  set region [odb::dbRegion_create $block $group]
+  $region setRegionType EXCLUSIVE
+  foreach box $region_boxes($group) {
+    lassign $box lx ly ux uy
+    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+      [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+  }
+  set db_group [odb::dbGroup_create $region $group]
+  foreach inst $group_members($group) {
+    $db_group addInst $inst
+  }
+  lappend region_groups $group
+}
 
 set core_area [expr {$zone(core_width) * $zone(core_height)}]
-set utilization [expr {($logic_area + $tap_area) / ($core_area - $macro_area)}]
+set utilization [expr {($logic_area + $tap_area) / $total_rows}]
 set report [open $build_dir/reports/floorplan.rpt w]
 puts $report [format "die_um %.3f %.3f" $zone(die_width) $zone(die_height)]
 puts $report [format "core_um %.3f %.3f" $zone(core_width) $zone(core_height)]
@@ -266,15 +595,32 @@ puts $report [format "outline_ratio %.4f" [expr {$zone(die_width) / $zone(die_he
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "cell_area_um2 %.1f" $logic_area]
 puts $report [format "tap_area_um2 %.1f" $tap_area]
+puts $report [format "row_area_um2 %.1f" $total_rows]
 puts $report [format "scan_flops %d" $flop_count]
-puts $report [format "utilization_pct %.2f" [expr {100 * $utilization}]]
-puts $report [format "west_zone_um %.3f" [expr {$zone(west_right) - $core_margin_x}]]
-puts $report [format "east_zone_um %.3f" [expr {$core_margin_x + $zone(core_width) - $zone(staging_right)}]]
-foreach unit [concat $west_units $east_units] {
-  puts $report [format "unit_area_um2 %s %.1f" $unit $unit_area($unit)]
+puts $report [format "utilization_rows_pct %.2f" [expr {100 * $utilization}]]
+puts $report [format "utilization_core_pct %.2f" [expr {100 * ($logic_area + $tap_area) / ($core_area - $macro_area)}]]
+puts $report [format "west_zone_um %.3f" [expr {$zone(west_right) - $zone(core_lx)}]]
+puts $report [format "staging_row_um %.3f" [expr {$zone(staging_right) - $zone(west_right)}]]
+puts $report [format "east_zone_um %.3f" [expr {$zone(core_ux) - $zone(staging_right)}]]
+foreach unit [lsort [array names unit_area]] {
+  if {$unit_area($unit) >= 1.0} {
+    puts $report [format "unit_area_um2 %s %.1f" $unit $unit_area($unit)]
+  }
+}
+foreach group $groups {
+  if {$group eq "free"} {
+    set rows [rows_in $free_box]
+    set boxes [list $free_box]
+  } else {
+    set rows [rows_in_boxes $region_boxes($group)]
+    set boxes $region_boxes($group)
+  }
+  puts $report [format "region %s cells_um2 %.1f rows_um2 %.1f density_pct %.1f boxes %s" $group $group_area($group) \
+    $rows [expr {100 * $group_area($group) / max($rows, 1)}] \
+    [join [lmap box $boxes { format "(%.2f %.2f %.2f %.2f)" {*}$box }] " "]]
 }
 close $report
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%% of the rows" \
   $zone(die_width) $zone(die_height) $zone(core_width) $zone(core_height) [expr {100 * $utilization}]]
 
 # soft blockages at the mouths of the bank channels, where the bands' wires turn into them

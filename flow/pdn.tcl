@@ -42,7 +42,6 @@ proc strap_offsets {count} {
   return [list $span $offsets]
 }
 lassign [strap_offsets $m9_straps_per_bump] column_span column_offsets
-lassign [strap_offsets $m8_straps_per_row] row_span row_offsets
 
 # cell rails, then M5 and M6 over the whole core and the macros
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -52,20 +51,18 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0
 
-# M9 under each rail's bump columns, M8 across under each bump row with VDD below the row's centre and VSS
-# above; a stripe's offset is its centre from the core's corner
+# M9 under each rail's bump columns; M8 across the whole height, VDD and VSS alternating, because the lateral
+# spread from columns of one rail 100 um apart sets most of the drop; a stripe's offset is its centre from the
+# core's corner
 foreach net {VDD VSS} {
   set column_x [expr {$first_x + ($net eq "VDD" ? 0 : $bump_pitch)}]
   foreach offset $column_offsets {
     add_pdn_stripe -grid core -layer M9 -nets $net -width $top_strap_width -pitch [expr {2 * $bump_pitch}] \
       -offset [expr {$column_x + $offset - $core_lx}]
   }
-  set row_shift [expr {($net eq "VDD" ? -1 : 1) * ($row_span + $top_strap_spacing) / 2}]
-  foreach offset $row_offsets {
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $top_strap_width -pitch $bump_pitch \
-      -offset [expr {$first_y + $row_shift + $offset - $core_ly}]
-  }
 }
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2 - $top_strap_width}] -offset [expr {$top_strap_spacing / 2 + $top_strap_width / 2}]
 
 # vias; above M6 the cut pitches keep the deck's via spacing
 add_pdn_connect -grid core -layers {M1 M2}

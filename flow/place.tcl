@@ -10,8 +10,27 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
-# placement
-global_placement -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global placement holds each group in its region. The regions are removed after it and their members recorded,
+# because a region with cells is closed to all others, and repair and clock buffers must go where their nets run.
+# The placer adds no buffers of its own for the same reason.
+global_placement -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed \
+  -keep_resize_below_overflow 0
+set region_names {}
+foreach region [$block getRegions] {
+  set name [$region getName]
+  lappend region_names $name
+  set boxes($name) [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set member_of($inst) $name
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -29,9 +48,7 @@ report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew c
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.rpt
 report_design_area > $reports/place_area.rpt
 
-# regions found from the staging macros: west and east zones, the bands above and below the row, the bank channels
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# zones found from the staging macros: west and east zones, the bands above and below the row, the bank channels
 set core [$block getCoreArea]
 set columns {}
 foreach inst [$block getInsts] {
@@ -119,4 +136,63 @@ foreach name $names {
   puts $report [format "%-10s %10.0f %10.0f %7.1f%%  %s" $name $rows_um2 $cells_um2 [expr {100 * $cells_um2 / max($rows_um2, 1)}] $largest]
 }
 puts $report [format "%-10s %10.0f %10.0f %7.1f%%" all $total_rows $total_cells [expr {100 * $total_cells / $total_rows}]]
+close $report
+
+# placement regions: rows in their boxes, every cell whose centre lies there, and the members placed outside
+proc overlap_area {a b} {
+  lassign $a alx aly aux auy
+  lassign $b blx bly bux buy
+  return [expr {max(0, min($aux, $bux) - max($alx, $blx)) * double(max(0, min($auy, $buy) - max($aly, $bly)))}]
+}
+set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+foreach name $region_names {
+  set rows($name) 0.0
+  foreach box $boxes($name) {
+    foreach row $row_boxes {
+      set rows($name) [expr {$rows($name) + [overlap_area $box $row]}]
+    }
+  }
+  set cells($name) 0.0
+  set members($name) 0.0
+  set outside($name) 0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found ""
+  foreach name $region_names {
+    foreach region_box $boxes($name) {
+      lassign $region_box lx ly ux uy
+      if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+        set found $name
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  if {$found ne ""} {
+    set cells($found) [expr {$cells($found) + $area}]
+  }
+  if {[info exists member_of($inst)]} {
+    set home $member_of($inst)
+    set members($home) [expr {$members($home) + $area}]
+    if {$found ne $home} {
+      incr outside($home)
+    }
+  }
+}
+set report [open $reports/place_regions.rpt w]
+puts $report [format "%-10s %10s %10s %8s %10s %8s" region row_um2 cell_um2 density member_um2 outside]
+foreach name [lsort -dictionary $region_names] {
+  puts $report [format "%-10s %10.0f %10.0f %7.1f%% %10.0f %8d" $name [expr {$rows($name) / $dbu / $dbu}] \
+    [expr {$cells($name) / $dbu / $dbu}] [expr {100 * $cells($name) / max($rows($name), 1)}] \
+    [expr {$members($name) / $dbu / $dbu}] $outside($name)]
+}
 close $report

@@ -17,14 +17,19 @@ foreach inst [$block getInsts] {
 }
 
 # SDFH has the same QN as DFFHQN with SE low, so the function keeps its polarity and each chain stage inverts.
-# SI is tied low for now, one tie cell to a group of flops next to each other in the netlist.
+# SI is tied low for now, one tie cell to a group of flops next to each other in the netlist. The scan flop takes
+# the placement region of the flop it replaces, and a tie cell that of its first flop.
 set swapped 0
 set ties 0
 foreach flop $flops {
+  set group [$flop getGroup]
   if {$swapped % $scan_tie_group == 0} {
     set tie [odb::dbInst_create $block $tie_master scan_tie_lo_$ties]
     set tie_net [odb::dbNet_create $block scan_tie_lo_$ties]
     [$tie findITerm L] connect $tie_net
+    if {$group ne "NULL"} {
+      $group addInst $tie
+    }
     incr ties
   }
   set name [$flop getName]
@@ -36,6 +41,9 @@ foreach flop $flops {
   }
   odb::dbInst_destroy $flop
   set scan_flop [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net

@@ -31,7 +31,11 @@ foreach master $macro_masters {
 }
 
 # inputs and outputs
-set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+} else {
+  set build_dir build/flow
+}
 if {[info exists ::env(FLOW_NETLIST)]} {
   set netlist $::env(FLOW_NETLIST)
 } else {
@@ -70,11 +74,21 @@ set descriptor_channel 8.0
 set intercept_channel 10.0
 set psn_channel 8.0
 set regfile_channel 6.0
-set east_zone_min 12.0
 set mouth_depth 4.0
 # units whose cells belong to the west and east zones, by instance prefix
-set west_units {u_fabric u_id_order u_intercept u_desc_table u_seq_table u_cmpl_table u_dup u_retire}
+set west_units {u_fabric u_id_order u_ingress u_intercept u_dup u_hdr_build u_desc_table u_seq_table u_cmpl_table u_retire}
 set east_units {u_csr u_tap u_mbist u_clk_div u_core_rst_sync u_regs_rst_sync}
+set east_strip_min 4.0
+# staging bank logic goes to its pair's channel and the band strips beside it, tracker segments to slices of the
+# outer bands and the east zone; cells named by neither join the region of most of their neighbours
+set bank_pattern {^u_staging[./]g_bank\\?\[([0-9]+)\\?\]}
+set segment_pattern {^u_tracker[./]g_segment\\?\[([0-9]+)\\?\]}
+set staging_prefix u_staging
+set tracker_prefix u_tracker
+set neighbour_fanout_max 24
+# the acknowledgment input register stays out of the segments, in a free box at the middle of the south edge
+set free_patterns {{^u_tracker[./]rack_}}
+set free_box_width 24.0
 set pin_pitch_tracks 2
 
 # power grid
@@ -92,7 +106,7 @@ set m7_pitch 10.8
 set top_strap_width 2.0
 set top_strap_spacing 3.0
 set m9_straps_per_bump 3
-set m8_straps_per_row 2
+set m8_pitch 10.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.114
 set cut_pitch_m8_m9 0.114

@@ -22,6 +22,9 @@ EDGE_OF_PREFIX = {
 EAST_PORTS = {"core_clk", "tck", "core_rst_n", "regs_rst_n", "regs_phase"}
 MACRO_ORIENTS = {"N", "FN"}
 UTILIZATION_TOLERANCE = 1.0
+REGION_TOLERANCE = 3.0
+# repair and legalization run after the regions are released and may push a few cells over an edge
+REGION_STRAY_SHARE = 0.01
 RATIO_TOLERANCE = 0.02
 MANUFACTURING_GRID = 0.001
 PIN_LAYERS = {"M4", "M5"}
@@ -107,6 +110,29 @@ def read_def(path):
         })
     design["pins"] = pins
 
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M):
+        rows.append(tuple(int(value) for value in match.groups()))
+    design["rows"] = rows
+
+    regions = {}
+    for statement in statements(text, "REGIONS"):
+        words = statement.split()
+        if not words or words[0] != "-":
+            continue
+        points = [int(value) for value in re.findall(r"-?\d+", statement.split("+")[0].split(None, 2)[2])]
+        regions[words[1]] = [tuple(points[index:index + 4]) for index in range(0, len(points) - 3, 4)]
+    design["regions"] = regions
+    groups = {}
+    for statement in statements(text, "GROUPS"):
+        words = statement.split()
+        if not words or words[0] != "-":
+            continue
+        region = re.search(r"\+\s+REGION\s+(\S+)", statement)
+        members = statement.split("+")[0].split()[2:]
+        groups[words[1]] = {"region": region.group(1) if region else None, "members": members}
+    design["groups"] = groups
+
     routed_layers = set()
     for statement in statements(text, "NETS"):
         routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
@@ -134,6 +160,10 @@ class Checker:
         print("%-24s %s  %s" % (name, "pass" if passed else "FAIL", detail))
         if not passed:
             self.failures += 1
+
+
+def overlap(a, b):
+    return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
 def boxes_overlap(a, b):
@@ -166,19 +196,55 @@ def main():
                  "%.4f against %.2f +- %d%% (die %.3f x %.3f um)" % (ratio, target_ratio, RATIO_TOLERANCE * 100,
                                                                      die_width, die_height))
 
-    # utilization of the scan netlist at the floorplan, taps included, over the core less the macros
+    # utilization of the scan netlist at the floorplan, taps included, over the rows that the macros' halos leave
     core_width = die_width - 2 * float(settings["core_margin_x"])
     core_height = die_height - 2 * float(settings["core_margin_y"])
+    site_width = float(settings["site_width"]) * units
+    row_height = float(settings["row_height"]) * units
+    target = 100 * float(settings["target_utilization"])
     if args.floorplan_def:
         floorplan = read_def(args.floorplan_def)
         cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
                     if c["master"] not in blocks)
-        macros = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
-                     if c["master"] in blocks)
-        utilization = 100 * cells / (core_width * core_height - macros)
-        target = 100 * float(settings["target_utilization"])
+        rows = [(x, y, x + count * site_width, y + height * row_height) for x, y, count, height in floorplan["rows"]]
+        row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows) / units / units
+        utilization = 100 * cells / row_area if row_area else 0.0
         check.report("utilization_floorplan", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                     "%.2f%% against %.0f +- %.0f" % (utilization, target, UTILIZATION_TOLERANCE))
+                     "%.2f%% of %.0f um2 of rows against %.0f +- %.0f" % (utilization, row_area, target,
+                                                                          UTILIZATION_TOLERANCE))
+
+        # placement regions: each holds its group at the target, and the placed cells of a group stay in it
+        area_of = {c["name"]: sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+                   if c["master"] not in blocks}
+        faults = []
+        for name, group in sorted(floorplan["groups"].items()):
+            boxes = floorplan["regions"].get(group["region"], [])
+            region_rows = sum(overlap(box, row) for box in boxes for row in rows) / units / units
+            cell_area = sum(area_of.get(member, 0.0) for member in group["members"])
+            density = 100 * cell_area / region_rows if region_rows else float("inf")
+            if abs(density - target) > REGION_TOLERANCE:
+                faults.append("%s %.1f%%" % (name, density))
+        check.report("region_density_floorplan", floorplan["groups"] and not faults,
+                     "%d regions; %s" % (len(floorplan["groups"]), ", ".join(faults[:4]) or
+                                         "each within %.0f +- %.0f%%" % (target, REGION_TOLERANCE)))
+
+        placed = {c["name"]: c for c in design["components"] if c["placed"]}
+        members = sum(len(group["members"]) for group in floorplan["groups"].values())
+        strays = []
+        for name, group in sorted(floorplan["groups"].items()):
+            boxes = floorplan["regions"].get(group["region"], [])
+            for member in group["members"]:
+                component = placed.get(member)
+                if component is None:
+                    continue
+                width, height = oriented_size(sizes[component["master"]], component["orient"])
+                x = component["x"] + width * units / 2
+                y = component["y"] + height * units / 2
+                if not any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes):
+                    strays.append("%s outside %s" % (member, name))
+        check.report("regions_held", floorplan["groups"] and len(strays) <= REGION_STRAY_SHARE * members,
+                     "%d of %d cells outside their regions, at most %.0f%%; %s" % (
+                         len(strays), members, 100 * REGION_STRAY_SHARE, ", ".join(strays[:2]) or "none"))
 
     # macros: placed, orientation, manufacturing grid, inside the core, no overlaps
     halo = float(settings["macro_halo"])
