@@ -1,0 +1,180 @@
+source flow/settings.tcl
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+set_thread_count $threads
+source flow/corners.tcl
+source flow/report.tcl
+
+read_db $build_dir/scan_stitch.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+# the platform prices clock wires at 51 ohm/um, M5 has 19
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the macros come off the clock before the tree, so the builder does not put them on a tree of their own
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![regexp {^[rw]?clk$} [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      lappend macro_clocks [list $pin $net]
+      $pin disconnect
+    }
+  }
+}
+
+# trees on core_clk, regs_clk below the divider's gate, and tck
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 30 -apply_ndr none
+
+# depth of each clock net above its sinks: 0 drives a register or gate, 1 drives only buffers over those
+proc net_height {net} {
+  global height_of
+  set key [$net getName]
+  if {[info exists height_of($key)]} {
+    return $height_of($key)
+  }
+  set height -1
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      set below [[$load findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        set height [expr {max($height, [net_height $below] + 1)}]
+      }
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks || $height < 0} {
+    set height 0
+  }
+  set height_of($key) $height
+  return $height
+}
+proc clock_nets_from {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      set below [[$load findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend nets {*}[clock_nets_from $below]
+      }
+    }
+  }
+  return $nets
+}
+set core_nets [clock_nets_from [[$block findBTerm core_clk] getNet]]
+
+# each macro hangs on the tree net near it whose arrival is closest to 50 ps ahead of the mean register, so
+# its clock leads the wrapper registers by structure and the data from them holds
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set macro_lead 50.0
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+puts [format "cts: mean register clock arrival %.1f ps, macro target %.1f ps" [expr {$target + $macro_lead}] $target]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set candidates {}
+foreach net $core_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+}
+# a micron of new wire is priced as a picosecond of miss
+set reach [expr {40 * $dbu}]
+foreach entry $macro_clocks {
+  lassign $entry pin old_net
+  set inst [$pin getInst]
+  set box [$inst getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set best NULL
+  set best_cost 1e18
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target) + double($distance) / $dbu}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    $pin connect $old_net
+    puts "cts: [$inst getName] kept on [$old_net getName]"
+    continue
+  }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f ps at its driver, %.1f um away" [$inst getName] [[$pin getMTerm] getName] \
+    [$best getName] $best_arrival [expr {double($best_distance) / $dbu}]]
+}
+
+# double width and spacing on the trunk, every core_clk net above the leaf level
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets 0
+foreach net $core_nets {
+  if {[net_height $net] > 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "cts: [llength $core_nets] core_clk nets, $trunk_nets on the trunk rule"
+
+# constraints again with the macros on the tree
+read_sdc $func_sdc
+estimate_parasitics -placement
+report_stage cts_tree
+
+# slew, load and the scan_en tree, then setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5 -max_passes 20
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

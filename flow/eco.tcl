@@ -1,0 +1,99 @@
+source flow/settings.tcl
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+if {[info exists ::env(ECO_FROM)]} {
+  set routed $::env(ECO_FROM)
+} else {
+  set routed $build_dir/final.odb
+}
+set_thread_count $threads
+source flow/corners.tcl
+source flow/report.tcl
+
+read_db $routed
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set block [ord::get_db_block]
+
+# timing on the routed wires, fillers out of the way of new cells
+remove_fillers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_stage eco_before
+
+# what each cell and net is now, so the wires of whatever the repair touches can be found after it
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -max_passes 5
+repair_timing -hold -hold_margin 5 -max_passes 20
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![info exists before($name)] || $before($name) ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) != [llength [$net getITerms]])} {
+    lappend touched $net
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/eco.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_stage eco

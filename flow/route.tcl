@@ -1,0 +1,30 @@
+source flow/settings.tcl
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+set_thread_count $threads
+source flow/corners.tcl
+source flow/report.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# signals on M2 to M7 and the tree on M4 to M7; M8 and M9 carry only the grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a route that ends with overflow stops the stage here, and the congestion report names the crowded gcells
+set congestion $build_dir/reports/congestion.rpt
+if {[catch {global_route -guide_file $build_dir/route.guide -congestion_report_file $congestion -verbose} message]} {
+  puts "route: global route failed: $message"
+  puts "route: crowded gcells are listed in $congestion"
+  write_db $build_dir/global_route_failed.odb
+  exit 1
+}
+
+estimate_parasitics -global_routing
+report_stage global_route
+write_db $build_dir/global_route.odb

@@ -1,0 +1,316 @@
+source flow/settings.tcl
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+set_thread_count $threads
+file mkdir $build_dir/reports
+
+read_db $build_dir/placed.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock of a net, traced back through buffers, inverters and clock gates to a port or to the divider's gate
+set regs_gate_name u_clk_div.u_gate.u_icg
+proc clock_source {net} {
+  global regs_gate_name clock_of
+  set key [$net getName]
+  if {[info exists clock_of($key)]} {
+    return $clock_of($key)
+  }
+  set source unknown
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[$driver getName] eq $regs_gate_name} {
+      set source regs_clk
+    } elseif {[string match ICG* $master]} {
+      set source [clock_source [[$driver findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set source [clock_source [[$driver findITerm A] getNet]]
+    }
+  }
+  set clock_of($key) $source
+  return $source
+}
+
+# scan flops with their centres and clocks
+set first_stage_pattern {_sync\.stage(_q|\\?\[0\\?\])\$}
+set second_stage_pattern {_sync\.(rst_out_n|stage\\?\[1\\?\])\$}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp $scan_exclude [$inst getName]]} {
+    error "scan_stitch: [$inst getName] is a scan flop inside the excluded units"
+  }
+  set box [$inst getBBox]
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock ni {core_clk regs_clk}} {
+    error "scan_stitch: [$inst getName] is clocked by $clock"
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [list $inst $x $y $clock]
+}
+set flop_count [llength $flops]
+puts "scan_stitch: $flop_count scan flops"
+
+# the second stage of each synchronizer follows its first stage on the chain, so no chain ends on a first stage
+set followers {}
+array set second_of {}
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {[regexp $second_stage_pattern $name]} {
+    regsub $second_stage_pattern $name {} stem
+    set second_of($stem) $flop
+  }
+}
+set placed_flops {}
+set first_stages {}
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {[regexp $first_stage_pattern $name]} {
+    regsub $first_stage_pattern $name {} stem
+    if {![info exists second_of($stem)]} {
+      error "scan_stitch: synchronizer first stage $name has no second stage"
+    }
+    set follower_of([[lindex $second_of($stem) 0] getName]) $flop
+    lappend first_stages $name
+  } else {
+    lappend placed_flops $flop
+  }
+}
+
+# slices of the length by count, one a chain, numbered from the west
+set placed_flops [lsort -integer -index 1 $placed_flops]
+set placed_count [llength $placed_flops]
+set band [expr {round(8 * $row_height * $dbu)}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $placed_count / $scan_chains}]
+  set last [expr {($chain + 1) * $placed_count / $scan_chains - 1}]
+  set slice [lrange $placed_flops $first $last]
+
+  # serpentine through bands of eight rows, up the slice
+  set ordered {}
+  foreach flop $slice {
+    set row_band [expr {[lindex $flop 2] / $band}]
+    set key [expr {$row_band % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
+    lappend ordered [list $row_band $key $flop]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+
+  # core_clk flops first, then regs_clk, so a chain changes clock once at most
+  set core {}
+  set regs {}
+  foreach entry $ordered {
+    set flop [lindex $entry 2]
+    set name [[lindex $flop 0] getName]
+    set stages [list $flop]
+    if {[info exists follower_of($name)]} {
+      set stages [list $follower_of($name) $flop]
+    }
+    if {[lindex $flop 3] eq "core_clk"} {
+      lappend core {*}$stages
+    } else {
+      lappend regs {*}$stages
+    }
+  }
+  set order($chain) [concat $core $regs]
+}
+
+# nets
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+proc place_near {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set old_si_nets {}
+set latches 0
+set chain_list [open $build_dir/scan_chains.txt w]
+puts $chain_list "# chain position instance in out clock inverted"
+set chain_def [open $build_dir/scan_chains.def w]
+puts $chain_def "VERSION 5.8 ;\nDESIGN $top ;\nUNITS DISTANCE MICRONS $dbu ;\n"
+puts $chain_def "SCANCHAINS $scan_chains ;"
+set lengths {}
+set hops 0.0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops_here $order($chain)
+  lappend lengths [llength $flops_here]
+
+  # scan-in buffer at the port
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$scan_in getNet]
+  set pin_box [$scan_in getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $in_net
+  set previous_net [output_net $buffer Y]
+  place_near $buffer [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
+  set previous_clock ""
+  set previous_clock_net NULL
+  set previous_x [$pin_box xMin]
+  set previous_y [$pin_box yMin]
+  set inverted 0
+
+  puts $chain_def "- chain_$chain\n  + START PIN scan_in\[$chain\]\n  + ORDERED"
+  set position 0
+  foreach flop $flops_here {
+    lassign $flop inst x y clock
+    set clock_net [[$inst findITerm CLK] getNet]
+
+    # lockup latch on the launching flop's own clock, open while it is low
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      [$latch findITerm CLK] connect $previous_clock_net
+      [$latch findITerm D] connect $previous_net
+      set previous_net [output_net $latch Q]
+      place_near $latch $previous_x $previous_y
+      puts $chain_def "    [$latch getName] ( IN D ) ( OUT Q ) ( BITS 0 )"
+      puts $chain_list "$chain $position [$latch getName] D Q $previous_clock $inverted"
+      incr latches
+    }
+
+    set scan_input [$inst findITerm SI]
+    set old [$scan_input getNet]
+    if {$old ne "NULL"} {
+      lappend old_si_nets $old
+      $scan_input disconnect
+    }
+    $scan_input connect $previous_net
+    puts $chain_def "    [$inst getName] ( IN SI ) ( OUT QN ) ( BITS 1 )"
+    puts $chain_list "$chain $position [$inst getName] SI QN $clock $inverted"
+    set hops [expr {$hops + abs($x - $previous_x) + abs($y - $previous_y)}]
+
+    # the flop holds its SI value and drives it inverted on QN
+    set inverted [expr {!$inverted}]
+    set previous_net [output_net $inst QN]
+    set previous_clock $clock
+    set previous_clock_net $clock_net
+    set previous_x $x
+    set previous_y $y
+    incr position
+  }
+
+  # the output buffer that held scan_out low now takes the last QN
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$scan_out getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set tie_net [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous_net
+    lappend old_si_nets $tie_net
+  } else {
+    if {$driver ne ""} {
+      odb::dbInst_destroy $driver
+    }
+    set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$driver findITerm A] connect $previous_net
+    [$driver findITerm Y] connect $out_net
+    set pin_box [$scan_out getBBox]
+    place_near $driver [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
+  }
+  set hops [expr {$hops + abs([[$scan_out getBBox] xMin] - $previous_x)}]
+  puts $chain_def "  + STOP PIN scan_out\[$chain\] ;"
+  set polarity [expr {$inverted ? "inverted" : "true"}]
+  puts $chain_list "# chain $chain length [llength $flops_here] inversions [llength $flops_here] scan_out $polarity"
+}
+puts $chain_def "END SCANCHAINS\n\nEND DESIGN"
+close $chain_def
+close $chain_list
+
+# tie cells and their buffers left driving nothing
+set removed 0
+set nets [lsort -unique $old_si_nets]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    foreach driver $drivers {
+      if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set upstream [$input getNet]
+        $input disconnect
+        lappend next $upstream
+      }
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  set nets [lsort -unique $next]
+}
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# the new buffers and latches go to legal sites, the rest stays near where it was
+detailed_placement
+check_placement -verbose
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+puts [format "scan_stitch: %d chains of %d to %d flops (%.2f%%), %d lockup latches, %d cells removed, %.0f um of hops" \
+  $scan_chains $shortest $longest $spread $latches $removed [expr {$hops / $dbu}]]
+set report [open $build_dir/reports/scan_stitch.rpt w]
+puts $report "scan_flops $flop_count"
+puts $report "chain_lengths $lengths"
+puts $report [format "length_spread_pct %.3f" $spread]
+puts $report "lockup_latches $latches"
+puts $report "synchronizer_first_stages $first_stages"
+puts $report "removed_tie_cells_and_buffers $removed"
+puts $report [format "chain_hops_um %.0f" [expr {$hops / $dbu}]]
+close $report
+if {$spread > 1.0} {
+  error "scan_stitch: chain lengths differ by $spread%"
+}
+
+write_db $build_dir/scan_stitch.odb
+write_def $build_dir/scan_stitch.def
