@@ -1,0 +1,11 @@
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the macros have a typical view only, so their delays get twice the derate
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}

@@ -1,0 +1,19 @@
+if {$mode eq "shift"} {
+  set scan_enable 1
+} else {
+  set scan_enable 0
+}
+
+# scan_en is 1 only while the chains shift
+set_case_analysis $scan_enable [get_ports scan_en]
+
+# test_mode is 0 in func and 1 in the three test modes. The cell may store it inverted behind QN.
+set test_mode_pin [get_pins -of_objects [get_cells {u_tap.test_mode$*}] -filter "direction == output"]
+set test_mode_level [expr {$mode eq "func" ? 0 : 1}]
+if {[string match */QN [get_full_name $test_mode_pin]]} {
+  set test_mode_level [expr {!$test_mode_level}]
+}
+
+# test_mode comes from a TAP register, so no port can hold it. The tester writes it through the TAP before a mode
+# starts and keeps it for the whole mode, so the register's output is held at that value.
+set_case_analysis $test_mode_level $test_mode_pin
