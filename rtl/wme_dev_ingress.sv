@@ -51,56 +51,53 @@ module wme_dev_ingress
   localparam int W_DEPTH = 4;
   localparam int W_PTR_W = 2;
 
-  // aw skid buffer
+  // aw input queue
+  // two entries; an entry that is free is loaded from the pins in every
+  // cycle that awready is granted, so the port valid and the intercept's
+  // ready only move pointers and counts
   logic aw_ready_reg;
   logic aw_accept;
-  logic aw_main_valid;
-  logic aw_skid_valid;
-  logic aw_main_load;
-  logic aw_skid_load;
-  logic aw_skid_valid_next;
-  logic [AW_W-1:0] aw_pins;
-  logic [AW_W-1:0] aw_main;
-  logic [AW_W-1:0] aw_skid;
+  logic aw_pop;
+  logic aw_write_ptr;
+  logic aw_read_ptr;
+  logic [1:0] aw_count;
+  logic [1:0] aw_count_next;
+  logic [AW_W-1:0] aw_queue [2];
 
   assign dev_awready = aw_ready_reg & ~test_mode;
   assign aw_accept = dev_awvalid & dev_awready;
-  assign aw_pins = {dev_awid, dev_awaddr, dev_awlen, dev_awsize, dev_awburst, dev_awcache, dev_awprot, dev_awuser};
-  assign aw_main_load = ~aw_main_valid | aw_ready;
-  assign aw_skid_load = aw_accept & ~aw_main_load;
-  assign aw_skid_valid_next = aw_skid_load | (aw_skid_valid & ~aw_main_load);
+  assign aw_pop = aw_valid & aw_ready;
+  assign aw_count_next = aw_count + 2'(aw_accept) - 2'(aw_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       aw_ready_reg <= 1'b0;
-      aw_main_valid <= 1'b0;
-      aw_skid_valid <= 1'b0;
+      aw_write_ptr <= 1'b0;
+      aw_read_ptr <= 1'b0;
+      aw_count <= '0;
     end else begin
-      aw_ready_reg <= intake_open & ~aw_skid_valid_next;
-      aw_skid_valid <= aw_skid_valid_next;
-      if (aw_main_load) begin
-        aw_main_valid <= aw_skid_valid | aw_accept;
-      end
+      aw_ready_reg <= intake_open & (aw_count_next != 2'd2);
+      aw_write_ptr <= aw_write_ptr ^ aw_accept;
+      aw_read_ptr <= aw_read_ptr ^ aw_pop;
+      aw_count <= aw_count_next;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (aw_main_load & aw_skid_valid) begin
-      aw_main <= aw_skid;
-    end else if (aw_main_load & aw_accept) begin
-      aw_main <= aw_pins;
-    end
-    if (aw_skid_load) begin
-      aw_skid <= aw_pins;
+    if (aw_ready_reg) begin
+      aw_queue[aw_write_ptr] <= {dev_awid, dev_awaddr, dev_awlen, dev_awsize, dev_awburst, dev_awcache, dev_awprot, dev_awuser};
     end
   end
 
-  assign aw_valid = aw_main_valid;
-  assign {aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_cache, aw_prot, aw_user} = aw_main;
+  assign aw_valid = aw_count != '0;
+  assign {aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_cache, aw_prot, aw_user} = aw_queue[aw_read_ptr];
 
   // w input register
   // dev_wready is granted on the occupancy of the input register and the fifo
   // one cycle earlier, so a pop by the dup returns its credit a cycle late.
+  // While it is granted the input register is empty or moves into the fifo,
+  // so it loads from the pins on the grant alone and dev_wvalid reaches no
+  // enable.
   logic w_ready_reg;
   logic w_accept;
   logic w_in_valid;
@@ -125,7 +122,7 @@ module wme_dev_ingress
   end
 
   always_ff @(posedge core_clk) begin
-    if (w_accept) begin
+    if (w_ready_reg) begin
       w_in <= {dev_wdata, dev_wstrb, dev_wlast};
     end
   end
@@ -159,54 +156,52 @@ module wme_dev_ingress
   assign w_valid = w_count != '0;
   assign {w_data, w_strb, w_last} = w_fifo[w_read_ptr];
 
-  // b output skid buffer
+  // b output queue
+  // two entries read through a mux on the registered read pointer, so that
+  // dev_bready only moves that pointer and the count
   logic b_ready_reg;
   logic b_accept;
-  logic b_main_valid;
-  logic b_skid_valid;
-  logic b_main_load;
-  logic b_skid_load;
-  logic b_skid_valid_next;
-  logic [ID_W+1:0] b_main;
-  logic [ID_W+1:0] b_skid;
+  logic b_pop;
+  logic b_write_ptr;
+  logic b_read_ptr;
+  logic [1:0] b_count;
+  logic [1:0] b_count_next;
+  logic b_out_valid;
+  logic [ID_W+1:0] b_queue [2];
 
   assign b_ready = b_ready_reg;
   assign b_accept = b_valid & b_ready_reg;
-  assign b_main_load = ~b_main_valid | (dev_bvalid & dev_bready);
-  assign b_skid_load = b_accept & ~b_main_load;
-  assign b_skid_valid_next = b_skid_load | (b_skid_valid & ~b_main_load);
+  assign b_pop = dev_bvalid & dev_bready;
+  assign b_count_next = b_count + 2'(b_accept) - 2'(b_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       b_ready_reg <= 1'b0;
-      b_main_valid <= 1'b0;
-      b_skid_valid <= 1'b0;
+      b_write_ptr <= 1'b0;
+      b_read_ptr <= 1'b0;
+      b_count <= '0;
+      b_out_valid <= 1'b0;
     end else begin
-      b_ready_reg <= ~b_skid_valid_next;
-      b_skid_valid <= b_skid_valid_next;
-      if (b_main_load) begin
-        b_main_valid <= b_skid_valid | b_accept;
-      end
+      b_ready_reg <= b_count_next != 2'd2;
+      b_write_ptr <= b_write_ptr ^ b_accept;
+      b_read_ptr <= b_read_ptr ^ b_pop;
+      b_count <= b_count_next;
+      b_out_valid <= b_count_next != '0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (b_main_load & b_skid_valid) begin
-      b_main <= b_skid;
-    end else if (b_main_load & b_accept) begin
-      b_main <= {b_id, b_resp};
-    end
-    if (b_skid_load) begin
-      b_skid <= {b_id, b_resp};
+    if (b_accept) begin
+      b_queue[b_write_ptr] <= {b_id, b_resp};
     end
   end
 
-  assign dev_bvalid = b_main_valid & ~test_mode;
-  assign {dev_bid, dev_bresp} = b_main;
+  assign dev_bvalid = b_out_valid & ~test_mode;
+  assign {dev_bid, dev_bresp} = b_queue[b_read_ptr];
 
   // idle
   // the cycle after intake_open falls still shows a registered awready, so
   // the port does not count as idle until that grant has expired.
-  assign idle = ~aw_main_valid & ~aw_skid_valid & ~w_in_valid & (w_count == '0) & ~b_main_valid & ~b_skid_valid & ~(aw_ready_reg & ~intake_open);
+  assign idle = (aw_count == '0) & ~w_in_valid & (w_count == '0) & (b_count == '0) & ~(aw_ready_reg & ~intake_open);
 
 endmodule

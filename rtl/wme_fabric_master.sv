@@ -46,27 +46,23 @@ module wme_fabric_master
 
   localparam int AW_W = ID_W + ADDR_W + LEN_W + 3 + 2 + 4 + 3 + FN_W;
   localparam int W_W = DATA_W + STRB_W + 1;
-  localparam int AW_DEPTH = 2;
+  localparam int W_SLICES = 9;
+  localparam int W_SLICE_W = 65;
 
   // aw queue
-  // two queue entries behind the output register; aw_ready counts all three,
-  // which is exact because allocations never come in consecutive cycles.
-  logic [AW_W-1:0] aw_queue [AW_DEPTH];
+  // two entries read through a mux on the registered read pointer, so that
+  // mem_awready only moves that pointer and the count
+  logic [AW_W-1:0] aw_queue [2];
   logic aw_write_ptr;
   logic aw_read_ptr;
   logic [1:0] aw_count;
+  logic [1:0] aw_count_next;
   logic aw_out_valid;
-  logic [AW_W-1:0] aw_out;
-  logic aw_out_load;
-  logic aw_bypass;
   logic aw_pop;
-  logic aw_enqueue;
 
-  assign aw_out_load = ~aw_out_valid | (mem_awvalid & mem_awready);
-  assign aw_bypass = aw_out_load & aw_push & (aw_count == '0);
-  assign aw_pop = aw_out_load & (aw_count != '0);
-  assign aw_enqueue = aw_push & ~aw_bypass;
-  assign aw_ready = (aw_count + 2'(aw_out_valid)) != 2'(AW_DEPTH + 1);
+  assign aw_pop = mem_awvalid & mem_awready;
+  assign aw_count_next = aw_count + 2'(aw_push) - 2'(aw_pop);
+  assign aw_ready = aw_count != 2'd2;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -75,75 +71,76 @@ module wme_fabric_master
       aw_count <= '0;
       aw_out_valid <= 1'b0;
     end else begin
-      aw_write_ptr <= aw_write_ptr ^ aw_enqueue;
+      aw_write_ptr <= aw_write_ptr ^ aw_push;
       aw_read_ptr <= aw_read_ptr ^ aw_pop;
-      aw_count <= aw_count + 2'(aw_enqueue) - 2'(aw_pop);
-      if (aw_out_load) begin
-        aw_out_valid <= aw_pop | aw_bypass;
-      end
+      aw_count <= aw_count_next;
+      aw_out_valid <= aw_count_next != '0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (aw_enqueue) begin
+    if (aw_push) begin
       aw_queue[aw_write_ptr] <= {aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_cache, aw_prot, aw_user};
-    end
-    if (aw_pop) begin
-      aw_out <= aw_queue[aw_read_ptr];
-    end else if (aw_bypass) begin
-      aw_out <= {aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_cache, aw_prot, aw_user};
     end
   end
 
   assign mem_awvalid = aw_out_valid & ~test_mode;
-  assign {mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst, mem_awcache, mem_awprot, mem_awuser} = aw_out;
+  assign {mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst, mem_awcache, mem_awprot, mem_awuser} = aw_queue[aw_read_ptr];
 
-  // w skid buffer
+  // w queue
+  // the same two-entry form; w_ready is granted while an entry is free after
+  // this cycle, so one beat a cycle passes with one entry in use
+  logic [W_W-1:0] w_queue [2];
+  logic w_write_ptr;
+  logic [W_SLICES-1:0] w_read_sel;
+  logic [1:0] w_count;
+  logic [1:0] w_count_next;
+  logic w_out_valid;
   logic w_ready_reg;
   logic w_accept;
-  logic w_main_valid;
-  logic w_skid_valid;
-  logic w_main_load;
-  logic w_skid_load;
-  logic w_skid_valid_next;
-  logic [W_W-1:0] w_main;
-  logic [W_W-1:0] w_skid;
+  logic w_pop;
 
   assign w_ready = w_ready_reg;
   assign w_accept = w_valid & w_ready_reg;
-  assign w_main_load = ~w_main_valid | (mem_wvalid & mem_wready);
-  assign w_skid_load = w_accept & ~w_main_load;
-  assign w_skid_valid_next = w_skid_load | (w_skid_valid & ~w_main_load);
+  assign w_pop = mem_wvalid & mem_wready;
+  assign w_count_next = w_count + 2'(w_accept) - 2'(w_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      w_write_ptr <= 1'b0;
+      w_read_sel <= '0;
+      w_count <= '0;
+      w_out_valid <= 1'b0;
       w_ready_reg <= 1'b0;
-      w_main_valid <= 1'b0;
-      w_skid_valid <= 1'b0;
     end else begin
-      w_ready_reg <= ~w_skid_valid_next;
-      w_skid_valid <= w_skid_valid_next;
-      if (w_main_load) begin
-        w_main_valid <= w_skid_valid | w_accept;
-      end
+      w_write_ptr <= w_write_ptr ^ w_accept;
+      w_read_sel <= w_read_sel ^ {W_SLICES{w_pop}};
+      w_count <= w_count_next;
+      w_out_valid <= w_count_next != '0;
+      w_ready_reg <= w_count_next != 2'd2;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (w_main_load & w_skid_valid) begin
-      w_main <= w_skid;
-    end else if (w_main_load & w_accept) begin
-      w_main <= {w_data, w_strb, w_last};
-    end
-    if (w_skid_load) begin
-      w_skid <= {w_data, w_strb, w_last};
+    if (w_accept) begin
+      w_queue[w_write_ptr] <= {w_data, w_strb, w_last};
     end
   end
 
-  assign mem_wvalid = w_main_valid & ~test_mode;
-  assign {mem_wdata, mem_wstrb, mem_wlast} = w_main;
+  assign mem_wvalid = w_out_valid & ~test_mode;
+
+  // the read pointer is kept once per slice of 65 bits to split its fanout
+  logic [W_W-1:0] w_out;
+
+  for (genvar i = 0; i < W_W; i++) begin : g_w_out
+    assign w_out[i] = w_queue[w_read_sel[i / W_SLICE_W]][i];
+  end
+
+  assign {mem_wdata, mem_wstrb, mem_wlast} = w_out;
 
   // b input register
+  // the id and response load in every cycle, so the pins reach these flops
+  // without an enable
   logic b_ready_reg;
 
   assign mem_bready = b_ready_reg & ~test_mode;
@@ -159,13 +156,11 @@ module wme_fabric_master
   end
 
   always_ff @(posedge core_clk) begin
-    if (mem_bvalid & mem_bready) begin
-      fb_id <= mem_bid;
-      fb_resp <= mem_bresp;
-    end
+    fb_id <= mem_bid;
+    fb_resp <= mem_bresp;
   end
 
   // idle
-  assign idle = (aw_count == '0) & ~aw_out_valid & ~w_main_valid & ~w_skid_valid & ~fb_valid;
+  assign idle = (aw_count == '0) & (w_count == '0) & ~fb_valid;
 
 endmodule

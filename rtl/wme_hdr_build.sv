@@ -31,6 +31,9 @@ module wme_hdr_build
 );
 
   localparam int HEADERS = 8;
+  localparam int OUT_W = DATA_W + STRB_W + HDR_W + 3 + 2 + 2;
+  localparam int OUT_SLICES = 12;
+  localparam int OUT_SLICE_W = 64;
 
   // header queue
   logic [HDR_W-1:0] queue_hdr [HEADERS];
@@ -77,7 +80,6 @@ module wme_hdr_build
   logic first_beat;
   logic last_beat;
 
-  assign st_fire = st_valid & st_ready;
   assign first_beat = (beat_count == '0);
   assign last_beat = (beat_count == queue_len[queue_rd_ptr]);
   assign queue_pop = st_fire & last_beat;
@@ -94,106 +96,56 @@ module wme_hdr_build
     end
   end
 
-  // skid buffer
-  logic skid_valid;
-  logic [DATA_W-1:0] skid_data;
-  logic [STRB_W-1:0] skid_strb;
-  logic [HDR_W-1:0] skid_hdr;
-  logic [2:0] skid_size;
-  logic [1:0] skid_burst;
-  logic skid_sop;
-  logic skid_eop;
+  // output queue
+  // two entries read through a mux on the registered read pointer, so that
+  // mir_ready only moves that pointer and the count. Every beat carries the
+  // header fields of its write, so they stay in place through the write as
+  // both entries alternate.
+  logic out_write_ptr;
+  logic [OUT_SLICES-1:0] out_read_sel;
+  logic [1:0] out_count;
+  logic [1:0] out_count_next;
   logic out_valid;
-  logic out_load;
-  logic skid_load;
+  logic out_pop;
+  logic st_ready_reg;
+  logic [OUT_W-1:0] out_entry [2];
+  logic [OUT_W-1:0] out_word;
 
-  // ready comes from a register, so mir_ready only reaches load enables
-  assign st_ready = !skid_valid;
-  assign out_load = mir_ready | !out_valid;
-  assign skid_load = st_fire & !out_load;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-    end else if (out_load) begin
-      skid_valid <= 1'b0;
-    end else if (st_fire) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (skid_load) begin
-      skid_data <= st_data;
-      skid_strb <= st_strb;
-      skid_sop <= first_beat;
-      skid_eop <= last_beat;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (skid_load && first_beat) begin
-      skid_hdr <= queue_hdr[queue_rd_ptr];
-      skid_size <= queue_size[queue_rd_ptr];
-      skid_burst <= queue_burst[queue_rd_ptr];
-    end
-  end
-
-  // output registers
-  logic out_take_skid;
-  logic out_take_stream;
-  logic out_beat;
-  logic [DATA_W-1:0] out_data;
-  logic [STRB_W-1:0] out_strb;
-  logic [HDR_W-1:0] out_hdr;
-  logic [2:0] out_size;
-  logic [1:0] out_burst;
-  logic out_sop;
-  logic out_eop;
-
-  assign out_take_skid = out_load & skid_valid;
-  assign out_take_stream = out_load & !skid_valid & st_valid;
-  assign out_beat = out_take_skid | out_take_stream;
+  assign st_ready = st_ready_reg;
+  assign st_fire = st_valid & st_ready_reg;
+  assign out_pop = mir_valid & mir_ready;
+  assign out_count_next = out_count + 2'(st_fire) - 2'(out_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      out_write_ptr <= 1'b0;
+      out_read_sel <= '0;
+      out_count <= '0;
       out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= skid_valid | st_valid;
+      st_ready_reg <= 1'b0;
+    end else begin
+      out_write_ptr <= out_write_ptr ^ st_fire;
+      out_read_sel <= out_read_sel ^ {OUT_SLICES{out_pop}};
+      out_count <= out_count_next;
+      out_valid <= out_count_next != '0;
+      st_ready_reg <= out_count_next != 2'd2;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (out_beat) begin
-      out_data <= skid_valid ? skid_data : st_data;
-      out_strb <= skid_valid ? skid_strb : st_strb;
-      out_sop <= skid_valid ? skid_sop : first_beat;
-      out_eop <= skid_valid ? skid_eop : last_beat;
+    if (st_fire) begin
+      out_entry[out_write_ptr] <= {st_data, st_strb, queue_hdr[queue_rd_ptr], queue_size[queue_rd_ptr], queue_burst[queue_rd_ptr], first_beat, last_beat};
     end
   end
 
-  // header fields load only with the first beat of a write and hold through the rest
-  always_ff @(posedge core_clk) begin
-    if (out_take_skid && skid_sop) begin
-      out_hdr <= skid_hdr;
-      out_size <= skid_size;
-      out_burst <= skid_burst;
-    end else if (out_take_stream && first_beat) begin
-      out_hdr <= queue_hdr[queue_rd_ptr];
-      out_size <= queue_size[queue_rd_ptr];
-      out_burst <= queue_burst[queue_rd_ptr];
-    end
+  // the read pointer is kept once per slice of 64 bits to split its fanout
+  for (genvar i = 0; i < OUT_W; i++) begin : g_out
+    assign out_word[i] = out_entry[out_read_sel[i / OUT_SLICE_W]][i];
   end
 
   assign mir_valid = out_valid & !test_mode;
-  assign mir_data = out_data;
-  assign mir_strb = out_strb;
-  assign mir_hdr = out_hdr;
-  assign mir_size = out_size;
-  assign mir_burst = out_burst;
-  assign mir_sop = out_sop;
-  assign mir_eop = out_eop;
+  assign {mir_data, mir_strb, mir_hdr, mir_size, mir_burst, mir_sop, mir_eop} = out_word;
 
-  assign idle = (queue_count == '0) & !out_valid & !skid_valid;
+  assign idle = (queue_count == '0) & (out_count == '0);
 
 endmodule

@@ -23,45 +23,85 @@ module wme_id_order
   logic [TAG_W-1:0] head_q [IDS];
   logic [TAG_W-1:0] tail_q [IDS];
   logic [TAG_W-1:0] next_q [ENTRIES];
+  logic [ENTRIES-1:0] linked_q;
 
-  // pop by fabric b
-  logic pop_listed;
-  logic pop_last;
-  logic [TAG_W-1:0] pop_head;
-  logic [TAG_W-1:0] pop_next;
+  // pops and pushes are registered and change the lists one cycle later
+  logic pop_valid_q;
+  logic [ID_W-1:0] pop_id_q;
+  logic [TAG_W-1:0] pop_tag_q;
+  logic push_valid_q;
+  logic [ID_W-1:0] push_id_q;
+  logic [TAG_W-1:0] push_tag_q;
+  logic [TAG_W-1:0] push_tail_q;
 
-  assign pop_listed = listed_q[fb_id];
-  assign pop_head = head_q[fb_id];
-  assign pop_last = pop_head == tail_q[fb_id];
-
-  // and-or select, so that a tag past the last entry reads zero
-  always_comb begin
-    pop_next = '0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      pop_next = pop_next | (next_q[j] & {TAG_W{pop_head == TAG_W'(j)}});
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pop_valid_q <= 1'b0;
+      push_valid_q <= 1'b0;
+    end else begin
+      pop_valid_q <= lb_valid;
+      push_valid_q <= push_valid;
     end
   end
 
-  assign lb_valid = fb_valid & pop_listed;
-  assign lb_tag = pop_head;
+  // the tail is read in the cycle of the push, where it is already final
+  // because pushes never come in consecutive cycles
+  always_ff @(posedge core_clk) begin
+    pop_id_q <= fb_id;
+    pop_tag_q <= lb_tag;
+    push_id_q <= push_id;
+    push_tag_q <= push_tag;
+    push_tail_q <= tail_q[push_id];
+  end
+
+  // link of the registered pop, and-or select so that a tag past the last entry reads zero
+  logic [TAG_W-1:0] popped_next;
+  logic popped_last;
+
+  always_comb begin
+    popped_next = '0;
+    popped_last = 1'b1;
+    for (int j = 0; j < ENTRIES; j++) begin
+      popped_next = popped_next | (next_q[j] & {TAG_W{pop_tag_q == TAG_W'(j)}});
+      popped_last = popped_last & ~(linked_q[j] & (pop_tag_q == TAG_W'(j)));
+    end
+  end
+
+  // lookup by fabric b
+  // a b of the id popped in the previous cycle finds its head in the link of
+  // that pop, which the head table only holds from the next cycle on. The
+  // registered push is not seen here: the fabric returns no b within three
+  // cycles of the allocation, and a push only moves a tail or fills an empty
+  // list.
+  logic repeat_id;
+  logic found;
+
+  assign repeat_id = pop_valid_q & (fb_id == pop_id_q);
+  assign found = repeat_id ? ~popped_last : listed_q[fb_id];
+  assign lb_valid = fb_valid & found;
+  assign lb_tag = repeat_id ? popped_next : head_q[fb_id];
   assign lb_resp = fb_resp;
-  assign ev_unexpected = fb_valid & ~pop_listed;
+  assign ev_unexpected = fb_valid & ~found;
 
-  // push at allocation
-  logic push_listed;
-  logic [TAG_W-1:0] push_tail;
+  // list update
+  // a pop of a list that a push of the same cycle refills leaves the pushed
+  // tag at the head; the choice is made once, ahead of the head table
+  logic link;
+  logic refill;
+  logic [TAG_W-1:0] pop_head;
 
-  assign push_listed = listed_q[push_id];
-  assign push_tail = tail_q[push_id];
+  assign link = push_valid_q & listed_q[push_id_q];
+  assign refill = push_valid_q & (push_id_q == pop_id_q) & popped_last;
+  assign pop_head = refill ? push_tag_q : popped_next;
 
   for (genvar k = 0; k < IDS; k++) begin : g_list
     logic push_here;
     logic pop_here;
     logic drained;
 
-    assign push_here = push_valid & (push_id == ID_W'(k));
-    assign pop_here = lb_valid & (fb_id == ID_W'(k));
-    assign drained = pop_here & pop_last;
+    assign push_here = push_valid_q & (push_id_q == ID_W'(k));
+    assign pop_here = pop_valid_q & (pop_id_q == ID_W'(k));
+    assign drained = pop_here & popped_last;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -71,27 +111,42 @@ module wme_id_order
       end
     end
 
-    // a push into a list that is empty, or emptied by a pop in this cycle, starts the list afresh
+    // a push into an empty list starts it afresh; a popped list is never empty here
     always_ff @(posedge core_clk) begin
-      if (push_here & (~listed_q[k] | drained)) begin
-        head_q[k] <= push_tag;
+      if (push_here & ~listed_q[k]) begin
+        head_q[k] <= push_tag_q;
       end else if (pop_here) begin
-        head_q[k] <= pop_next;
+        head_q[k] <= pop_head;
       end
     end
 
     always_ff @(posedge core_clk) begin
       if (push_here) begin
-        tail_q[k] <= push_tag;
+        tail_q[k] <= push_tag_q;
       end
     end
   end
 
-  // the tail of an empty list is stale and may name a tag now linked into another list
+  assert property (@(posedge core_clk) disable iff (!rst_n) pop_valid_q |-> listed_q[pop_id_q]);
+
+  // a tag is the last of its list while nothing is linked behind it. The tail
+  // of an empty list is stale and may name a tag now linked into another list.
   for (genvar j = 0; j < ENTRIES; j++) begin : g_link
+    logic link_here;
+
+    assign link_here = link & (push_tail_q == TAG_W'(j));
+
     always_ff @(posedge core_clk) begin
-      if (push_valid & push_listed & (push_tail == TAG_W'(j))) begin
-        next_q[j] <= push_tag;
+      if (link_here) begin
+        next_q[j] <= push_tag_q;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (link_here) begin
+        linked_q[j] <= 1'b1;
+      end else if (push_valid_q & (push_tag_q == TAG_W'(j))) begin
+        linked_q[j] <= 1'b0;
       end
     end
   end

@@ -78,6 +78,7 @@ module wme_intercept
 
   logic [SLOT_W-1:0] tail;
   logic [SLOT_W-1:0] head;
+  logic [SLOT_W-1:0] head_data;
   logic [SLOT_W-1:0] head_plus_one;
   logic [SLOT_W-1:0] tail_plus_one;
   logic [SLOT_W:0] count;
@@ -94,9 +95,10 @@ module wme_intercept
   logic intake_phase;
   logic hold_taken;
   logic accept;
+  logic grant;
 
   assign accept = aw_valid & aw_ready;
-  assign count_next = count + (SLOT_W + 1)'(accept) - (SLOT_W + 1)'(alloc_valid);
+  assign count_next = count + (SLOT_W + 1)'(accept) - (SLOT_W + 1)'(grant);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -108,7 +110,7 @@ module wme_intercept
     end else begin
       intake_phase <= ~intake_phase;
       hold_taken <= ps_hold & (hold_taken | ~intake_phase);
-      aw_ready <= ~intake_phase & (count_next != (SLOT_W + 1)'(SLOTS)) & ~(ps_hold & ~hold_taken);
+      aw_ready <= ~intake_phase & ((count + (SLOT_W + 1)'(accept)) != (SLOT_W + 1)'(SLOTS)) & ~(ps_hold & ~hold_taken);
       count <= count_next;
       if (accept) begin
         tail <= tail_plus_one;
@@ -210,10 +212,32 @@ module wme_intercept
   assign ps_rd_valid = class_valid & class_mirror;
   assign ps_rd_qp = class_qp;
 
+  // the remote address sum has a stage of its own before it reaches the slot
+  logic raddr_valid;
+  logic [SLOT_W-1:0] raddr_slot;
+  logic [ADDR_W-1:0] raddr_sum;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      raddr_valid <= 1'b0;
+    end else begin
+      raddr_valid <= class_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (class_valid) begin
+      raddr_slot <= class_slot;
+      raddr_sum <= class_rbase + class_offset;
+    end
+    if (raddr_valid) begin
+      slot_raddr[raddr_slot] <= raddr_sum;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (class_valid) begin
       slot_mirror[class_slot] <= class_mirror;
-      slot_raddr[class_slot] <= class_rbase + class_offset;
     end
     if (ps_rd_valid) begin
       psn_slot[0] <= class_slot;
@@ -291,53 +315,71 @@ module wme_intercept
   end
 
   // allocation
-  // the tracker answers for allocations up to the cycle before the query,
-  // the last-allocation register for the two cycles after it. Allocations
-  // never come in consecutive cycles, so only the one two cycles back needs
-  // the compare.
-  logic [1:0] alloc_age;
+  // the grant is decided from the head slot and registered into the alloc
+  // outputs, so every receiver sees the pulse and its fields from flops. The
+  // readies of the grant cycle still hold in the pulse cycle, since no other
+  // pulse comes between them. The tracker answers a query for pulses up to
+  // the cycle before it, which leaves the pulse of a grant two or three
+  // cycles back to the last-grant register. A grant in the previous cycle
+  // blocks this one, so pulses never come in consecutive cycles.
+  logic [2:0] grant_age;
   logic [PAGE_HASH_W-1:0] last_page;
   logic [ID_W-1:0] last_id;
+  logic [PAGE_HASH_W-1:0] head_page;
+  logic head_mirror;
   logic own_hit;
   logic hazard_clear;
   logic mirror_ready;
 
-  assign alloc_id = slot_id[head];
-  assign alloc_addr = slot_addr[head];
-  assign alloc_len = slot_len[head];
-  assign alloc_size = slot_size[head];
-  assign alloc_burst = slot_burst[head];
-  assign alloc_cache = slot_cache[head];
-  assign alloc_prot = slot_prot[head];
-  assign alloc_fn = slot_fn[head];
-  assign alloc_mirror = slot_mirror[head];
-  assign alloc_qp = slot_qp[head];
-  assign alloc_psn = slot_psn[head];
-  assign alloc_raddr = slot_raddr[head];
-  assign alloc_key = slot_key[head];
-  assign alloc_tag = trk_tag;
-
-  assign own_hit = alloc_age[1] & (last_page == alloc_addr[PAGE_LSB +: PAGE_HASH_W]) & (last_id != alloc_id);
+  assign head_page = slot_addr[head][PAGE_LSB +: PAGE_HASH_W];
+  assign head_mirror = slot_mirror[head];
+  assign own_hit = (grant_age[1] | grant_age[2]) & (last_page == head_page) & (last_id != slot_id[head]);
   assign hazard_clear = decide & ~hz_hit & ~own_hit;
-  assign mirror_ready = hq_ready & (ring_free > (RING_W + 1)'(alloc_len)) & hazard_clear;
-  assign alloc_valid = slot_ready[head] & ~alloc_age[0] & trk_ready & fab_aw_ready & route_ready & (~alloc_mirror | mirror_ready);
+  assign mirror_ready = hq_ready & (ring_free > (RING_W + 1)'(slot_len[head])) & hazard_clear;
+  assign grant = slot_ready[head] & ~grant_age[0] & trk_ready & fab_aw_ready & route_ready & (~head_mirror | mirror_ready);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head <= '0;
-      alloc_age <= '0;
+      head_data <= '0;
+      grant_age <= '0;
     end else begin
-      alloc_age <= {alloc_age[0], alloc_valid};
-      if (alloc_valid) begin
+      grant_age <= {grant_age[1:0], grant};
+      if (grant) begin
         head <= head_plus_one;
+        head_data <= head_plus_one;
       end
     end
   end
 
+  assign alloc_valid = grant_age[0];
+  assign alloc_tag = trk_tag;
+
   always_ff @(posedge core_clk) begin
-    if (alloc_valid) begin
-      last_page <= alloc_addr[PAGE_LSB +: PAGE_HASH_W];
-      last_id <= alloc_id;
+    if (grant) begin
+      last_page <= head_page;
+      last_id <= slot_id[head];
+    end
+  end
+
+  // the head slot is copied in every cycle without a pulse, through its own
+  // copy of the head pointer because of the width of the select. A grant
+  // cycle never has a pulse, so the copy made in it holds through its pulse.
+  always_ff @(posedge core_clk) begin
+    if (!alloc_valid) begin
+      alloc_id <= slot_id[head_data];
+      alloc_addr <= slot_addr[head_data];
+      alloc_len <= slot_len[head_data];
+      alloc_size <= slot_size[head_data];
+      alloc_burst <= slot_burst[head_data];
+      alloc_cache <= slot_cache[head_data];
+      alloc_prot <= slot_prot[head_data];
+      alloc_fn <= slot_fn[head_data];
+      alloc_mirror <= slot_mirror[head_data];
+      alloc_qp <= slot_qp[head_data];
+      alloc_psn <= slot_psn[head_data];
+      alloc_raddr <= slot_raddr[head_data];
+      alloc_key <= slot_key[head_data];
     end
   end
 
@@ -348,7 +390,7 @@ module wme_intercept
       slot_ready <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (alloc_valid & (head == SLOT_W'(i))) begin
+        if (grant & (head == SLOT_W'(i))) begin
           slot_ready[i] <= 1'b0;
         end else if (class_valid & ~class_mirror & (class_slot == SLOT_W'(i))) begin
           slot_ready[i] <= 1'b1;
@@ -359,6 +401,6 @@ module wme_intercept
     end
   end
 
-  assign idle = count == '0;
+  assign idle = (count == '0) & ~alloc_valid;
 
 endmodule

@@ -45,7 +45,7 @@ module wme_retire
   logic [TAG_W:0] pending_q;
   logic [SLOT_W:0] credit_q;
   logic [TAG_W-1:0] fetch_tag_q;
-  logic [2:0] read_valid_q;
+  logic [3:0] read_valid_q;
   logic fetch;
 
   assign fetch = (pending_q != '0) & (credit_q != (SLOT_W + 1)'(DEPTH));
@@ -59,7 +59,7 @@ module wme_retire
     end else begin
       pending_q <= pending_q + (TAG_W + 1)'(alloc_valid) - (TAG_W + 1)'(fetch);
       credit_q <= credit_q + (SLOT_W + 1)'(fetch) - (SLOT_W + 1)'(fire);
-      read_valid_q <= {read_valid_q[1:0], fetch};
+      read_valid_q <= {read_valid_q[2:0], fetch};
       if (fetch) begin
         fetch_tag_q <= (fetch_tag_q == LAST_TAG) ? '0 : fetch_tag_q + 1'b1;
       end
@@ -70,17 +70,21 @@ module wme_retire
   assign cr_raddr = fetch_tag_q;
 
   // returned records
+  // the id of a returned record is registered before it is stored, because
+  // the completion table's bank select reaches it late
+  logic [ID_W-1:0] record_return_q;
   logic [ID_W-1:0] record_id_q [DEPTH];
   logic [SLOT_W-1:0] write_slot_q;
   logic [SLOT_W-1:0] read_slot_q;
   logic [SLOT_W:0] held_q;
   logic record_in;
 
-  assign record_in = read_valid_q[2];
+  assign record_in = read_valid_q[3];
 
   always_ff @(posedge core_clk) begin
+    record_return_q <= cr_rdata[CMPL_ID_LSB +: ID_W];
     if (record_in) begin
-      record_id_q[write_slot_q] <= cr_rdata[CMPL_ID_LSB +: ID_W];
+      record_id_q[write_slot_q] <= record_return_q;
     end
   end
 
@@ -96,16 +100,18 @@ module wme_retire
     end
   end
 
-  // b response for the head, and-or select so that a tag past the last entry reads zero
+  // b response for the head
+  // the head is also kept one-hot, so that its done bit and response are an
+  // and-or of registered bits with no decoder in front
+  logic [ENTRIES-1:0] head_onehot;
   logic head_done;
   logic [1:0] head_resp;
 
   always_comb begin
-    head_done = 1'b0;
+    head_done = |(done_q & head_onehot);
     head_resp = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_done = head_done | (done_q[i] & (head_q == TAG_W'(i)));
-      head_resp = head_resp | (resp[2*i +: 2] & {2{head_q == TAG_W'(i)}});
+      head_resp = head_resp | (resp[2*i +: 2] & {2{head_onehot[i]}});
     end
   end
 
@@ -117,8 +123,10 @@ module wme_retire
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_q <= '0;
+      head_onehot <= ENTRIES'(1);
     end else if (fire) begin
       head_q <= (head_q == LAST_TAG) ? '0 : head_q + 1'b1;
+      head_onehot <= {head_onehot[ENTRIES-2:0], head_onehot[ENTRIES-1]};
     end
   end
 

@@ -53,7 +53,21 @@ module wme_staging
   // every beat of a reservation has left once the whole ring is free again
   assign idle = (ring_free == (RING_W+1)'(RING_BEATS));
 
+  // write pointer and write broadcast register
+  logic [RING_W:0] write_ptr;
+  logic [BANKS-1:0] write_sel;
+  logic [RING_W-1:0] write_slot;
+  logic [DATA_W-1:0] write_data;
+  logic [STRB_W-1:0] write_strb;
+  logic write_full;
+  logic write_held;
+
   // strobe store
+  // the flag and the partial strobes are stored from the write broadcast
+  // register one cycle after the handshake, so the and of the 64 strobes
+  // reaches only that register. A full strobe fifo holds back every beat,
+  // not only partial ones, and stops one entry early for the push still in
+  // the register.
   logic beat_full [RING_BEATS];
   logic [STRB_W-1:0] partial_strb [PARTIALS];
   logic [3:0] partial_wr_ptr;
@@ -64,15 +78,16 @@ module wme_staging
   logic partial_stop;
 
   assign sw_full = &sw_strb;
-  assign partial_stop = (partial_count == 5'(PARTIALS));
-  assign sw_ready = !(partial_stop && !sw_full);
+  assign partial_stop = partial_count >= 5'(PARTIALS - 1);
+  assign sw_ready = !partial_stop;
   assign sw_fire = sw_valid & sw_ready;
-  assign partial_push = sw_fire & !sw_full;
+  assign write_held = |write_sel;
+  assign partial_push = write_held & !write_full;
   assign partial_pop = st_fire & !st_full;
 
   always_ff @(posedge core_clk) begin
     if (partial_push) begin
-      partial_strb[partial_wr_ptr] <= sw_strb;
+      partial_strb[partial_wr_ptr] <= write_strb;
     end
   end
 
@@ -92,17 +107,18 @@ module wme_staging
     end
   end
 
-  // write pointer and write broadcast register
-  logic [RING_W:0] write_ptr;
-  logic [BANKS-1:0] write_sel;
-  logic [WORD_W-1:0] write_word;
-  logic [DATA_W-1:0] write_data;
+  always_ff @(posedge core_clk) begin
+    if (write_held) begin
+      beat_full[write_slot] <= write_full;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (sw_fire) begin
-      beat_full[write_ptr[RING_W-1:0]] <= sw_full;
-      write_word <= write_ptr[RING_W-1:3];
+      write_slot <= write_ptr[RING_W-1:0];
       write_data <= sw_data;
+      write_strb <= sw_strb;
+      write_full <= sw_full;
     end
   end
 
@@ -128,7 +144,8 @@ module wme_staging
   logic read_room;
   logic read_issue;
   logic [3:0] return_valid;
-  logic [3:0] return_full;
+  logic [RING_W-1:0] issue_slot;
+  logic [2:0] return_full;
 
   // a beat in the write broadcast register can already be read, since the read
   // reaches the macro one cycle after the write. an offered write that a full
@@ -161,8 +178,11 @@ module wme_staging
     end
   end
 
+  // the flag is read one cycle after the issue, when the flag of a beat
+  // written in the cycle before the issue has been stored
   always_ff @(posedge core_clk) begin
-    return_full <= {return_full[2:0], beat_full[read_ptr[RING_W-1:0]]};
+    issue_slot <= read_ptr[RING_W-1:0];
+    return_full <= {return_full[1:0], beat_full[issue_slot]};
   end
 
   // bist bus, registered once more in each bank pair
@@ -204,7 +224,7 @@ module wme_staging
       .core_clk   (core_clk),
       .test_mode  (test_mode),
       .wr_en      (write_sel[b]),
-      .wr_addr    (write_word),
+      .wr_addr    (write_slot[RING_W-1:3]),
       .wr_data    (write_data),
       .rd_en      (read_sel[b]),
       .rd_addr    (read_word),
@@ -243,7 +263,7 @@ module wme_staging
     always_ff @(posedge core_clk) begin
       if (out_push && out_wr_sel[e]) begin
         out_data[e] <= collected;
-        out_full[e] <= return_full[3];
+        out_full[e] <= return_full[2];
       end
     end
   end

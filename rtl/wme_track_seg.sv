@@ -87,11 +87,11 @@ module wme_track_seg
     end
   end
 
+  // the tag and query fields load in every cycle, so the late lookup and
+  // query valids reach no select on these narrow registers
   always_ff @(posedge core_clk) begin
-    if (lb_valid) begin
-      lb_tag_q <= lb_tag;
-      lb_resp_q <= lb_resp;
-    end
+    lb_tag_q <= lb_tag;
+    lb_resp_q <= lb_resp;
   end
 
   always_ff @(posedge core_clk) begin
@@ -101,10 +101,8 @@ module wme_track_seg
   end
 
   always_ff @(posedge core_clk) begin
-    if (hz_valid) begin
-      hz_page_q <= hz_page;
-      hz_id_q <= hz_id;
-    end
+    hz_page_q <= hz_page;
+    hz_id_q <= hz_id;
   end
 
   // entries
