@@ -1,0 +1,514 @@
+Fanon-WME interface specification
+=================================
+
+This is what ``fanon_wme`` shows at its ports and registers. The function and
+the pipeline behind it are in the implementation plan (``plan.rst``). Every
+port on ``core_clk`` or ``regs_clk`` is sampled and driven at the rising edge.
+AXI4 and AXI4-Lite handshakes follow the AMBA AXI and ACE Protocol
+Specification (sections A3.2 and B1). A timed port gets its share of the
+clock as a budget, and in ``shift`` and ``tap`` it keeps the same share.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - 
+     - 680 ps (10 ns in ``shift`` and ``tap``)
+   * - ``regs_phase``
+     - in
+     - 1
+     - core_clk
+     - 40%
+     - 1 in the ``core_clk`` cycles that begin with a rising edge of the
+       chip's 735 MHz register clock; ``regs_clk`` rises at those edges
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - 
+     - core reset, active low
+   * - ``regs_rst_n``
+     - in
+     - 1
+     - async
+     - 
+     - register reset, active low
+   * - ``tck``
+     - in
+     - 1
+     - 
+     - 
+     - 20 ns, asynchronous to the other clocks
+   * - ``tap_trst_n``
+     - in
+     - 1
+     - async
+     - 
+     - TAP reset, active low
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1
+     - tck
+     - 40%
+     - IEEE 1149.1 inputs, sampled at the rising edge
+   * - ``tap_tdo``, ``tap_tdo_en``
+     - out
+     - 1
+     - tck
+     - 40%
+     - IEEE 1149.1 output, changes at the falling edge; enable is 1 in
+       Shift-DR and Shift-IR
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - 40%
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - core_clk
+     - 40%
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - core_clk
+     - 40%
+     - chain outputs, low in the RTL until the chains are stitched
+
+``regs_phase`` is registered on ``core_clk`` before it reaches the clock
+gate, so it is timed like any other ``core_clk`` input.
+
+Device DMA, AXI4 write slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock ``core_clk``, budget 306 ps (45%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``dev_awvalid`` / ``dev_awready``
+     - in / out
+     - 1
+     - AW handshake; ready only while the port is open, out of reset and not
+       in ``test_mode``
+   * - ``dev_awid``
+     - in
+     - 6
+     - write ID, returned as BID
+   * - ``dev_awaddr``
+     - in
+     - 64
+     - byte address
+   * - ``dev_awlen``, ``dev_awsize``, ``dev_awburst``
+     - in
+     - 8, 3, 2
+     - burst; any legal AXI4 burst
+   * - ``dev_awcache``, ``dev_awprot``
+     - in
+     - 4, 3
+     - passed to the fabric unchanged
+   * - ``dev_awuser``
+     - in
+     - 8
+     - function ID, selects the descriptor
+   * - ``dev_wvalid`` / ``dev_wready``
+     - in / out
+     - 1
+     - W handshake; W is taken into a FIFO even while AW is closed
+   * - ``dev_wdata``, ``dev_wstrb``, ``dev_wlast``
+     - in
+     - 512, 64, 1
+     - write data
+   * - ``dev_bvalid`` / ``dev_bready``
+     - out / in
+     - 1
+     - B handshake, in AW acceptance order
+   * - ``dev_bid``, ``dev_bresp``
+     - out
+     - 6, 2
+     - AWID of the write, BRESP of its fabric write
+
+Memory fabric, AXI4 write master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock ``core_clk``, budget 340 ps (50%). ``mem_aw*`` carry the device's fields
+unchanged (``mem_awid`` = AWID, ``mem_awuser`` = function ID) and ``mem_w*``
+the device's beats in AW order. ``mem_bready`` is 1 out of reset and outside
+``test_mode``. The fabric must return B responses of one ID in order and may
+reorder across IDs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``mem_awvalid`` / ``mem_awready``
+     - out / in
+     - 1
+   * - ``mem_awid``, ``mem_awaddr``, ``mem_awlen``, ``mem_awsize``,
+       ``mem_awburst``, ``mem_awcache``, ``mem_awprot``, ``mem_awuser``
+     - out
+     - 6, 64, 8, 3, 2, 4, 3, 8
+   * - ``mem_wvalid`` / ``mem_wready``
+     - out / in
+     - 1
+   * - ``mem_wdata``, ``mem_wstrb``, ``mem_wlast``
+     - out
+     - 512, 64, 1
+   * - ``mem_bvalid`` / ``mem_bready``
+     - in / out
+     - 1
+   * - ``mem_bid``, ``mem_bresp``
+     - in
+     - 6, 2
+
+RDMA transport
+~~~~~~~~~~~~~~
+
+Clock ``core_clk``, budget 272 ps (40%). The mirror stream is a valid/ready
+stream of beats. Each mirrored write is ``AWLEN + 1`` beats in arrival order of
+the mirrored writes. ``mir_valid`` does not depend on ``mir_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mir_valid`` / ``mir_ready``
+     - out / in
+     - 1
+     - beat handshake
+   * - ``mir_data``, ``mir_strb``
+     - out
+     - 512, 64
+     - beat and its strobes as the device wrote them
+   * - ``mir_sop``, ``mir_eop``
+     - out
+     - 1
+     - first and last beat of a write
+   * - ``mir_hdr``
+     - out
+     - 128
+     - with ``mir_sop``: remote address [63:0], key [95:64], PSN [119:96],
+       queue pair [127:120]
+   * - ``mir_size``, ``mir_burst``
+     - out
+     - 3, 2
+     - with ``mir_sop``: AWSIZE and AWBURST
+   * - ``rack_valid``
+     - in
+     - 1
+     - cumulative acknowledgment, taken in every cycle; ignored in reset and
+       in ``test_mode``
+   * - ``rack_qp``, ``rack_psn``
+     - in
+     - 8, 24
+     - every write of that queue pair with a PSN not after ``rack_psn`` has
+       been applied at the destination
+
+The remote address is the descriptor's remote base plus the write's offset
+from the window base.
+
+AXI4-Lite registers
+~~~~~~~~~~~~~~~~~~~
+
+Clock ``regs_clk``, budget 748 ps (55%). Data 32 bits, address 12 bits, one
+access at a time per channel, responses OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``csr_awvalid`` / ``csr_awready``, ``csr_awaddr``
+     - in / out, in
+     - 1, 12
+   * - ``csr_wvalid`` / ``csr_wready``, ``csr_wdata``, ``csr_wstrb``
+     - in / out, in, in
+     - 1, 32, 4
+   * - ``csr_bvalid`` / ``csr_bready``, ``csr_bresp``
+     - out / in, out
+     - 1, 2
+   * - ``csr_arvalid`` / ``csr_arready``, ``csr_araddr``
+     - in / out, in
+     - 1, 12
+   * - ``csr_rvalid`` / ``csr_rready``, ``csr_rdata``, ``csr_rresp``
+     - out / in, out, out
+     - 1, 32, 2
+   * - ``csr_irq``
+     - out
+     - 1
+
+Registers
+---------
+
+All registers are 32 bits at byte addresses. Other addresses read 0, and
+writes to read-only addresses are ignored, both with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x574D_4501
+   * - 0x004
+     - CTRL
+     - RW
+     - bit 0 PORT_OPEN, reset 1; the device AW port takes writes only while
+       it is 1 and no BIST run is busy
+   * - 0x008
+     - STATUS
+     - RO
+     - bit 0 ENGINE_IDLE, bit 1 BIST_BUSY, bit 2 BIST_DONE, bit 3
+       BIST_REFUSED, bits 16:8 TRACKER_COUNT
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - bit 0 UNEXPECTED_B (fabric B with no write of its ID outstanding),
+       bit 1 BRESP_ERROR (a B with BRESP[1] set returned to the device); set
+       on ``core_clk``, a set wins over a clear in the same cycle
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - bits 1:0, reset 0; ``csr_irq`` = OR of IRQ_STATUS and IRQ_ENABLE,
+       registered on ``regs_clk``
+   * - 0x020
+     - TBL_CMD
+     - RW
+     - write: bits 7:0 INDEX, bit 8 WRITE, bits 13:12 TABLE (0 descriptor,
+       1 PSN, 2 enable bit), bit 16 ENABLE_VALUE; starts a table access whose
+       B is held until it is done. Read: the last command, bit 24 the enable
+       bit returned by a descriptor read, bit 31 BUSY
+   * - 0x040 to 0x05C
+     - TBL_DATA0 to 7
+     - RW
+     - descriptor bits 32k+31:32k in TBL_DATAk; PSN in TBL_DATA0 bits 23:0;
+       enable bit in TBL_DATA0 bit 0
+   * - 0x080
+     - CNT_WRITES
+     - RO
+     - writes allocated
+   * - 0x084
+     - CNT_MIRRORED
+     - RO
+     - mirrored writes allocated
+   * - 0x088
+     - CNT_BEATS
+     - RO
+     - W beats taken
+   * - 0x08C
+     - CNT_BRESP
+     - RO
+     - B responses returned to the device
+   * - 0x090
+     - CNT_RACKS
+     - RO
+     - acknowledgments accepted
+
+Counters are 32 bits, wrap, run on ``core_clk`` and are cleared by
+``core_rst_n``. The descriptor word is base [63:0], limit [127:64], remote
+base [191:128], key [223:192], queue pair [231:224]. Base and limit are page
+addresses (bits 11:0 are ignored), and a window covers the pages from base to
+limit inclusive. A table access completes with the B of its TBL_CMD write
+within 16 ``regs_clk`` cycles of the write handshake while the core runs and
+no BIST run is busy. Software reads TBL_DATA after that B.
+
+Software enables a window only after it has written the window's descriptor
+and its queue pair's PSN. A core reset and a BIST run clear every enable bit.
+
+Test access port
+----------------
+
+IEEE 1149.1 controller with a 4-bit instruction register, IDCODE selected
+after reset. The TAP flops are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Register
+   * - 0x1
+     - IDCODE
+     - 32 bits, bit 0 is 1; the manufacturer and part fields are assigned
+       at chip integration
+   * - 0x2
+     - TEST_CTRL
+     - 1 bit: ``test_mode``
+   * - 0x3
+     - BIST_CTRL
+     - 1 bit: BIST request level
+   * - 0x4
+     - BIST_STATUS
+     - 26 bits, read only: bit 0 ACK, bit 1 DONE, bit 2 REFUSED, bits 25:3
+       FAIL[22:0]
+   * - 0xF and any other code
+     - BYPASS
+     - 1 bit
+
+DONE, REFUSED and FAIL are captured in Capture-DR only while the synchronized
+ACK is 1, and read 0 with ACK 0 otherwise. FAIL bit order: 0 and 1 the
+descriptor macros (bits 127:0, 255:128), 2 the PSN macro, 3 to 6 the
+completion register files (words 0 to 127 bits 63:0, words 0 to 127 bits
+127:64, words 128 to 255 bits 63:0, words 128 to 255 bits 127:64), and
+7 + 2b + m staging bank b macro m (m = 0 bits 255:0).
+
+BIST handshake
+~~~~~~~~~~~~~~
+
+The request is a four-phase level handshake from ``tck`` to ``core_clk``:
+
+1. Software closes the device port (CTRL.PORT_OPEN = 0) and waits for
+   STATUS.ENGINE_IDLE.
+2. BIST_CTRL = 1 raises the request.
+3. The core sees a rising request. If the engine is idle (ingress, intercept,
+   duplicator, fabric, staging and header builder idle, tracker empty, no
+   table access pending) and the port is closed, it clears the enable bits,
+   runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on
+   all 23 macros at core speed and latches FAIL and DONE. Otherwise it sets
+   REFUSED and runs nothing. It then raises ACK.
+4. BIST_CTRL = 0 lowers the request, and the core lowers ACK.
+
+DONE, REFUSED and FAIL hold until the next accepted request. While a run is
+busy the device AW port is closed and the tables serve only BIST. Every macro
+ends all zero. After a core reset the core ignores the request until it has
+seen it low, so a request left high never starts a run by itself.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Ports idle while asserted
+     - State after release
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - device, fabric, mirror stream, acknowledgments
+     - no write outstanding, every enable bit 0, counters and IRQ_STATUS 0;
+       descriptors and PSNs kept
+   * - ``regs_rst_n``
+     - 8 ``regs_clk`` cycles
+     - AXI4-Lite
+     - CTRL.PORT_OPEN 1, IRQ_ENABLE 0, no table access pending
+   * - ``tap_trst_n``
+     - 1 ``tck`` cycle
+     - TAP (``tap_tdo_en`` 0)
+     - Test-Logic-Reset, IDCODE, ``test_mode`` 0, BIST request 0
+
+Both synchronized resets are asserted and released two cycles after the pin.
+A port takes a transfer in the first cycle after its reset has been released
+through the synchronizer. ``core_rst_n`` is asserted only together with the
+resets of the device DMA port, the fabric port and the RDMA transport, which
+discard their outstanding transfers. ``regs_clk`` keeps running during every
+reset. The first write after a core reset is local until software enables its
+window again.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - CSR access to the descriptor table during traffic
+     - served in a cycle with no lookup (at least every second cycle); the
+       lookup has priority. A write uses the whole descriptor and the enable
+       bit as of its lookup cycle, old or new, never a mix
+   * - CSR access to the PSN table during traffic
+     - new PSN reads stop while it waits, and it is served in the first cycle
+       with no read and no write-back, so it costs at most one write slot. At
+       most one mirrored write is then between its PSN read and its
+       write-back. A read returns the value before that write's increment
+   * - PSN write while writes of that queue pair are in flight
+     - lost if a mirrored write of the same queue pair is between its PSN
+       read and its write-back when it is served (the write-back overwrites
+       it); otherwise every later PSN read of that queue pair takes the new
+       value, including writes whose lookup came before it. Software writes a
+       PSN only while every function of the queue pair is disabled and the
+       device has had the B of every write to those functions
+   * - Descriptor rewrite while writes of that function are in flight
+     - writes looked up before it keep the old window, class, remote address,
+       key and queue pair; later ones take the new descriptor. To move a live
+       window software disables it first
+   * - Enable bit written during traffic
+     - takes effect for lookups after the write; writes already looked up
+       keep their class
+   * - Acknowledgment and local B for one entry in one cycle
+     - both bits are set; the B follows within 6 cycles
+   * - Acknowledgment for a PSN not yet sent, or older than the oldest
+       waiting entry of its queue pair by more than 2^23 minus the tracker
+       entries
+     - trusted as it is; it sets the remote bit of every valid entry of that
+       queue pair whose PSN is not after it in serial arithmetic, and is not
+       remembered for later entries. The transport must send neither
+   * - Duplicate acknowledgment, or one that a newer one covers
+     - no effect beyond CNT_RACKS
+   * - Acknowledgment for a queue pair with no entry
+     - no effect beyond CNT_RACKS
+   * - Fabric B with no write of its ID outstanding
+     - ignored, IRQ_STATUS.UNEXPECTED_B set
+   * - Overlapping writes under different IDs
+     - a mirrored write waits at allocation while an earlier write under
+       another ID with the same address bits 17:12 still waits for its local
+       B. Local memory and the destination then see the writes to a page in
+       one order. Pages that only share bits 17:12 wait too, which costs time
+       only
+   * - Writes under one ID to one address
+     - issued in order with the same AWID; the fabric keeps their order
+   * - Two queue pairs
+     - no order between them at the destination
+   * - BIST start during traffic or with the port open
+     - refused: REFUSED and ACK set, nothing run, traffic and tables
+       unharmed
+   * - CSR table access during a BIST run
+     - waits until the run ends; the enable bits are then 0 and the tables
+       zero
+   * - W1C of IRQ_STATUS in the cycle a bit is set
+     - the bit stays set
+   * - ``core_rst_n`` alone during a transfer
+     - not allowed (see Resets). During it, a table access waits and
+       completes after release
+   * - ``regs_rst_n`` during a table access
+     - the request is dropped; the core finishes the access or forgets it,
+       so a table write may or may not have landed, and software repeats it.
+       The core never starts an access by itself
+   * - ``regs_rst_n`` or ``tap_trst_n`` during traffic
+     - traffic is not affected. A TAP reset during a BIST run lowers the
+       request and the run completes
+   * - ``core_rst_n`` during a BIST run
+     - the run stops, contents are unknown, and the request is ignored until
+       seen low
