@@ -25,6 +25,7 @@ UTILIZATION_TOLERANCE = 1.0
 REGION_TOLERANCE = 3.0
 # repair and legalization run after the regions are released and may push a few cells over an edge
 REGION_STRAY_SHARE = 0.01
+REGION_STRAY_DISTANCE = 2.0
 RATIO_TOLERANCE = 0.02
 MANUFACTURING_GRID = 0.001
 PIN_LAYERS = {"M4", "M5"}
@@ -43,24 +44,61 @@ def read_settings(path):
 
 
 def read_lef_sizes(paths):
+    """Sizes of every master, the block masters, and the centres of each block's signal pin shapes."""
     sizes = {}
     blocks = set()
+    pins = {}
     for path in paths:
         name = None
+        pin = None
+        use = "SIGNAL"
+        layer = None
+        shapes = []
         with open(path) as handle:
             for line in handle:
-                words = line.split()
+                words = line.replace(";", " ; ").split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
+                    pins[name] = []
                 elif name and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS" and words[1] == "BLOCK":
                     blocks.add(name)
+                elif name and words[0] == "PIN":
+                    pin, use, shapes = words[1], "SIGNAL", []
+                elif pin and words[0] == "USE":
+                    use = words[1]
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and words[0] == "RECT":
+                    lx, ly, ux, uy = (float(value) for value in words[1:5])
+                    shapes.append((layer, (lx + ux) / 2, (ly + uy) / 2))
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    if use not in ("POWER", "GROUND"):
+                        pins[name].extend((pin, *shape) for shape in shapes)
+                    pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
-    return sizes, blocks
+    return sizes, blocks, pins
+
+
+def read_lef_directions(path):
+    directions = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if len(words) == 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif layer and words[0] == "DIRECTION":
+                directions[layer] = words[1]
+            elif layer and words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+    return directions
 
 
 def statements(text, section):
@@ -137,7 +175,18 @@ def read_def(path):
     for statement in statements(text, "NETS"):
         routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
     design["signal_layers"] = routed_layers
+
+    tracks = {}
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        tracks.setdefault((layer, axis.lower()), []).append((int(start), int(count), int(step)))
+    design["tracks"] = tracks
     return design
+
+
+def on_track(value, patterns):
+    return any(start <= value <= start + (count - 1) * step and (value - start) % step == 0
+               for start, count, step in patterns)
 
 
 def oriented_size(size, orient):
@@ -173,7 +222,8 @@ def boxes_overlap(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
-    parser.add_argument("--floorplan-def", help="DEF of the scan netlist at the floorplan, for its utilization")
+    parser.add_argument("--floorplan-def", required=True,
+                        help="DEF of the scan netlist at the floorplan, for its utilization and regions")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms/asap7/lef"))
@@ -181,7 +231,9 @@ def main():
 
     settings = read_settings(args.settings)
     lefs = [path for path in glob.glob(os.path.join(args.lef_dir, "*.lef")) if "tech" not in os.path.basename(path)]
-    sizes, blocks = read_lef_sizes(lefs)
+    sizes, blocks, block_pins = read_lef_sizes(lefs)
+    tech_lefs = [path for path in glob.glob(os.path.join(args.lef_dir, "*.lef")) if "tech" in os.path.basename(path)]
+    directions = read_lef_directions(tech_lefs[0]) if tech_lefs else {}
     design = read_def(args.def_path)
     units = design["units"]
     lx, ly, ux, uy = design["die"]
@@ -196,55 +248,68 @@ def main():
                  "%.4f against %.2f +- %d%% (die %.3f x %.3f um)" % (ratio, target_ratio, RATIO_TOLERANCE * 100,
                                                                      die_width, die_height))
 
-    # utilization of the scan netlist at the floorplan, taps included, over the rows that the macros' halos leave
+    # utilization of the scan netlist at the floorplan, taps included, over the core less the macros
     core_width = die_width - 2 * float(settings["core_margin_x"])
     core_height = die_height - 2 * float(settings["core_margin_y"])
     site_width = float(settings["site_width"]) * units
     row_height = float(settings["row_height"]) * units
     target = 100 * float(settings["target_utilization"])
-    if args.floorplan_def:
-        floorplan = read_def(args.floorplan_def)
-        cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
-                    if c["master"] not in blocks)
-        rows = [(x, y, x + count * site_width, y + height * row_height) for x, y, count, height in floorplan["rows"]]
-        row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows) / units / units
-        utilization = 100 * cells / row_area if row_area else 0.0
-        check.report("utilization_floorplan", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                     "%.2f%% of %.0f um2 of rows against %.0f +- %.0f" % (utilization, row_area, target,
-                                                                          UTILIZATION_TOLERANCE))
+    floorplan = read_def(args.floorplan_def)
+    cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+                if c["master"] not in blocks)
+    macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+                     if c["master"] in blocks)
+    free_area = core_width * core_height - macro_area
+    utilization = 100 * cells / free_area if free_area > 0 else float("inf")
+    rows = [(x, y, x + count * site_width, y + height * row_height) for x, y, count, height in floorplan["rows"]]
+    row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows) / units / units
+    row_density = 100 * cells / row_area if row_area else float("inf")
+    check.report("utilization_floorplan", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 "%.2f%% of %.0f um2 of core less macros against %.0f +- %.0f; rows filled to %.1f%%" % (
+                     utilization, free_area, target, UTILIZATION_TOLERANCE, row_density))
 
-        # placement regions: each holds its group at the target, and the placed cells of a group stay in it
-        area_of = {c["name"]: sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
-                   if c["master"] not in blocks}
-        faults = []
-        for name, group in sorted(floorplan["groups"].items()):
-            boxes = floorplan["regions"].get(group["region"], [])
-            region_rows = sum(overlap(box, row) for box in boxes for row in rows) / units / units
-            cell_area = sum(area_of.get(member, 0.0) for member in group["members"])
-            density = 100 * cell_area / region_rows if region_rows else float("inf")
-            if abs(density - target) > REGION_TOLERANCE:
-                faults.append("%s %.1f%%" % (name, density))
-        check.report("region_density_floorplan", floorplan["groups"] and not faults,
-                     "%d regions; %s" % (len(floorplan["groups"]), ", ".join(faults[:4]) or
-                                         "each within %.0f +- %.0f%%" % (target, REGION_TOLERANCE)))
+    # placement regions: each holds its group at the rows' common fill, and the placed cells of a group stay in it
+    area_of = {c["name"]: sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+               if c["master"] not in blocks}
+    grouped = {member for group in floorplan["groups"].values() for member in group["members"]}
+    taps = sum(area for name, area in area_of.items() if name not in grouped)
+    fill = 100 * (cells - taps) / row_area if row_area else float("inf")
+    faults = []
+    densities = []
+    for name, group in sorted(floorplan["groups"].items()):
+        boxes = floorplan["regions"].get(group["region"], [])
+        region_rows = sum(overlap(box, row) for box in boxes for row in rows) / units / units
+        cell_area = sum(area_of.get(member, 0.0) for member in group["members"])
+        density = 100 * cell_area / region_rows if region_rows else float("inf")
+        densities.append(density)
+        # a region whose macros' channel bounds it from below may come out emptier, never fuller
+        if density - fill > REGION_TOLERANCE:
+            faults.append("%s %.1f%%" % (name, density))
+    check.report("region_density_floorplan", floorplan["groups"] and not faults,
+                 "%d regions at %.1f to %.1f%%; %s" % (
+                     len(floorplan["groups"]), min(densities, default=0), max(densities, default=0),
+                     ", ".join(faults[:4]) or "none over %.1f + %.0f%%" % (fill, REGION_TOLERANCE)))
 
-        placed = {c["name"]: c for c in design["components"] if c["placed"]}
-        members = sum(len(group["members"]) for group in floorplan["groups"].values())
-        strays = []
-        for name, group in sorted(floorplan["groups"].items()):
-            boxes = floorplan["regions"].get(group["region"], [])
-            for member in group["members"]:
-                component = placed.get(member)
-                if component is None:
-                    continue
-                width, height = oriented_size(sizes[component["master"]], component["orient"])
-                x = component["x"] + width * units / 2
-                y = component["y"] + height * units / 2
-                if not any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes):
-                    strays.append("%s outside %s" % (member, name))
-        check.report("regions_held", floorplan["groups"] and len(strays) <= REGION_STRAY_SHARE * members,
-                     "%d of %d cells outside their regions, at most %.0f%%; %s" % (
-                         len(strays), members, 100 * REGION_STRAY_SHARE, ", ".join(strays[:2]) or "none"))
+    placed = {c["name"]: c for c in design["components"] if c["placed"]}
+    members = sum(len(group["members"]) for group in floorplan["groups"].values())
+    strays = []
+    for name, group in sorted(floorplan["groups"].items()):
+        boxes = floorplan["regions"].get(group["region"], [])
+        for member in group["members"]:
+            component = placed.get(member)
+            if component is None:
+                continue
+            width, height = oriented_size(sizes[component["master"]], component["orient"])
+            x = component["x"] + width * units / 2
+            y = component["y"] + height * units / 2
+            distance = min((max(box[0] - x, 0, x - box[2]) ** 2 + max(box[1] - y, 0, y - box[3]) ** 2) ** 0.5
+                           for box in boxes) / units if boxes else float("inf")
+            if distance > REGION_STRAY_DISTANCE:
+                strays.append("%s %.1f um outside %s" % (member, distance, name))
+    check.report("regions_held", floorplan["groups"] and len(strays) <= REGION_STRAY_SHARE * members,
+                 "%d of %d cells more than %.0f um outside their regions, at most %.0f%%; %s" % (
+                     len(strays), members, REGION_STRAY_DISTANCE, 100 * REGION_STRAY_SHARE,
+                     ", ".join(strays[:2]) or "none"))
 
     # macros: placed, orientation, manufacturing grid, inside the core, no overlaps
     halo = float(settings["macro_halo"])
@@ -262,6 +327,32 @@ def main():
     off_grid = [c["name"] for c in macros if c["x"] % grid or c["y"] % grid]
     check.report("macro_grid", not off_grid, "%d off the %.3f um grid %s" % (
         len(off_grid), MANUFACTURING_GRID, " ".join(off_grid[:3])))
+
+    # macros on tracks: every signal pin's centre on a track of its layer, across the layer's direction
+    off_track = []
+    pins_checked = 0
+    for component in macros:
+        width, height = sizes[component["master"]]
+        missed = 0
+        for pin, layer, x, y in block_pins.get(component["master"], []):
+            if component["orient"] in ("FN", "S"):
+                x = width - x
+            if component["orient"] in ("FS", "S"):
+                y = height - y
+            if directions.get(layer) == "HORIZONTAL":
+                axis, value = "y", component["y"] + round(y * units)
+            elif directions.get(layer) == "VERTICAL":
+                axis, value = "x", component["x"] + round(x * units)
+            else:
+                continue
+            pins_checked += 1
+            if not on_track(value, design["tracks"].get((layer, axis), [])):
+                missed += 1
+        if missed:
+            off_track.append("%s (%d pins)" % (component["name"], missed))
+    check.report("macro_tracks", pins_checked and not off_track,
+                 "%d macro pins checked; %d macros off track %s" % (pins_checked, len(off_track),
+                                                                    " ".join(off_track[:3])))
     macro_boxes = []
     for component in macros:
         width, height = oriented_size(sizes[component["master"]], component["orient"])

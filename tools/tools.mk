@@ -9,17 +9,41 @@ SDC_FILES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fanon_wme.v
 
-.PHONY: synth eqcheck-synth
+.PHONY: eqcheck-synth
 
-synth: $(SYNTH_NETLIST)
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^Note: \[FLOW-040\]|^Note: \[PROOF-001\]' $(SYNTH_DIR)/synth.log
+endef
 
 # equivalence of the synthesized netlist with the RTL. The checker refuses inputs reached through a link or lying in
 # its own folder, so it runs in the real folder with a copy of the netlist one level below.
 eqcheck-synth: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv/inputs/fanon_wme.v
 	cd $$(realpath $(SYNTH_DIR)/equiv) && $(EQCHECK) --config job.yaml
+
+# layout stages: OpenROAD scripts in flow/, run by the router with a pinned thread count so that runs repeat
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
+FLOW_THREADS ?= 8
+
+define run_layout_stage
+	mkdir -p $(FLOW_BUILD)
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(LAYPNR) -exit -threads $(FLOW_THREADS) \
+	  -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+# the layout picture comes from OpenROAD's viewer without a display
+define run_picture
+	FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(1)
+endef
+
+# four-state simulation
+POPPY ?= poppy
+define run_poppy
+	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+endef

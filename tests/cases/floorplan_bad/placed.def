@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN fanon_wme ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 489510 139860 ) ;
+TRACKS Y 12 DO 2914 STEP 48 LAYER M4 ;
+TRACKS X 12 DO 10198 STEP 48 LAYER M5 ;
 COMPONENTS 4 ;
     - u_staging.g_bank\[0\].u_bank.u_low.u_macro fakeram7_64x256 + FIRM ( 106542 23220 ) FN ;
     - u_staging.g_bank\[1\].u_bank.u_low.u_macro fakeram7_64x256 + FIRM ( 159840 23220 ) N ;

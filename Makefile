@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_BUILD ?= build/flow
+STAMPS ?= build/stamps
+SIGNOFF_CONFIG := signoff/fanon_wme.toml
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+-include model/model.mk
+include scripts/checks.mk
+
+.PHONY: all test ci function synth floorplan place cts route detail eco finish gds views signoff early \
+        check-floorplan check-scan check-slvt check-xprop check-cases scan-sim check-pending eqcheck lint clean FORCE
+
+all: views
+
+# content stamps: a stage reruns when its inputs' content changes, not their dates
+$(STAMPS)/%.sum: FORCE
+	@scripts/stamp $@ $(STAGE_INPUTS_$*)
+
+FORCE:
+
+FLOW_COMMON := flow/settings.tcl flow/corners.tcl flow/report.tcl $(SDC_FILES)
+
+STAGE_INPUTS_synth := $(SYNTH_INPUTS)
+STAGE_INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
+STAGE_INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON)
+STAGE_INPUTS_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON)
+STAGE_INPUTS_place := flow/place.tcl $(FLOW_COMMON)
+STAGE_INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON)
+STAGE_INPUTS_cts := flow/cts.tcl $(FLOW_COMMON)
+STAGE_INPUTS_route := flow/route.tcl $(FLOW_COMMON)
+STAGE_INPUTS_droute := flow/droute.tcl $(FLOW_COMMON)
+STAGE_INPUTS_eco := flow/eco.tcl $(FLOW_COMMON)
+STAGE_INPUTS_finish := flow/finish.tcl $(FLOW_COMMON)
+STAGE_INPUTS_gds := scripts/stream_gds.py
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	$(call run_synthesis)
+
+# layout stages, each reading the database of the one before
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum $(SYNTH_NETLIST)
+	$(call run_layout_stage,floorplan)
+
+$(FLOW_BUILD)/pdn.odb: $(STAMPS)/pdn.sum $(FLOW_BUILD)/floorplan.odb
+	$(call run_layout_stage,pdn)
+
+$(FLOW_BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sum $(FLOW_BUILD)/pdn.odb
+	$(call run_layout_stage,scan_swap)
+
+$(FLOW_BUILD)/placed.odb: $(STAMPS)/place.sum $(FLOW_BUILD)/scan_swap.odb
+	$(call run_layout_stage,place)
+
+$(FLOW_BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sum $(FLOW_BUILD)/placed.odb
+	$(call run_layout_stage,scan_stitch)
+
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum $(FLOW_BUILD)/scan_stitch.odb
+	$(call run_layout_stage,cts)
+
+$(FLOW_BUILD)/global_route.odb: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.odb
+	$(call run_layout_stage,route)
+
+$(FLOW_BUILD)/route.odb: $(STAMPS)/droute.sum $(FLOW_BUILD)/global_route.odb
+	$(call run_layout_stage,droute)
+
+$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/route.odb
+	$(call run_layout_stage,finish)
+
+# last violations, fixed on the routed and filled database
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum $(FLOW_BUILD)/final.def
+	$(call run_layout_stage,eco)
+
+$(FLOW_BUILD)/fanon_wme.gds: $(STAMPS)/gds.sum $(FLOW_BUILD)/final.def
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_BUILD)/final.def --out $@
+
+floorplan: $(FLOW_BUILD)/scan_swap.odb
+place: $(FLOW_BUILD)/placed.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/global_route.odb
+detail: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+finish: $(FLOW_BUILD)/final.def
+gds: $(FLOW_BUILD)/fanon_wme.gds
+
+# own checks on the layout
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --floorplan-def $(FLOW_BUILD)/scan_swap.def \
+	  --settings flow/settings.tcl
+
+# sign-off
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(FLOW_BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/placed.def --out build/signoff/early
+
+signoff: $(FLOW_BUILD)/fanon_wme.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# the test that continuous integration runs
+test: function synth eqcheck-synth detail early check-floorplan check-pending
+
+clean:
+	rm -rf build/*

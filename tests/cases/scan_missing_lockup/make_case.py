@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""A build folder whose chain 9 passes from core_clk to regs_clk with no lockup latch.
+
+The latch is swapped for a buffer on the same nets in the netlist, and dropped from the chain list and the chain
+DEF, so that the three still agree and only the missing latch is wrong.
+
+Usage: make_case.py BUILD NETLIST DEF OUT
+"""
+
+import os
+import re
+import sys
+
+LATCH = "scan_lockup_9"
+
+
+def main():
+    build, netlist, layout, out = sys.argv[1:5]
+    os.makedirs(out, exist_ok=True)
+    with open(netlist) as handle:
+        text = handle.read()
+    latch = re.compile(r" DLLx\d_ASAP7_75t_\w+ " + LATCH + r" \(\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);")
+    text, count = latch.subn(lambda match: f" BUFx2_ASAP7_75t_R {LATCH} (.A({match.group(1)}),\n    .Y({match.group(2)}));",
+                             text)
+    if count != 1:
+        sys.exit(f"make_case: {LATCH} not found in {netlist}")
+    with open(os.path.join(out, "final.v"), "w") as handle:
+        handle.write(text)
+    for name in ("scan_chains.txt", "scan_chains.def"):
+        with open(os.path.join(build, name)) as handle:
+            lines = [line for line in handle if not re.search(r"(^|\s)" + LATCH + r"\s", line)]
+        with open(os.path.join(out, name), "w") as handle:
+            handle.writelines(lines)
+    target = os.path.join(out, "final.def")
+    if os.path.lexists(target):
+        os.remove(target)
+    os.symlink(os.path.abspath(layout), target)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
