@@ -84,7 +84,7 @@ foreach inst $cells {
   }
   if {$free} {
     set group_of($inst) free
-  } elseif {$unit in $west_units} {
+  } elseif {$unit in $west_units || [regexp $staging_hub_pattern $name]} {
     set group_of($inst) west
   } elseif {$unit in $east_units} {
     set group_of($inst) east
@@ -103,7 +103,7 @@ foreach inst $cells {
 
 # a cell without a group joins the group of most of its neighbours on nets of small fanout, repeated until no
 # cell changes; the choices of one pass are applied together, so the result does not depend on the order
-proc join_neighbours {candidates allowed} {
+proc join_neighbours {candidates allowed {split ""}} {
   global group_of neighbour_fanout_max
   set left $candidates
   while {[llength $left] > 0} {
@@ -135,6 +135,9 @@ proc join_neighbours {candidates allowed} {
           set most $count
         }
       }
+      if {$split ne "" && [llength [lsearch -all -regexp [array names votes] {^(pair|west)}]] > 1} {
+        set best $split
+      }
       if {$best eq ""} {
         lappend rest $inst
       } else {
@@ -151,7 +154,11 @@ proc join_neighbours {candidates allowed} {
   }
   return $left
 }
-set staging_left_over [join_neighbours $staging_cells {^pair}]
+
+# staging logic whose neighbours lie in two bank pairs, or in a pair and the west zone, is part of the write
+# broadcast or the read collection. Synthesis groups the banks of one collection gate freely, so such a cell goes
+# to the bus strips along both sides of the staging row, where it can sit between the banks that it joins.
+set staging_left_over [join_neighbours $staging_cells {^(pair|west|bus)} bus]
 set tracker_left_over [join_neighbours $tracker_cells {^segment}]
 # loose cells, such as the top's reset and scan enable buffers, join on nets of any fanout
 set neighbour_fanout_max [expr {1 << 30}]
@@ -222,11 +229,100 @@ proc snap_near {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-proc place_at {inst x y orient} {
-  global site_width row_height
-  set x [snap_near $x $site_width]
-  set y [snap_near $y $row_height]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+# the origin phase, per axis, that puts a master's signal pins on the tracks of their layer. A horizontal layer's
+# pins fix y and a vertical layer's fix x; the phase is taken from most pins, and pins that still miss are counted.
+proc track_phase {master orient} {
+  global block
+  set width [$master getWidth]
+  set height [$master getHeight]
+  array set votes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          continue
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set axis y
+          set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          if {$orient in {MX R180}} {
+            set centre [expr {$height - $centre}]
+          }
+          set tracks [lrange [$grid getGridY] 0 1]
+        } else {
+          set axis x
+          set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          if {$orient in {MY R180}} {
+            set centre [expr {$width - $centre}]
+          }
+          set tracks [lrange [$grid getGridX] 0 1]
+        }
+        lassign $tracks first second
+        set step [expr {$second - $first}]
+        set residue [expr {($first - $centre) % $step}]
+        incr votes($axis,$step,$residue)
+      }
+    }
+  }
+  set phase {}
+  foreach axis {x y} {
+    set best ""
+    set most 0
+    set pins 0
+    foreach key [array names votes $axis,*] {
+      incr pins $votes($key)
+      if {$votes($key) > $most} {
+        set best $key
+        set most $votes($key)
+      }
+    }
+    if {$best ne ""} {
+      lassign [split $best ,] -> step residue
+      dict set phase $axis [list $step $residue [expr {$pins - $most}]]
+    }
+  }
+  return $phase
+}
+
+# a coordinate in dbu moved to the nearest, next lower or next higher value of the given phase
+proc snap_phase {value step residue direction} {
+  set low [expr {$value - (($value - $residue) % $step)}]
+  switch $direction {
+    down { return $low }
+    up { return [expr {$low == $value ? $low : $low + $step}] }
+    default { return [expr {$value - $low < $low + $step - $value ? $low : $low + $step}] }
+  }
+}
+
+# a macro on the site grid across, then moved along each pin layer's preferred direction onto its tracks;
+# direction says which way y may move, so that macros at the core's edges stay inside it
+proc place_at {inst x y orient {direction near}} {
+  global site_width row_height dbu macro_tracks_missed
+  set x [expr {round([snap_near $x $site_width] * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set phase [track_phase [$inst getMaster] $orient]
+  if {[dict exists $phase x]} {
+    lassign [dict get $phase x] step residue missed
+    set x [snap_phase $x $step $residue near]
+    incr macro_tracks_missed $missed
+  }
+  if {[dict exists $phase y]} {
+    lassign [dict get $phase y] step residue missed
+    set y [snap_phase $y $step $residue $direction]
+    incr macro_tracks_missed $missed
+  } else {
+    set y [expr {round([snap_near [expr {double($y) / $dbu}] $row_height] * $dbu)}]
+  }
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -261,7 +357,8 @@ proc lay_out {core_height west_width} {
   global bank_width bank_height bank_channel pair_gap banks staging
   global descriptor_macros descriptor_width descriptor_height descriptor_channel intercept_channel
   global psn_macros psn_width psn_height psn_channel regfile_macros regfile_width regfile_height regfile_channel
-  global row_height site_width zone
+  global row_height site_width zone platform_dir macro_tracks_missed dbu
+  set macro_tracks_missed 0
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_master} {
@@ -284,6 +381,12 @@ proc lay_out {core_height west_width} {
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]
 
+  # routing tracks before the macros, which are snapped to them
+  foreach grid [$block getTrackGrids] {
+    odb::dbTrackGrid_destroy $grid
+  }
+  source $platform_dir/openRoad/make_tracks.tcl
+
   # zones along the length
   set pair_width [expr {2 * $bank_width + $bank_channel}]
   set pairs [expr {$banks / 2}]
@@ -298,12 +401,12 @@ proc lay_out {core_height west_width} {
   # descriptor and psn macros flush with the south edge, pins facing east
   set x [expr {$core_lx + $strip + $macro_halo}]
   foreach inst $descriptor_macros {
-    place_at $inst $x $core_ly MY
+    place_at $inst $x $core_ly MY up
     set x [expr {$x + $descriptor_width + $descriptor_channel}]
   }
   set x [expr {$x - $descriptor_channel + $intercept_channel}]
   foreach inst $psn_macros {
-    place_at $inst $x $core_ly MY
+    place_at $inst $x $core_ly MY up
   }
 
   # completion register files flush with the north edge, in pairs facing each other
@@ -314,7 +417,7 @@ proc lay_out {core_height west_width} {
     set pair [expr {$index / 2}]
     set side [expr {$index % 2}]
     set x [expr {$base + $pair * (2 * $regfile_width + $regfile_channel + $pair_gap) + $side * ($regfile_width + $regfile_channel)}]
-    place_at $inst $x $regfile_y [expr {$side ? "R0" : "MY"}]
+    place_at $inst $x $regfile_y [expr {$side ? "R0" : "MY"}] down
     incr index
   }
   set zone(regfile_left) $base
@@ -330,10 +433,8 @@ proc lay_out {core_height west_width} {
     # each column is snapped up from the last one's edge, so no channel or gap comes out short
     set x [snap_up $x $site_width]
     set orient [expr {$side ? "R0" : "MY"}]
-    place_macro -macro_name [$staging($bank,low) getName] -location [list $x $low_y] -orientation $orient -exact
-    place_macro -macro_name [$staging($bank,high) getName] -location [list $x [expr {$low_y + $bank_height}]] -orientation $orient -exact
-    $staging($bank,low) setPlacementStatus FIRM
-    $staging($bank,high) setPlacementStatus FIRM
+    place_at $staging($bank,low) $x $low_y $orient
+    place_at $staging($bank,high) $x [expr {[[$staging($bank,low) getBBox] yMax] / double($dbu)}] $orient up
     if {!$side} {
       set zone(pair_left,$pair) $x
       set zone(channel_left,$pair) [expr {$x + $bank_width}]
@@ -350,8 +451,8 @@ proc lay_out {core_height west_width} {
   set zone(core_uy) [expr {$core_ly + $core_height}]
   set zone(west_right) $staging_left
   set zone(staging_right) [expr {$x + $bank_width}]
-  set zone(staging_bottom) $low_y
-  set zone(staging_top) [expr {$low_y + 2 * $bank_height}]
+  set zone(staging_bottom) [expr {[[$staging(0,low) getBBox] yMin] / double($dbu)}]
+  set zone(staging_top) [expr {[[$staging(0,high) getBBox] yMax] / double($dbu)}]
   set zone(die_width) $die_width
   set zone(die_height) $die_height
   set zone(core_width) $core_width
@@ -370,9 +471,10 @@ proc lay_out {core_height west_width} {
   return [expr {$taps * [master_area [[ord::get_db] findMaster $tap_master]]}]
 }
 
-# outline and west zone. The core starts from the area alone and grows a row at a time until its rows hold every
-# cell at the target, since the macros' halos and gaps take rows that the area does not count. The west zone takes
-# the length that the staging row and the east strip leave, up to what its own cells need; any rows that it
+# outline and west zone. The core is the macros' area plus the scan netlist's cells and taps at the target
+# utilization, with the height rounded up to whole rows; the taps are known only once they are laid out, so the
+# height is solved again until it holds. The zones then share the rows in proportion to their cells. The west zone
+# takes the length that the staging row and the east strip leave, up to what its own cells need; any rows that it
 # still lacks come from the west ends of the outer bands.
 proc core_size {core_height} {
   global row_height core_margin_x core_margin_y aspect_ratio site_width
@@ -381,15 +483,21 @@ proc core_size {core_height} {
   set sites [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width))}]
   return [list [expr {$sites * $site_width}] $core_height]
 }
+proc core_height_for {area} {
+  global row_height core_margin_x core_margin_y aspect_ratio
+  set linear [expr {2 * $aspect_ratio * $core_margin_y - 2 * $core_margin_x}]
+  set height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * $area)) / (2 * $aspect_ratio)}]
+  return [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+}
 set west_macros [expr {[llength $descriptor_macros] * ($descriptor_width + 2 * $macro_halo) * ($descriptor_height + 2 * $macro_halo) \
   + ($psn_width + 2 * $macro_halo) * ($psn_height + 2 * $macro_halo) \
   + [llength $regfile_macros] * ($regfile_width + $macro_halo) * ($regfile_height + 2 * $macro_halo)}]
 set pack_width [expr {$macro_halo + 2 * $descriptor_width + $descriptor_channel + $intercept_channel + $psn_width + $psn_channel}]
 set staging_width [expr {($banks / 2) * (2 * $bank_width + $bank_channel) + ($banks / 2 - 1) * $pair_gap}]
-set core_height [expr {sqrt(($macro_area + $logic_area / $target_utilization) / $aspect_ratio)}]
+set core_height [core_height_for [expr {$macro_area + $logic_area / $target_utilization}]]
 set fill $target_utilization
 set west_width 0.0
-for {set pass 1} {$pass <= 80} {incr pass} {
+for {set pass 1} {$pass <= 40} {incr pass} {
   lassign [core_size $core_height] core_width core_height
   set east_strip [expr {max($east_strip_min, [snap_up [expr {$group_area(east) / $fill / $core_height}] $site_width])}]
   set west_room [snap_down [expr {$core_width - $staging_width - $east_strip - 2 * $site_width}] $site_width]
@@ -398,9 +506,8 @@ for {set pass 1} {$pass <= 80} {incr pass} {
   }
   set west_width [expr {min($west_room, [snap_up $west_width $site_width])}]
   if {$west_width < $pack_width} {
-    puts [format "floorplan: pass %d core %.2f x %.2f leaves the west zone %.2f um" $pass $core_width $core_height $west_room]
-    set core_height [expr {$core_height + $row_height}]
-    continue
+    error [format "floorplan: core %.2f x %.2f leaves the west zone %.2f um for %.2f um of macros" \
+      $core_width $core_height $west_room $pack_width]
   }
   set tap_area [lay_out $core_height $west_width]
   read_rows
@@ -408,25 +515,26 @@ for {set pass 1} {$pass <= 80} {incr pass} {
   set west_box [list $zone(core_lx) $zone(core_ly) $zone(west_right) $zone(core_uy)]
   set total_rows [rows_in $core_box]
   set west_rows [rows_in $west_box]
-  set fill [expr {$target_utilization - $tap_area / $total_rows}]
+  set free_area [expr {$zone(core_width) * $zone(core_height) - $macro_area}]
+  set needed_height [core_height_for [expr {$macro_area + ($logic_area + $tap_area) / $target_utilization}]]
+  set fill [expr {$logic_area / $total_rows}]
   set west_short [expr {$group_area(west) / $fill - $west_rows}]
-  set total_short [expr {$logic_area / $fill - $total_rows}]
-  puts [format "floorplan: pass %d core %.2f x %.2f, west %.2f um short by %.0f um2, all rows short by %.0f um2" \
-    $pass $zone(core_width) $zone(core_height) $west_width $west_short $total_short]
+  puts [format "floorplan: pass %d core %.2f x %.2f, utilization %.2f%%, rows %.1f%%, west %.2f um short by %.0f um2" \
+    $pass $zone(core_width) $zone(core_height) [expr {100 * ($logic_area + $tap_area) / $free_area}] \
+    [expr {100 * ($logic_area + $tap_area) / $total_rows}] $west_width $west_short]
+  if {$needed_height > $zone(core_height) + 1e-6} {
+    set core_height $needed_height
+    continue
+  }
   if {($west_short > 0 && $west_width < $west_room) || ($west_short < -$zone(core_height) && $west_width > $pack_width + $site_width)} {
     set west_width [expr {max($pack_width, $west_width + $west_short / $zone(core_height))}]
     continue
   }
-  if {$total_short > 0} {
-    set core_height [expr {$zone(core_height) + $row_height}]
-    continue
-  }
   break
 }
-if {$pass > 80} {
+if {$pass > 40} {
   error "floorplan: no outline found that holds every zone at the target"
 }
-source $platform_dir/openRoad/make_tracks.tcl
 set core_height $zone(core_height)
 
 # regions, in microns; x snapped to sites and y to rows
@@ -466,7 +574,10 @@ for {set pair 0} {$pair < $zone(pairs)} {incr pair} {
   while 1 {
     set south [list $left [row_y [expr {$zone(staging_bottom) - $depth}]] $right $zone(staging_bottom)]
     set north [list $left $zone(staging_top) $right [row_y [expr {$zone(staging_top) + $depth}]]]
-    set boxes [list $channel $south $north]
+    set boxes [list $channel]
+    if {$depth > 0} {
+      lappend boxes $south $north
+    }
     if {[rows_in_boxes $boxes] >= $need} {
       break
     }
@@ -476,12 +587,53 @@ for {set pair 0} {$pair < $zone(pairs)} {incr pair} {
     }
   }
   set region_boxes(pair$pair) $boxes
-  set band_south($pair) [list $left $zone(core_ly) $right [lindex $south 1]]
-  set band_north($pair) [list $left [lindex $north 3] $right $zone(core_uy)]
+  set band_south($pair) [list $left $zone(core_ly) $right [expr {$depth > 0 ? [lindex $south 1] : $zone(staging_bottom)}]]
+  set band_north($pair) [list $left [expr {$depth > 0 ? [lindex $north 3] : $zone(staging_top)}] $right $zone(core_uy)]
 }
 
-# tracker: the outer bands and the east zone less the east strip, cut along the length into slices of equal rows,
-# one a segment, with the free box at the middle of the south edge left out
+# a channel holds at least its pair, so the groups still to come share what the pairs and the east strip leave
+set placed_cells 0.0
+set placed_rows 0.0
+foreach group [lsearch -all -inline -regexp $groups {^(pair|east)}] {
+  set placed_cells [expr {$placed_cells + $group_area($group)}]
+  set placed_rows [expr {$placed_rows + [rows_in_boxes $region_boxes($group)]}]
+}
+set fill [expr {($logic_area - $placed_cells) / ([rows_in_boxes [list $core_box]] - $placed_rows)}]
+
+# bus strips: one depth along both sides of the whole staging row, between the pairs' strips and the bands,
+# grown a row at a time until they hold the bus cells
+set bus_need [expr {[info exists group_area(bus)] ? $group_area(bus) / $fill : 0.0}]
+set step 1
+while {$bus_need > 0} {
+  set south_depth [expr {(($step + 1) / 2) * $row_height}]
+  set north_depth [expr {($step / 2) * $row_height}]
+  set boxes {}
+  for {set pair 0} {$pair < $zone(pairs)} {incr pair} {
+    lassign $band_south($pair) left bottom right top
+    lappend boxes [list $left [row_y [expr {$top - $south_depth}]] $right $top]
+    lassign $band_north($pair) left bottom right top
+    lappend boxes [list $left $bottom $right [row_y [expr {$bottom + $north_depth}]]]
+  }
+  if {[rows_in_boxes $boxes] >= $bus_need} {
+    break
+  }
+  incr step
+}
+if {$bus_need > 0} {
+  set region_boxes(bus) {}
+  foreach box $boxes {
+    if {[lindex $box 3] > [lindex $box 1]} {
+      lappend region_boxes(bus) $box
+    }
+  }
+  for {set pair 0} {$pair < $zone(pairs)} {incr pair} {
+    lset band_south($pair) 3 [lindex $boxes [expr {2 * $pair}] 1]
+    lset band_north($pair) 1 [lindex $boxes [expr {2 * $pair + 1}] 3]
+  }
+}
+
+# tracker: the outer bands and the east zone less the east strip, cut along the length into slices whose rows follow
+# their segments' areas, with the free box at the middle of the south edge left out
 set free_need [expr {[info exists group_area(free)] ? $group_area(free) / $fill : 0.0}]
 set middle [site_x [expr {($zone(core_lx) + $zone(core_ux)) / 2}]]
 set free_left [site_x [expr {$middle - $free_box_width / 2}]]
@@ -556,11 +708,17 @@ if {$west_short > 0} {
 set segments [llength [lsearch -all -glob $groups segment*]]
 set tracker_start $from
 set tracker_rows [rows_in_boxes [clip $tracker_space $tracker_start $east_left]]
+set tracker_area 0.0
 for {set segment 0} {$segment < $segments} {incr segment} {
+  set tracker_area [expr {$tracker_area + $group_area(segment$segment)}]
+}
+set before 0.0
+for {set segment 0} {$segment < $segments} {incr segment} {
+  set before [expr {$before + $group_area(segment$segment)}]
   if {$segment == $segments - 1} {
     set to $east_left
   } else {
-    set to [band_length $tracker_space $tracker_start [expr {$tracker_rows * ($segment + 1) / $segments}]]
+    set to [band_length $tracker_space $tracker_start [expr {$tracker_rows * $before / $tracker_area}]]
   }
   set region_boxes(segment$segment) [clip $tracker_space $from $to]
   set from $to
@@ -587,7 +745,8 @@ foreach group $groups {
 }
 
 set core_area [expr {$zone(core_width) * $zone(core_height)}]
-set utilization [expr {($logic_area + $tap_area) / $total_rows}]
+set utilization [expr {($logic_area + $tap_area) / ($core_area - $macro_area)}]
+set row_density [expr {($logic_area + $tap_area) / $total_rows}]
 set report [open $build_dir/reports/floorplan.rpt w]
 puts $report [format "die_um %.3f %.3f" $zone(die_width) $zone(die_height)]
 puts $report [format "core_um %.3f %.3f" $zone(core_width) $zone(core_height)]
@@ -597,8 +756,9 @@ puts $report [format "cell_area_um2 %.1f" $logic_area]
 puts $report [format "tap_area_um2 %.1f" $tap_area]
 puts $report [format "row_area_um2 %.1f" $total_rows]
 puts $report [format "scan_flops %d" $flop_count]
-puts $report [format "utilization_rows_pct %.2f" [expr {100 * $utilization}]]
-puts $report [format "utilization_core_pct %.2f" [expr {100 * ($logic_area + $tap_area) / ($core_area - $macro_area)}]]
+puts $report [format "utilization_pct %.2f" [expr {100 * $utilization}]]
+puts $report [format "row_density_pct %.2f" [expr {100 * $row_density}]]
+puts $report "macro_pins_off_track $macro_tracks_missed"
 puts $report [format "west_zone_um %.3f" [expr {$zone(west_right) - $zone(core_lx)}]]
 puts $report [format "staging_row_um %.3f" [expr {$zone(staging_right) - $zone(west_right)}]]
 puts $report [format "east_zone_um %.3f" [expr {$zone(core_ux) - $zone(staging_right)}]]
@@ -620,8 +780,9 @@ foreach group $groups {
     [join [lmap box $boxes { format "(%.2f %.2f %.2f %.2f)" {*}$box }] " "]]
 }
 close $report
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%% of the rows" \
-  $zone(die_width) $zone(die_height) $zone(core_width) $zone(core_height) [expr {100 * $utilization}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, rows filled to %.2f%%" \
+  $zone(die_width) $zone(die_height) $zone(core_width) $zone(core_height) [expr {100 * $utilization}] \
+  [expr {100 * $row_density}]]
 
 # soft blockages at the mouths of the bank channels, where the bands' wires turn into them
 for {set pair 0} {$pair < $zone(pairs)} {incr pair} {

@@ -17,19 +17,32 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps on a 50 um pitch centred on the die, VDD and VSS in alternate columns
+# bumps on the chip's 50 um grid, VDD and VSS in alternate columns. The block sits on the grid with its outer
+# columns equally far from both ends, which leaves each end one rail's column close by and the other's one pitch
+# further in; the rail of the west column is a setting.
 set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set rails [list $west_bump_rail [expr {$west_bump_rail eq "VDD" ? "VSS" : "VDD"}]]
 set bumps(VDD) {}
 set bumps(VSS) {}
 for {set column 0} {$column < $columns} {incr column} {
-  set net [expr {$column % 2 ? "VSS" : "VDD"}]
+  set net [lindex $rails [expr {$column % 2}]]
+  set column_of($net) [expr {[info exists column_of($net)] ? $column_of($net) : $column}]
   for {set row 0} {$row < $rows} {incr row} {
     lappend bumps($net) [list [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
   }
 }
+set report [open $build_dir/reports/pdn.rpt w]
+puts $report [format "bumps %d columns x %d rows, first column at x %.3f um, first row at y %.3f um" \
+  $columns $rows $first_x $first_y]
+foreach net {VDD VSS} {
+  set xs [lsort -real -unique [lmap bump $bumps($net) { lindex $bump 0 }]]
+  puts $report [format "%s columns %d, nearest column %.1f um from the west end and %.1f um from the east end" \
+    $net [llength $xs] [lindex $xs 0] [expr {$die_width - [lindex $xs end]}]]
+}
+close $report
 
 # straps under a bump, as wide as the deck allows and repeated across its pad
 proc strap_offsets {count} {
@@ -47,15 +60,50 @@ lassign [strap_offsets $m9_straps_per_bump] column_span column_offsets
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+
+# a rail whose last M5 or M7 strap stops more than a quarter pitch short of the core's edge gets one more strap
+# there, since the east strip and the west edge would otherwise hang on the other rail's strap and the cell rails
+proc edge_straps {layer width pitch offset} {
+  global core_width edge_inset
+  set straps {}
+  for {set centre $offset} {$centre < $core_width} {set centre [expr {$centre + $pitch / 2}]} {
+    lappend straps $centre [expr {[llength $straps] % 4 ? "VSS" : "VDD"}]
+  }
+  foreach edge [list 0.0 $core_width] {
+    set inward [expr {$edge == 0.0 ? 1 : -1}]
+    set position [expr {$edge + $inward * ($edge_inset + $width / 2)}]
+    foreach net {VDD VSS} {
+      set nearest $core_width
+      set blocked 0
+      foreach {centre owner} $straps {
+        if {$owner eq $net} {
+          set nearest [expr {min($nearest, abs($centre - $edge))}]
+        }
+        if {abs($centre - $position) < $width + $edge_inset} {
+          set blocked 1
+        }
+      }
+      if {$nearest > $pitch / 4 && !$blocked} {
+        add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch $pitch -offset $position \
+          -number_of_straps 1
+        lappend straps $position $net
+        puts [format "pdn: %s strap of %s added %.2f um from the core's edge" $layer $net [expr {abs($position - $edge)}]]
+      }
+    }
+  }
+}
+set core_width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
+edge_straps M5 $m5_width $m5_pitch $m5_offset
+edge_straps M7 $m7_width $m7_pitch $m7_offset
 
 # M9 under each rail's bump columns; M8 across the whole height, VDD and VSS alternating, because the lateral
 # spread from columns of one rail 100 um apart sets most of the drop; a stripe's offset is its centre from the
 # core's corner
 foreach net {VDD VSS} {
-  set column_x [expr {$first_x + ($net eq "VDD" ? 0 : $bump_pitch)}]
+  set column_x [expr {$first_x + $column_of($net) * $bump_pitch}]
   foreach offset $column_offsets {
     add_pdn_stripe -grid core -layer M9 -nets $net -width $top_strap_width -pitch [expr {2 * $bump_pitch}] \
       -offset [expr {$column_x + $offset - $core_lx}]

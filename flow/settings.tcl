@@ -79,6 +79,9 @@ set mouth_depth 4.0
 set west_units {u_fabric u_id_order u_ingress u_intercept u_dup u_hdr_build u_desc_table u_seq_table u_cmpl_table u_retire}
 set east_units {u_csr u_tap u_mbist u_clk_div u_core_rst_sync u_regs_rst_sync}
 set east_strip_min 4.0
+# the staging ring's own registers (write side, strobe store, full flags, output queue) serve every bank, and
+# sit in the west zone between the duplicator and the header builder; only the per-pair BIST registers stay out
+set staging_hub_pattern {^u_staging[./](?!bist_|clockgate|g_bank)[a-z]}
 # staging bank logic goes to its pair's channel and the band strips beside it, tracker segments to slices of the
 # outer bands and the east zone; cells named by neither join the region of most of their neighbours
 set bank_pattern {^u_staging[./]g_bank\\?\[([0-9]+)\\?\]}
@@ -95,18 +98,25 @@ set pin_pitch_tracks 2
 set supply_voltage 0.63
 set bump_pitch 50.0
 set bump_pad 20.0
+# VSS takes the west column, because with VDD there the drop at the far (east) end was the worst of the four
+set west_bump_rail VSS
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set m5_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
+set m7_offset 1.0
+set edge_inset 0.3
 # the deck's widest M8 and M9 wire; pdngen drops a strap of a group closer than 3 um to the next
 set top_strap_width 2.0
 set top_strap_spacing 3.0
 set m9_straps_per_bump 3
-set m8_pitch 10.0
+# VDD and VSS M8 straps 1 um apart, the deck's spacing for wires 2 um wide, since the spread along the length
+# from the outer columns to the ends sets the drop
+set m8_pitch 6.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.114
 set cut_pitch_m8_m9 0.114
@@ -122,7 +132,8 @@ set scan_chains 16
 
 # placement
 set place_seed 1
-set place_density 0.65
+# the regions fill their rows to about 68%, and the placer needs a target density above that
+set place_density 0.72
 set place_overflow 0.10
 
 # static drop at placement, by the lock's macro powers and an estimated activity
