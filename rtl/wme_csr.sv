@@ -56,6 +56,14 @@ module wme_csr
   input  logic [BIST_MACROS-1:0] bist_fail_flags
 );
 
+  // core reset, registered once near its loads. The register reset comes
+  // from its synchronizer beside this unit and is used as it is.
+  logic core_rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_n_q <= core_rst_n;
+  end
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -92,6 +100,7 @@ module wme_csr
   logic [31:0] count_beats;
   logic [31:0] count_bresp;
   logic [31:0] count_racks;
+  logic [TAG_W:0] status_count;
 
   // register side, out of reset
   logic regs_open;
@@ -322,7 +331,7 @@ module wme_csr
     case (ar_addr)
       ADDR_ID:           read_value = ID_VALUE;
       ADDR_CTRL:         read_value = {31'd0, port_open};
-      ADDR_STATUS:       read_value = {15'd0, trk_count, 4'd0, bist_refused, bist_done, bist_busy, engine_idle};
+      ADDR_STATUS:       read_value = {15'd0, status_count, 4'd0, bist_refused, bist_done, bist_busy, engine_idle};
       ADDR_IRQ_STATUS:   read_value = {30'd0, irq_status};
       ADDR_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
       ADDR_BIST_FAIL:    read_value = 32'(bist_fail_flags);
@@ -358,6 +367,15 @@ module wme_csr
     end
   end
 
+  // tracker count, registered at the boundary for the status read
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_q) begin
+      status_count <= '0;
+    end else begin
+      status_count <= trk_count;
+    end
+  end
+
   // core side: events registered at the boundary
   logic event_alloc;
   logic event_mirror;
@@ -371,7 +389,7 @@ module wme_csr
   assign unused_bresp_exokay = ev_b_resp[0];
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n_q) begin
       event_alloc <= 1'b0;
       event_mirror <= 1'b0;
       event_beat <= 1'b0;
@@ -392,7 +410,7 @@ module wme_csr
 
   // counters
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n_q) begin
       count_writes <= 32'd0;
       count_mirrored <= 32'd0;
       count_beats <= 32'd0;
@@ -420,7 +438,7 @@ module wme_csr
   assign irq_clear = irq_clear_toggle ^ irq_clear_seen;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n_q) begin
       irq_status <= 2'b00;
     end else begin
       irq_status[0] <= event_unexpected | (irq_status[0] & ~(irq_clear & irq_clear_mask[0]));
@@ -437,13 +455,25 @@ module wme_csr
 
   core_state_t core_state;
   logic core_take;
+  logic dt_done_q;
+  logic pt_done_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_q) begin
+      dt_done_q <= 1'b0;
+      pt_done_q <= 1'b0;
+    end else begin
+      dt_done_q <= dt_done;
+      pt_done_q <= pt_done;
+    end
+  end
 
   assign core_take = (core_state == CORE_IDLE) & table_req;
   assign core_busy = (core_state != CORE_IDLE);
   assign core_ack = (core_state == CORE_ACK);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n_q) begin
       core_state <= CORE_IDLE;
     end else begin
       case (core_state)
@@ -453,7 +483,7 @@ module wme_csr
           end
         end
         CORE_WAIT: begin
-          if (dt_done | pt_done) begin
+          if (dt_done_q | pt_done_q) begin
             core_state <= CORE_ACK;
           end
         end
@@ -468,7 +498,7 @@ module wme_csr
 
   // request pulses, with the command held from the register side
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n_q) begin
       dt_req <= 1'b0;
       pt_req <= 1'b0;
     end else begin
@@ -480,7 +510,7 @@ module wme_csr
   logic [7:0] core_index;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n_q) begin
       core_index <= 8'd0;
       dt_write <= 1'b0;
       dt_en_write <= 1'b0;
@@ -506,16 +536,18 @@ module wme_csr
 
   assign pt_wdata = table_data[0][PSN_W-1:0];
 
-  // read results held for the register side
+  // read results held for the register side. The tables sit at the far end
+  // of the block, so their done pulses are registered here first and the
+  // results, held in the tables' own registers, are taken a cycle later.
   always_ff @(posedge core_clk) begin
-    if (dt_done) begin
+    if (dt_done_q) begin
       hold_desc <= dt_rdata;
       hold_enable <= dt_en_rdata;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (pt_done) begin
+    if (pt_done_q) begin
       hold_psn <= pt_rdata;
     end
   end

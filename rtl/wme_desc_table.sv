@@ -28,12 +28,27 @@ module wme_desc_table
   output logic [1:0] bist_fail
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int FUNCTIONS = 1 << FN_W;
   localparam int HALF_W = DESC_W / 2;
 
   // register access
-  // a request waits for a cycle without a lookup, then runs through the
-  // same three-cycle pipeline as a lookup so that its read data lines up.
+  // the request and its fields come from the far end of the block and are
+  // registered here first. A request then waits for a cycle without a
+  // lookup and runs through the same three-cycle pipeline as a lookup, so
+  // that its read data lines up; the results are registered once more
+  // before they travel back.
+  logic request_q;
+  logic write_q;
+  logic [FN_W-1:0] index_q;
+  logic en_write_q;
+  logic en_value_q;
   logic csr_wait;
   logic csr_serve;
   logic [2:0] csr_stage;
@@ -44,22 +59,32 @@ module wme_desc_table
   assign csr_serve = csr_wait & ~lk_valid & ~bist_run;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    write_q <= csr_write;
+    index_q <= csr_index;
+    en_write_q <= csr_en_write;
+    en_value_q <= csr_en_value;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      request_q <= 1'b0;
       csr_wait <= 1'b0;
       busy <= 1'b0;
       csr_stage <= '0;
+      csr_done <= 1'b0;
       lookup_stage <= '0;
       enable_stage <= '0;
     end else begin
-      csr_wait <= csr_req | (csr_wait & ~csr_serve);
+      request_q <= csr_req;
+      csr_wait <= request_q | (csr_wait & ~csr_serve);
       busy <= csr_req | (busy & ~csr_done);
       csr_stage <= {csr_stage[1:0], csr_serve};
+      csr_done <= csr_stage[2];
       lookup_stage <= {lookup_stage[1:0], lk_valid};
       enable_stage <= {enable_stage[1:0], lk_valid & enable[lk_fn]};
     end
   end
 
-  assign csr_done = csr_stage[2];
   assign lk_rvalid = lookup_stage[2];
 
   // macro ports
@@ -67,9 +92,9 @@ module wme_desc_table
   logic macro_we;
   logic [FN_W-1:0] macro_addr;
 
-  assign macro_ce = lk_valid | (csr_serve & ~csr_en_write);
-  assign macro_we = csr_serve & csr_write;
-  assign macro_addr = lk_valid ? lk_fn : csr_index;
+  assign macro_ce = lk_valid | (csr_serve & ~en_write_q);
+  assign macro_we = csr_serve & write_q;
+  assign macro_addr = lk_valid ? lk_fn : index_q;
 
   wme_sram_256x128 u_low (
     .clk        (core_clk),
@@ -105,22 +130,27 @@ module wme_desc_table
     .bist_fail  (bist_fail[1])
   );
 
-  assign csr_rdata = lk_desc;
+  // results
+  always_ff @(posedge core_clk) begin
+    if (csr_stage[2]) begin
+      csr_rdata <= lk_desc;
+      csr_en_rdata <= enable[index_q];
+    end
+  end
 
   // window enables
   // cleared by reset and at bist start, so that no window mirrors with a
   // sequence number that the destination does not expect.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       enable <= '0;
     end else if (bist_clear) begin
       enable <= '0;
-    end else if (csr_serve & csr_en_write) begin
-      enable[csr_index] <= csr_en_value;
+    end else if (csr_serve & en_write_q) begin
+      enable[index_q] <= en_value_q;
     end
   end
 
   assign lk_enable = enable_stage[2];
-  assign csr_en_rdata = enable[csr_index];
 
 endmodule

@@ -46,6 +46,13 @@ module wme_dev_ingress
   output logic idle
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int AW_W = ID_W + ADDR_W + LEN_W + 3 + 2 + 4 + 3 + FN_W;
   localparam int W_W = DATA_W + STRB_W + 1;
   localparam int W_DEPTH = 4;
@@ -70,7 +77,7 @@ module wme_dev_ingress
   assign aw_count_next = aw_count + 2'(aw_accept) - 2'(aw_pop);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       aw_ready_reg <= 1'b0;
       aw_write_ptr <= 1'b0;
       aw_read_ptr <= 1'b0;
@@ -112,7 +119,7 @@ module wme_dev_ingress
   assign w_occupancy = w_count + 3'(w_in_valid);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       w_ready_reg <= 1'b0;
       w_in_valid <= 1'b0;
     end else begin
@@ -136,7 +143,7 @@ module wme_dev_ingress
   assign w_pop = w_valid & w_ready;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       w_write_ptr <= '0;
       w_read_ptr <= '0;
       w_count <= '0;
@@ -175,7 +182,7 @@ module wme_dev_ingress
   assign b_count_next = b_count + 2'(b_accept) - 2'(b_pop);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       b_ready_reg <= 1'b0;
       b_write_ptr <= 1'b0;
       b_read_ptr <= 1'b0;

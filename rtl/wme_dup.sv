@@ -25,6 +25,13 @@ module wme_dup
   output logic idle
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int ROUTES = 4;
 
   logic route_mirror [ROUTES];
@@ -58,7 +65,7 @@ module wme_dup
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       route_wr_ptr <= '0;
       route_rd_ptr <= '0;
       route_count <= '0;
@@ -90,7 +97,7 @@ module wme_dup
   assign last_beat = (beat_count == head_len);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       beat_count <= '0;
     end else if (beat_fire) begin
       if (last_beat) begin
@@ -102,11 +109,11 @@ module wme_dup
   end
 
   // the burst length of the aw is the reference, wlast must agree with it
-  assert property (@(posedge core_clk) disable iff (!rst_n) beat_fire |-> (w_last == last_beat));
+  assert property (@(posedge core_clk) disable iff (!rst_n_q) beat_fire |-> (w_last == last_beat));
 
   // beat event, registered for the counter at the far edge
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ev_beat <= 1'b0;
     end else begin
       ev_beat <= beat_fire;

@@ -44,6 +44,13 @@ module wme_fabric_master
   output logic idle
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int AW_W = ID_W + ADDR_W + LEN_W + 3 + 2 + 4 + 3 + FN_W;
   localparam int W_W = DATA_W + STRB_W + 1;
   localparam int W_SLICES = 9;
@@ -65,7 +72,7 @@ module wme_fabric_master
   assign aw_ready = aw_count != 2'd2;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       aw_write_ptr <= 1'b0;
       aw_read_ptr <= 1'b0;
       aw_count <= '0;
@@ -106,7 +113,7 @@ module wme_fabric_master
   assign w_count_next = w_count + 2'(w_accept) - 2'(w_pop);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       w_write_ptr <= 1'b0;
       w_read_sel <= '0;
       w_count <= '0;
@@ -146,7 +153,7 @@ module wme_fabric_master
   assign mem_bready = b_ready_reg & ~test_mode;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       b_ready_reg <= 1'b0;
       fb_valid <= 1'b0;
     end else begin

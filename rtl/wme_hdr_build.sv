@@ -30,6 +30,13 @@ module wme_hdr_build
   output logic idle
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int HEADERS = 8;
   localparam int OUT_W = DATA_W + STRB_W + HDR_W + 3 + 2 + 2;
   localparam int OUT_SLICES = 12;
@@ -59,7 +66,7 @@ module wme_hdr_build
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       queue_wr_ptr <= '0;
       queue_rd_ptr <= '0;
       queue_count <= '0;
@@ -85,7 +92,7 @@ module wme_hdr_build
   assign queue_pop = st_fire & last_beat;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       beat_count <= '0;
     end else if (st_fire) begin
       if (last_beat) begin
@@ -117,7 +124,7 @@ module wme_hdr_build
   assign out_count_next = out_count + 2'(st_fire) - 2'(out_pop);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       out_write_ptr <= 1'b0;
       out_read_sel <= '0;
       out_count <= '0;

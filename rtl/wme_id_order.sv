@@ -17,6 +17,13 @@ module wme_id_order
   output logic ev_unexpected
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int IDS = 1 << ID_W;
 
   logic [IDS-1:0] listed_q;
@@ -35,7 +42,7 @@ module wme_id_order
   logic [TAG_W-1:0] push_tail_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       pop_valid_q <= 1'b0;
       push_valid_q <= 1'b0;
     end else begin
@@ -67,56 +74,94 @@ module wme_id_order
     end
   end
 
+  // pop result, registered before it reaches the head table
+  logic settle_valid_q;
+  logic [ID_W-1:0] settle_id_q;
+  logic [TAG_W-1:0] settle_head_q;
+  logic settle_drained_q;
+
   // lookup by fabric b
   // a b of the id popped in the previous cycle finds its head in the link of
-  // that pop, which the head table only holds from the next cycle on. The
-  // registered push is not seen here: the fabric returns no b within three
-  // cycles of the allocation, and a push only moves a tail or fills an empty
-  // list.
+  // that pop, and one of the id popped two cycles before in the registered
+  // pop result, since the head table only holds either from the cycle after.
+  // The registered push is not seen here: the fabric returns no b within
+  // three cycles of the allocation, and a push only moves a tail or fills an
+  // empty list.
   logic repeat_id;
+  logic settle_id;
   logic found;
 
   assign repeat_id = pop_valid_q & (fb_id == pop_id_q);
-  assign found = repeat_id ? ~popped_last : listed_q[fb_id];
+  assign settle_id = settle_valid_q & (fb_id == settle_id_q);
+
+  always_comb begin
+    if (repeat_id) begin
+      found = ~popped_last;
+      lb_tag = popped_next;
+    end else if (settle_id) begin
+      found = ~settle_drained_q;
+      lb_tag = settle_head_q;
+    end else begin
+      found = listed_q[fb_id];
+      lb_tag = head_q[fb_id];
+    end
+  end
+
   assign lb_valid = fb_valid & found;
-  assign lb_tag = repeat_id ? popped_next : head_q[fb_id];
   assign lb_resp = fb_resp;
   assign ev_unexpected = fb_valid & ~found;
 
   // list update
   // a pop of a list that a push of the same cycle refills leaves the pushed
-  // tag at the head; the choice is made once, ahead of the head table
+  // tag at the head. A push that meets the registered result of a pop which
+  // emptied its list starts the list afresh.
   logic link;
   logic refill;
-  logic [TAG_W-1:0] pop_head;
+  logic settle_empty;
 
-  assign link = push_valid_q & listed_q[push_id_q];
   assign refill = push_valid_q & (push_id_q == pop_id_q) & popped_last;
-  assign pop_head = refill ? push_tag_q : popped_next;
+  assign settle_empty = settle_valid_q & settle_drained_q & (push_id_q == settle_id_q);
+  assign link = push_valid_q & listed_q[push_id_q] & ~settle_empty;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      settle_valid_q <= 1'b0;
+    end else begin
+      settle_valid_q <= pop_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    settle_id_q <= pop_id_q;
+    settle_head_q <= refill ? push_tag_q : popped_next;
+    settle_drained_q <= popped_last & ~refill;
+  end
 
   for (genvar k = 0; k < IDS; k++) begin : g_list
     logic push_here;
-    logic pop_here;
+    logic settle_here;
     logic drained;
+    logic empty;
 
     assign push_here = push_valid_q & (push_id_q == ID_W'(k));
-    assign pop_here = pop_valid_q & (pop_id_q == ID_W'(k));
-    assign drained = pop_here & popped_last;
+    assign settle_here = settle_valid_q & (settle_id_q == ID_W'(k));
+    assign drained = settle_here & settle_drained_q;
+    assign empty = ~listed_q[k] | drained;
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         listed_q[k] <= 1'b0;
       end else begin
         listed_q[k] <= push_here | (listed_q[k] & ~drained);
       end
     end
 
-    // a push into an empty list starts it afresh; a popped list is never empty here
+    // a push into an empty list starts it afresh
     always_ff @(posedge core_clk) begin
-      if (push_here & ~listed_q[k]) begin
+      if (push_here & empty) begin
         head_q[k] <= push_tag_q;
-      end else if (pop_here) begin
-        head_q[k] <= pop_head;
+      end else if (settle_here & ~settle_drained_q) begin
+        head_q[k] <= settle_head_q;
       end
     end
 
@@ -127,7 +172,7 @@ module wme_id_order
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!rst_n) pop_valid_q |-> listed_q[pop_id_q]);
+  assert property (@(posedge core_clk) disable iff (!rst_n_q) settle_valid_q |-> listed_q[settle_id_q]);
 
   // a tag is the last of its list while nothing is linked behind it. The tail
   // of an empty list is stale and may name a tag now linked into another list.

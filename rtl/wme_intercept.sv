@@ -54,6 +54,13 @@ module wme_intercept
   output logic idle
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // every accepted write holds a slot from its aw handshake until its
   // allocation, and slots allocate in the order they were filled
   localparam int SLOTS = 8;
@@ -101,7 +108,7 @@ module wme_intercept
   assign count_next = count + (SLOT_W + 1)'(accept) - (SLOT_W + 1)'(grant);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       intake_phase <= 1'b0;
       hold_taken <= 1'b0;
       aw_ready <= 1'b0;
@@ -132,15 +139,14 @@ module wme_intercept
   end
 
   // descriptor lookup
-  logic [2:0] lookup_valid;
+  logic lookup_valid;
   logic [SLOT_W-1:0] lookup_slot [4];
-  logic [ADDR_W-1:0] compare_addr;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      lookup_valid <= '0;
+    if (!rst_n_q) begin
+      lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= {lookup_valid[1:0], accept};
+      lookup_valid <= accept;
     end
   end
 
@@ -152,29 +158,51 @@ module wme_intercept
     lookup_slot[1] <= lookup_slot[0];
     lookup_slot[2] <= lookup_slot[1];
     lookup_slot[3] <= lookup_slot[2];
-    if (lookup_valid[2]) begin
-      compare_addr <= slot_addr[lookup_slot[2]];
-    end
   end
 
-  assign lk_valid = lookup_valid[0];
+  assign lk_valid = lookup_valid;
 
-  // window compare and offset
+  // descriptor register
+  // the macro read data is registered here before the window compare and
+  // the offset subtract, which then each start from local flops
+  logic desc_valid;
+  logic [SLOT_W-1:0] desc_slot;
+  logic desc_enable;
   logic [ADDR_W-1:0] desc_base;
   logic [ADDR_W-1:PAGE_LSB] desc_limit_page;
   logic [ADDR_W-1:0] desc_rbase;
   logic [KEY_W-1:0] desc_key;
   logic [QP_W-1:0] desc_qp;
+  logic [ADDR_W-1:0] compare_addr;
   logic [DESC_W-DESC_QP_LSB-QP_W+PAGE_LSB-1:0] desc_spare_unused;
+
+  assign desc_spare_unused = {lk_desc[DESC_W-1:DESC_QP_LSB+QP_W], lk_desc[DESC_LIMIT_LSB +: PAGE_LSB]};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      desc_valid <= 1'b0;
+    end else begin
+      desc_valid <= lk_rvalid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lk_rvalid) begin
+      desc_slot <= lookup_slot[3];
+      desc_enable <= lk_enable;
+      desc_base <= lk_desc[DESC_BASE_LSB +: ADDR_W];
+      desc_limit_page <= lk_desc[DESC_LIMIT_LSB + PAGE_LSB +: ADDR_W - PAGE_LSB];
+      desc_rbase <= lk_desc[DESC_RBASE_LSB +: ADDR_W];
+      desc_key <= lk_desc[DESC_KEY_LSB +: KEY_W];
+      desc_qp <= lk_desc[DESC_QP_LSB +: QP_W];
+      compare_addr <= slot_addr[lookup_slot[3]];
+    end
+  end
+
+  // window compare and offset
   logic above_base;
   logic below_limit;
 
-  assign desc_base = lk_desc[DESC_BASE_LSB +: ADDR_W];
-  assign desc_limit_page = lk_desc[DESC_LIMIT_LSB + PAGE_LSB +: ADDR_W - PAGE_LSB];
-  assign desc_rbase = lk_desc[DESC_RBASE_LSB +: ADDR_W];
-  assign desc_key = lk_desc[DESC_KEY_LSB +: KEY_W];
-  assign desc_qp = lk_desc[DESC_QP_LSB +: QP_W];
-  assign desc_spare_unused = {lk_desc[DESC_W-1:DESC_QP_LSB+QP_W], lk_desc[DESC_LIMIT_LSB +: PAGE_LSB]};
   assign above_base = compare_addr[ADDR_W-1:PAGE_LSB] >= desc_base[ADDR_W-1:PAGE_LSB];
   assign below_limit = compare_addr[ADDR_W-1:PAGE_LSB] <= desc_limit_page;
 
@@ -186,22 +214,22 @@ module wme_intercept
   logic [QP_W-1:0] class_qp;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       class_valid <= 1'b0;
     end else begin
-      class_valid <= lk_rvalid;
+      class_valid <= desc_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (lk_rvalid) begin
-      class_mirror <= lk_enable & above_base & below_limit;
-      class_slot <= lookup_slot[3];
+    if (desc_valid) begin
+      class_mirror <= desc_enable & above_base & below_limit;
+      class_slot <= desc_slot;
       class_offset <= compare_addr - desc_base;
       class_rbase <= desc_rbase;
       class_qp <= desc_qp;
-      slot_key[lookup_slot[3]] <= desc_key;
-      slot_qp[lookup_slot[3]] <= desc_qp;
+      slot_key[desc_slot] <= desc_key;
+      slot_qp[desc_slot] <= desc_qp;
     end
   end
 
@@ -218,7 +246,7 @@ module wme_intercept
   logic [ADDR_W-1:0] raddr_sum;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       raddr_valid <= 1'b0;
     end else begin
       raddr_valid <= class_valid;
@@ -266,7 +294,7 @@ module wme_intercept
   assign ps_wr_psn = psn_value + 1'b1;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       writeback_age <= '0;
     end else begin
       writeback_age <= {writeback_age[0], ps_wr_valid};
@@ -282,30 +310,74 @@ module wme_intercept
   end
 
   // ordering hazard query
-  // one query a cycle, each answered two cycles later. A result is used when
-  // its query was for the current head. The query moves on to the next slot
-  // once the head has a result in this cycle and another on the way, so
-  // that a head which allocates now is followed two cycles later.
+  // one query a cycle, each answered three cycles later. A result is used
+  // when its query was for the current head. Once a result for the head is
+  // due in the next cycle, the query moves on to the next slot, so that a
+  // head which allocates then is followed two cycles later.
+  // The page and id of the head slot and the two behind it are registered in
+  // every cycle through a copy of the head pointer, and the query takes them
+  // through a select for a grant in the previous cycle. A slot is asked
+  // about from the second cycle after its acceptance.
+  logic [3:0] grant_age;
   logic query_valid [2];
   logic [SLOT_W-1:0] query_slot [2];
-  logic decide;
   logic query_next;
   logic [SLOT_W-1:0] query_target;
+  logic decide;
+  logic [SLOT_W-1:0] head_query;
+  logic [PAGE_HASH_W-1:0] view_page [3];
+  logic [ID_W-1:0] view_id [3];
+  logic [2:0] view_filled;
+  logic moved;
+  logic [PAGE_HASH_W-1:0] current_page;
+  logic [ID_W-1:0] current_id;
+  logic current_filled;
+  logic [PAGE_HASH_W-1:0] following_page;
+  logic [ID_W-1:0] following_id;
+  logic following_filled;
 
-  assign decide = query_valid[1] & (query_slot[1] == head);
-  assign query_next = decide & query_valid[0] & (query_slot[0] == head);
+  for (genvar k = 0; k < 3; k++) begin : g_view
+    logic [SLOT_W-1:0] view_slot;
+
+    assign view_slot = head_query + SLOT_W'(k);
+
+    always_ff @(posedge core_clk) begin
+      view_page[k] <= slot_addr[view_slot][PAGE_LSB +: PAGE_HASH_W];
+      view_id[k] <= slot_id[view_slot];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n_q) begin
+        view_filled[k] <= 1'b0;
+      end else begin
+        view_filled[k] <= count > (SLOT_W + 1)'(k);
+      end
+    end
+  end
+
+  assign moved = grant_age[0];
+  assign current_page = moved ? view_page[1] : view_page[0];
+  assign current_id = moved ? view_id[1] : view_id[0];
+  assign current_filled = moved ? view_filled[1] : view_filled[0];
+  assign following_page = moved ? view_page[2] : view_page[1];
+  assign following_id = moved ? view_id[2] : view_id[1];
+  assign following_filled = moved ? view_filled[2] : view_filled[1];
+
+  assign query_next = query_valid[1] & (query_slot[1] == head);
   assign query_target = query_next ? head_plus_one : head;
-  assign hz_valid = query_next ? (count > (SLOT_W + 1)'(1)) : (count != '0);
-  assign hz_page = slot_addr[query_target][PAGE_LSB +: PAGE_HASH_W];
-  assign hz_id = slot_id[query_target];
+  assign hz_valid = query_next ? following_filled : current_filled;
+  assign hz_page = query_next ? following_page : current_page;
+  assign hz_id = query_next ? following_id : current_id;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       query_valid[0] <= 1'b0;
       query_valid[1] <= 1'b0;
+      decide <= 1'b0;
     end else begin
       query_valid[0] <= hz_valid;
       query_valid[1] <= query_valid[0];
+      decide <= query_next;
     end
   end
 
@@ -314,40 +386,72 @@ module wme_intercept
     query_slot[1] <= query_slot[0];
   end
 
-  // allocation
-  // the grant is decided from the head slot and registered into the alloc
-  // outputs, so every receiver sees the pulse and its fields from flops. The
-  // readies of the grant cycle still hold in the pulse cycle, since no other
-  // pulse comes between them. The tracker answers a query for pulses up to
-  // the cycle before it, which leaves the pulse of a grant two or three
-  // cycles back to the last-grant register. A grant in the previous cycle
-  // blocks this one, so pulses never come in consecutive cycles.
-  logic [2:0] grant_age;
+  // head view
+  // the head slot's state is registered in every cycle and used in the next.
+  // It is one cycle late only after the head moves or its slot becomes
+  // ready, and the cycle after a grant never grants.
+  logic [SLOT_W-1:0] head_view;
+  logic head_ready;
+  logic head_mirror;
+  logic [LEN_W-1:0] head_len;
+  logic [PAGE_HASH_W-1:0] head_page;
+  logic [ID_W-1:0] head_id;
   logic [PAGE_HASH_W-1:0] last_page;
   logic [ID_W-1:0] last_id;
-  logic [PAGE_HASH_W-1:0] head_page;
-  logic head_mirror;
+  logic [PAGE_HASH_W-1:0] previous_page;
+  logic [ID_W-1:0] previous_id;
+  logic last_match;
+  logic previous_match;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= slot_ready[head_view];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    head_mirror <= slot_mirror[head_view];
+    head_len <= slot_len[head_view];
+    head_page <= slot_addr[head_view][PAGE_LSB +: PAGE_HASH_W];
+    head_id <= slot_id[head_view];
+    last_match <= (last_page == slot_addr[head_view][PAGE_LSB +: PAGE_HASH_W]) & (last_id != slot_id[head_view]);
+    previous_match <= (previous_page == slot_addr[head_view][PAGE_LSB +: PAGE_HASH_W]) & (previous_id != slot_id[head_view]);
+  end
+
+  // allocation
+  // the grant is decided from the head view and registered into the alloc
+  // outputs, so every receiver sees the pulse and its fields from flops. The
+  // readies of the grant cycle still hold in the pulse cycle, since no other
+  // pulse comes between them. A grant in the previous cycle blocks this one,
+  // so pulses never come in consecutive cycles.
+  // The tracker answers a query for pulses up to the cycle before it, which
+  // leaves the pulses of grants two to four cycles back to the intercept.
+  // Two of those can be grants, so the last two grants are kept.
   logic own_hit;
   logic hazard_clear;
   logic mirror_ready;
 
-  assign head_page = slot_addr[head][PAGE_LSB +: PAGE_HASH_W];
-  assign head_mirror = slot_mirror[head];
-  assign own_hit = (grant_age[1] | grant_age[2]) & (last_page == head_page) & (last_id != slot_id[head]);
+  assign own_hit = ((grant_age[1] | grant_age[2] | grant_age[3]) & last_match) | (grant_age[1] & grant_age[3] & previous_match);
   assign hazard_clear = decide & ~hz_hit & ~own_hit;
-  assign mirror_ready = hq_ready & (ring_free > (RING_W + 1)'(slot_len[head])) & hazard_clear;
-  assign grant = slot_ready[head] & ~grant_age[0] & trk_ready & fab_aw_ready & route_ready & (~head_mirror | mirror_ready);
+  assign mirror_ready = hq_ready & (ring_free > (RING_W + 1)'(head_len)) & hazard_clear;
+  assign grant = head_ready & ~grant_age[0] & trk_ready & fab_aw_ready & route_ready & (~head_mirror | mirror_ready);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       head <= '0;
       head_data <= '0;
+      head_query <= '0;
+      head_view <= '0;
       grant_age <= '0;
     end else begin
-      grant_age <= {grant_age[1:0], grant};
+      grant_age <= {grant_age[2:0], grant};
       if (grant) begin
         head <= head_plus_one;
         head_data <= head_plus_one;
+        head_query <= head_plus_one;
+        head_view <= head_plus_one;
       end
     end
   end
@@ -358,7 +462,9 @@ module wme_intercept
   always_ff @(posedge core_clk) begin
     if (grant) begin
       last_page <= head_page;
-      last_id <= slot_id[head];
+      last_id <= head_id;
+      previous_page <= last_page;
+      previous_id <= last_id;
     end
   end
 
@@ -386,7 +492,7 @@ module wme_intercept
   // slot ready
   // a local write is ready once classified, a mirrored one once its psn is in
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       slot_ready <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin

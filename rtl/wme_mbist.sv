@@ -30,6 +30,13 @@ module wme_mbist
   output logic [BIST_MACROS-1:0] fail_flags
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // the fail flags are read eight cycles after the last operation on the bus,
   // which covers one more bus register in a unit and the wrapper's own three
   localparam logic [2:0] DRAIN_LAST = 3'd7;
@@ -43,7 +50,7 @@ module wme_mbist
 
   // engine idle, registered once
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       engine_idle <= 1'b0;
     end else begin
       engine_idle <= ingress_idle & intercept_idle & dup_idle & fabric_idle & trk_empty & staging_idle & hdr_idle & ~dt_busy & ~pt_busy;
@@ -67,7 +74,7 @@ module wme_mbist
   logic armed;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       armed <= 1'b0;
     end else if (!request) begin
       armed <= 1'b1;
@@ -109,7 +116,7 @@ module wme_mbist
   assign element_last = address_last & (~two_ops | second);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       state <= IDLE;
       element <= 3'd0;
       address <= 8'd0;
@@ -166,7 +173,7 @@ module wme_mbist
 
   // registered bist bus
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       bist_run <= 1'b0;
       bist_clear <= 1'b0;
       bist_we <= 1'b0;
@@ -185,7 +192,7 @@ module wme_mbist
 
   // status, cleared by every request and held until the next one
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ack <= 1'b0;
       done <= 1'b0;
       refused <= 1'b0;

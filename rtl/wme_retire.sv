@@ -24,6 +24,13 @@ module wme_retire
   output logic [1:0] b_resp
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int DEPTH = 8;
   localparam int SLOT_W = $clog2(DEPTH);
   localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ENTRIES - 1);
@@ -34,7 +41,7 @@ module wme_retire
 
   // done vector
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       done_q <= '0;
     end else begin
       done_q <= done;
@@ -51,7 +58,7 @@ module wme_retire
   assign fetch = (pending_q != '0) & (credit_q != (SLOT_W + 1)'(DEPTH));
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       pending_q <= '0;
       credit_q <= '0;
       fetch_tag_q <= '0;
@@ -89,7 +96,7 @@ module wme_retire
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       write_slot_q <= '0;
       read_slot_q <= '0;
       held_q <= '0;
@@ -121,7 +128,7 @@ module wme_retire
   assign fire = b_valid & b_ready;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       head_q <= '0;
       head_onehot <= ENTRIES'(1);
     end else if (fire) begin
@@ -132,7 +139,7 @@ module wme_retire
 
   // free, registered because it is broadcast to every segment
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       free_valid <= 1'b0;
       free_tag <= '0;
     end else begin

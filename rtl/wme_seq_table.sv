@@ -28,11 +28,23 @@ module wme_seq_table
   output logic bist_fail
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int WORD_W = 32;
 
   // register access
-  // hold stays up until the request has been given a free cycle; the
-  // intercept leaves one write slot empty for it.
+  // the request and its fields are registered on arrival. hold stays up
+  // until the request has been given a free cycle; the intercept leaves one
+  // write slot empty for it. The result is registered before it travels back.
+  logic request_q;
+  logic write_q;
+  logic [QP_W-1:0] index_q;
+  logic [PSN_W-1:0] wdata_q;
   logic csr_serve;
   logic [2:0] csr_stage;
   logic [2:0] read_stage;
@@ -40,20 +52,29 @@ module wme_seq_table
   assign csr_serve = hold & ~rd_valid & ~wr_valid & ~bist_run;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    write_q <= csr_write;
+    index_q <= csr_index;
+    wdata_q <= csr_wdata;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      request_q <= 1'b0;
       hold <= 1'b0;
       busy <= 1'b0;
       csr_stage <= '0;
+      csr_done <= 1'b0;
       read_stage <= '0;
     end else begin
-      hold <= csr_req | (hold & ~csr_serve);
+      request_q <= csr_req;
+      hold <= request_q | (hold & ~csr_serve);
       busy <= csr_req | (busy & ~csr_done);
       csr_stage <= {csr_stage[1:0], csr_serve};
+      csr_done <= csr_stage[2];
       read_stage <= {read_stage[1:0], rd_valid};
     end
   end
 
-  assign csr_done = csr_stage[2];
   assign rd_rvalid = read_stage[2];
 
   // macro port
@@ -67,9 +88,9 @@ module wme_seq_table
   logic [WORD_W-PSN_W-1:0] spare_rdata_unused;
 
   assign macro_ce = rd_valid | wr_valid | csr_serve;
-  assign macro_we = wr_valid | (csr_serve & csr_write);
-  assign macro_addr = wr_valid ? wr_qp : (rd_valid ? rd_qp : csr_index);
-  assign macro_wdata = wr_valid ? wr_psn : csr_wdata;
+  assign macro_we = wr_valid | (csr_serve & write_q);
+  assign macro_addr = wr_valid ? wr_qp : (rd_valid ? rd_qp : index_q);
+  assign macro_wdata = wr_valid ? wr_psn : wdata_q;
 
   wme_sram_256x32 u_psn (
     .clk        (core_clk),
@@ -89,6 +110,11 @@ module wme_seq_table
   );
 
   assign rd_psn = macro_rdata;
-  assign csr_rdata = macro_rdata;
+
+  always_ff @(posedge core_clk) begin
+    if (csr_stage[2]) begin
+      csr_rdata <= macro_rdata;
+    end
+  end
 
 endmodule

@@ -54,11 +54,11 @@ module wme_sram_64x256
     macro_ce_q <= access;
   end
 
+  // the macro ignores write enable and address without its enable, so they
+  // load in every cycle and the request select reaches no hold multiplexer
   always_ff @(posedge clk) begin
-    if (access) begin
-      macro_we_q <= write;
-      macro_addr_q <= access_addr;
-    end
+    macro_we_q <= write;
+    macro_addr_q <= access_addr;
   end
 
   always_ff @(posedge clk) begin

@@ -26,6 +26,13 @@ module wme_staging
   output logic [2*BANKS-1:0] bist_fail
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int WORD_W = RING_W - 3;
   localparam int OUT_DEPTH = 6;
   localparam int PARTIALS = 16;
@@ -43,7 +50,7 @@ module wme_staging
   assign reserve_beats = reserve ? (RING_W+1)'(rs_len) + (RING_W+1)'(1) : '0;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ring_free <= (RING_W+1)'(RING_BEATS);
     end else begin
       ring_free <= ring_free - reserve_beats + (RING_W+1)'(st_fire);
@@ -92,7 +99,7 @@ module wme_staging
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       partial_wr_ptr <= '0;
       partial_rd_ptr <= '0;
       partial_count <= '0;
@@ -123,7 +130,7 @@ module wme_staging
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       write_ptr <= '0;
       write_sel <= '0;
     end else begin
@@ -157,7 +164,7 @@ module wme_staging
   assign read_issue = read_avail & !read_conflict & read_room;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       read_ptr <= '0;
       read_sel <= '0;
       pending <= '0;
@@ -185,34 +192,40 @@ module wme_staging
     return_full <= {return_full[1:0], beat_full[issue_slot]};
   end
 
-  // bist bus, registered once more in each bank pair
-  localparam int PAIRS = BANKS / 2;
+  // bist bus, registered once more at each bank, since every bit of it
+  // selects the input of both macros of the bank
+  logic bist_run_q [BANKS];
+  logic bist_clear_q [BANKS];
+  logic bist_we_q [BANKS];
+  logic bist_re_q [BANKS];
+  logic [BIST_ADDR_W-1:0] bist_addr_q [BANKS];
+  logic bist_value_q [BANKS];
 
-  logic bist_run_q [PAIRS];
-  logic bist_clear_q [PAIRS];
-  logic bist_we_q [PAIRS];
-  logic bist_re_q [PAIRS];
-  logic [BIST_ADDR_W-1:0] bist_addr_q [PAIRS];
-  logic bist_value_q [PAIRS];
+  for (genvar b = 0; b < BANKS; b++) begin : g_bist
+    // each bank keeps its own reset copy, level with the one above
+    logic bank_rst_n_q;
 
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        bist_run_q[p] <= 1'b0;
-        bist_clear_q[p] <= 1'b0;
-        bist_we_q[p] <= 1'b0;
-        bist_re_q[p] <= 1'b0;
+      bank_rst_n_q <= rst_n;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!bank_rst_n_q) begin
+        bist_run_q[b] <= 1'b0;
+        bist_clear_q[b] <= 1'b0;
+        bist_we_q[b] <= 1'b0;
+        bist_re_q[b] <= 1'b0;
       end else begin
-        bist_run_q[p] <= bist_run;
-        bist_clear_q[p] <= bist_clear;
-        bist_we_q[p] <= bist_we;
-        bist_re_q[p] <= bist_re;
+        bist_run_q[b] <= bist_run;
+        bist_clear_q[b] <= bist_clear;
+        bist_we_q[b] <= bist_we;
+        bist_re_q[b] <= bist_re;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      bist_addr_q[p] <= bist_addr;
-      bist_value_q[p] <= bist_value;
+      bist_addr_q[b] <= bist_addr;
+      bist_value_q[b] <= bist_value;
     end
   end
 
@@ -229,12 +242,12 @@ module wme_staging
       .rd_en      (read_sel[b]),
       .rd_addr    (read_word),
       .rd_data    (bank_rdata[b]),
-      .bist_run   (bist_run_q[b/2]),
-      .bist_clear (bist_clear_q[b/2]),
-      .bist_we    (bist_we_q[b/2]),
-      .bist_re    (bist_re_q[b/2]),
-      .bist_addr  (bist_addr_q[b/2]),
-      .bist_value (bist_value_q[b/2]),
+      .bist_run   (bist_run_q[b]),
+      .bist_clear (bist_clear_q[b]),
+      .bist_we    (bist_we_q[b]),
+      .bist_re    (bist_re_q[b]),
+      .bist_addr  (bist_addr_q[b]),
+      .bist_value (bist_value_q[b]),
       .bist_fail  (bist_fail[2*b +: 2])
     );
   end
@@ -269,7 +282,7 @@ module wme_staging
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       out_wr_sel <= OUT_DEPTH'(1);
       out_rd_sel <= OUT_DEPTH'(1);
       out_count <= '0;

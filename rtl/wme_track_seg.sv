@@ -29,6 +29,16 @@ module wme_track_seg
   output logic [2*SIZE-1:0] resp
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  localparam int GROUP = 7;
+  localparam int COPIES = (SIZE + GROUP - 1) / GROUP;
+
   // broadcast registers
   logic alloc_here;
   logic alloc_valid_q;
@@ -38,31 +48,31 @@ module wme_track_seg
   logic [PSN_W-1:0] alloc_psn_q;
   logic [ID_W-1:0] alloc_id_q;
   logic [PAGE_HASH_W-1:0] alloc_page_q;
-  logic rack_valid_q;
-  logic [QP_W-1:0] rack_qp_q;
-  logic [PSN_W-1:0] rack_psn_q;
+  logic [COPIES-1:0] rack_valid_q;
+  logic [QP_W-1:0] rack_qp_q [COPIES];
+  logic [PSN_W-1:0] rack_psn_q [COPIES];
   logic lb_valid_q;
   logic [TAG_W-1:0] lb_tag_q;
   logic [1:0] lb_resp_q;
   logic free_valid_q;
   logic [TAG_W-1:0] free_tag_q;
   logic hz_valid_q;
-  logic [PAGE_HASH_W-1:0] hz_page_q;
-  logic [ID_W-1:0] hz_id_q;
+  logic [PAGE_HASH_W-1:0] hz_page_q [COPIES];
+  logic [ID_W-1:0] hz_id_q [COPIES];
 
   // the allocation payload is the widest broadcast, so only the segment that owns the tag loads it
   assign alloc_here = alloc_valid & ((alloc_tag - TAG_W'(BASE)) < TAG_W'(SIZE));
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       alloc_valid_q <= 1'b0;
-      rack_valid_q <= 1'b0;
+      rack_valid_q <= '0;
       lb_valid_q <= 1'b0;
       free_valid_q <= 1'b0;
       hz_valid_q <= 1'b0;
     end else begin
       alloc_valid_q <= alloc_here;
-      rack_valid_q <= rack_valid;
+      rack_valid_q <= {COPIES{rack_valid}};
       lb_valid_q <= lb_valid;
       free_valid_q <= free_valid;
       hz_valid_q <= hz_valid;
@@ -80,10 +90,19 @@ module wme_track_seg
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (rack_valid) begin
-      rack_qp_q <= rack_qp;
-      rack_psn_q <= rack_psn;
+  // the acknowledgment and the hazard query reach every entry, so their
+  // registers are kept once per group of entries to split the fanout
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    always_ff @(posedge core_clk) begin
+      if (rack_valid) begin
+        rack_qp_q[c] <= rack_qp;
+        rack_psn_q[c] <= rack_psn;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      hz_page_q[c] <= hz_page;
+      hz_id_q[c] <= hz_id;
     end
   end
 
@@ -100,16 +119,12 @@ module wme_track_seg
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    hz_page_q <= hz_page;
-    hz_id_q <= hz_id;
-  end
-
   // entries
   logic [SIZE-1:0] hz_match;
 
   for (genvar i = 0; i < SIZE; i++) begin : g_entry
     localparam logic [TAG_W-1:0] TAG = TAG_W'(BASE + i);
+    localparam int COPY = i / GROUP;
 
     logic valid_q;
     logic local_q;
@@ -135,15 +150,15 @@ module wme_track_seg
     assign lb_hit = lb_valid_q & (lb_tag_q == TAG);
 
     // cumulative acknowledgment, serial comparison over the 24-bit sequence space
-    assign psn_distance = rack_psn_q - psn_q;
-    assign ack_hit = rack_valid_q & (rack_qp_q == qp_q) & ~psn_distance[PSN_W-1];
+    assign psn_distance = rack_psn_q[COPY] - psn_q;
+    assign ack_hit = rack_valid_q[COPY] & (rack_qp_q[COPY] == qp_q) & ~psn_distance[PSN_W-1];
 
     assign valid_next = alloc_hit | (valid_q & ~free_hit);
     assign local_next = ~alloc_hit & (local_q | lb_hit);
     assign remote_next = alloc_hit ? ~alloc_mirror_q : (remote_q | ack_hit);
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         valid_q <= 1'b0;
         done_q <= 1'b0;
       end else begin
@@ -180,14 +195,14 @@ module wme_track_seg
     end
 
     // ordering hazard
-    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q) & (id_q != hz_id_q);
+    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q[COPY]) & (id_q != hz_id_q[COPY]);
 
     assign done[i] = done_q;
     assign resp[2*i +: 2] = bresp_q;
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       hz_hit <= 1'b0;
     end else begin
       hz_hit <= hz_valid_q & (|hz_match);

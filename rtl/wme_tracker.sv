@@ -33,6 +33,13 @@ module wme_tracker
   output logic ev_rack
 );
 
+  // reset, registered once near its loads
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int SIZE = ENTRIES / SEGMENTS;
   localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ENTRIES - 1);
   localparam logic [TAG_W:0] FULL = (TAG_W + 1)'(ENTRIES);
@@ -43,7 +50,7 @@ module wme_tracker
   logic [PSN_W-1:0] rack_psn_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       rack_valid_q <= 1'b0;
     end else begin
       rack_valid_q <= rack_valid & ~test_mode;
@@ -63,7 +70,7 @@ module wme_tracker
   logic [TAG_W-1:0] tail_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       tail_q <= '0;
     end else if (alloc_valid) begin
       tail_q <= (tail_q == LAST_TAG) ? '0 : tail_q + 1'b1;
@@ -80,7 +87,7 @@ module wme_tracker
   assign count_next = count_q + (TAG_W + 1)'(alloc_valid) - (TAG_W + 1)'(free_valid);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       count_q <= '0;
       ready_q <= 1'b0;
     end else begin
@@ -127,6 +134,14 @@ module wme_tracker
     );
   end
 
-  assign hz_hit = |segment_hit;
+  // the segments span the length, so their hits are gathered in a register
+  // of their own and reach the intercept a cycle later
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      hz_hit <= 1'b0;
+    end else begin
+      hz_hit <= |segment_hit;
+    end
+  end
 
 endmodule
