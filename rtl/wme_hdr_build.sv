@@ -150,8 +150,14 @@ module wme_hdr_build
     assign out_word[i] = out_entry[out_read_sel[i / OUT_SLICE_W]][i];
   end
 
+  // sop and eop are control outputs, so they read 0 while no beat is held rather than the unreset entry
+  logic out_sop;
+  logic out_eop;
+
   assign mir_valid = out_valid & !test_mode;
-  assign {mir_data, mir_strb, mir_hdr, mir_size, mir_burst, mir_sop, mir_eop} = out_word;
+  assign {mir_data, mir_strb, mir_hdr, mir_size, mir_burst, out_sop, out_eop} = out_word;
+  assign mir_sop = out_sop & out_valid;
+  assign mir_eop = out_eop & out_valid;
 
   assign idle = (queue_count == '0) & (out_count == '0);
 
