@@ -428,9 +428,12 @@ Resets
      - TAP (``tap_tdo_en`` 0)
      - Test-Logic-Reset, IDCODE, ``test_mode`` 0, BIST request 0
 
-Both synchronized resets are asserted and released two cycles after the pin.
-A port takes a transfer in the first cycle after its reset has been released
-through the synchronizer. ``core_rst_n`` is asserted only together with the
+``core_rst_n`` reaches the core logic three ``core_clk`` cycles after the pin,
+on assertion and on release: two cycles through its synchronizer and one
+through the registered copy that each unit keeps near its loads. ``regs_rst_n``
+reaches the register logic two ``regs_clk`` cycles after the pin. The ports of
+a domain are idle from that cycle until the same delay after release, and a
+port takes a transfer in the first cycle after that. ``core_rst_n`` is asserted only together with the
 resets of the device DMA port, the fabric port and the RDMA transport, which
 discard their outstanding transfers. ``regs_clk`` keeps running during every
 reset. The first write after a core reset is local until software enables its

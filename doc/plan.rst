@@ -236,8 +236,12 @@ Resets
 
 Each domain has its own reset. ``core_rst_n`` and ``regs_rst_n`` pass a
 two-flop synchronizer and reset the logic synchronously, because the kit has
-no scan flop with an asynchronous reset. The TAP is not scanned and resets
-asynchronously. Every port is idle while the logic behind it is in reset.
+no scan flop with an asynchronous reset. Each unit registers the synchronized
+core reset once more near its loads (the tracker segments and the staging
+banks each keep their own copy), so that the reset never crosses the block in
+one cycle and every flop sees it three cycles after the pin. The TAP is not
+scanned and resets asynchronously. Every port is idle while the logic behind
+it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +264,7 @@ asynchronously. Every port is idle while the logic behind it is in reset.
      - TAP controller to Test-Logic-Reset, instruction to IDCODE,
        ``test_mode`` and the BIST request to 0
 
-Eight cycles cover the two synchronizer flops, the three-cycle macro wrapper
+Eight cycles cover the two synchronizer flops and the registered copy, the three-cycle macro wrapper
 pipelines that must see reset before their control state restarts, and the
 handshake flops on each side. ``core_rst_n`` is asserted only together with
 the resets of the device DMA port, the fabric port and the RDMA transport,
