@@ -62,13 +62,30 @@
  "bench": {
   "top": "tb_fanon_wme",
   "files": [
-   "tb/tb_fanon_wme.sv"
+   "tb/tb_axi_pkg.sv",
+   "tb/tb_fanon_wme.sv",
+   "tb/wme_ref_model.sv",
+   "tb/wme_tb_csr_master.sv",
+   "tb/wme_tb_device.sv",
+   "tb/wme_tb_fabric.sv",
+   "tb/wme_tb_rdma.sv",
+   "tb/wme_tb_tap_driver.sv"
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
+  "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=small",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=ordering",
+   "+test=windows",
+   "+test=tables",
+   "+test=strobes",
+   "+test=resets",
+   "+test=bist"
   ]
  },
  "spec": "doc/plan.rst",
