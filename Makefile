@@ -10,7 +10,7 @@ include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all test ci function synth floorplan place cts route detail eco finish gds views signoff early \
+.PHONY: all test ci flow-ci layout-picture function synth floorplan place cts route detail eco finish gds views signoff early \
         check-floorplan check-scan check-slvt check-xprop check-cases scan-sim check-pending eqcheck lint clean FORCE
 
 all: views
@@ -87,9 +87,19 @@ finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/fanon_wme.gds
 
 # own checks on the layout
+layout-picture: $(FLOW_BUILD)/placed.odb
+	$(PYTHON_EXE) scripts/layout_image.py --def $(FLOW_BUILD)/placed.def --out $(FLOW_BUILD)/reports/placed_units.png
+
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --floorplan-def $(FLOW_BUILD)/scan_swap.def \
 	  --settings flow/settings.tcl
+
+check-pending:
+	python3 scripts/check_pending.py --build $(FLOW_BUILD) --pending signoff/pending
+
+# the flow as far as it goes; check-pending then holds the stage reached and its slack to signoff/pending
+flow-ci:
+	-$(MAKE) detail
 
 # sign-off
 function:
@@ -102,7 +112,7 @@ signoff: $(FLOW_BUILD)/fanon_wme.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # the test that continuous integration runs
-test: function synth eqcheck-synth detail early check-floorplan check-pending
+test: function synth eqcheck-synth flow-ci early check-floorplan check-xprop check-cases check-pending
 
 clean:
 	rm -rf build/*
