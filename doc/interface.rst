@@ -360,8 +360,9 @@ after reset. The TAP flops are not scanned.
      - Register
    * - 0x1
      - IDCODE
-     - 32 bits, bit 0 is 1; the manufacturer and part fields are assigned
-       at chip integration
+     - 32 bits, 0x1057_A001 (version 1, part 0x057A, manufacturer field 0,
+       bit 0 is 1); the ``IDCODE`` parameter of ``wme_tap`` takes the value
+       that chip integration assigns
    * - 0x2
      - TEST_CTRL
      - 1 bit: ``test_mode``
