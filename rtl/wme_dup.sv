@@ -38,7 +38,9 @@ module wme_dup
   logic [LEN_W-1:0] route_len [ROUTES];
   logic [1:0] route_wr_ptr;
   logic [1:0] route_rd_ptr;
+  logic [1:0] route_rd_next;
   logic [2:0] route_count;
+  logic [2:0] route_count_next;
   logic route_push;
   logic route_pop;
   logic head_valid;
@@ -53,9 +55,8 @@ module wme_dup
   assign route_push = rt_valid;
   assign route_pop = beat_fire & last_beat;
   assign route_ready = (route_count != 3'(ROUTES));
-  assign head_valid = (route_count != 3'd0);
-  assign head_mirror = route_mirror[route_rd_ptr];
-  assign head_len = route_len[route_rd_ptr];
+  assign route_rd_next = route_rd_ptr + 2'(route_pop);
+  assign route_count_next = route_count + 3'(route_push) - 3'(route_pop);
 
   always_ff @(posedge core_clk) begin
     if (route_push) begin
@@ -73,10 +74,33 @@ module wme_dup
       if (route_push) begin
         route_wr_ptr <= route_wr_ptr + 2'd1;
       end
-      if (route_pop) begin
-        route_rd_ptr <= route_rd_ptr + 2'd1;
-      end
-      route_count <= route_count + 3'(route_push) - 3'(route_pop);
+      route_rd_ptr <= route_rd_next;
+      route_count <= route_count_next;
+    end
+  end
+
+  // head route, registered so that the beat handshake starts from flops. A
+  // route pushed into an empty fifo, or behind the last one popped, is taken
+  // straight from the push.
+  logic head_from_push;
+
+  assign head_from_push = route_push & (route_rd_next == route_wr_ptr);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= route_count_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_from_push) begin
+      head_mirror <= rt_mirror;
+      head_len <= rt_len;
+    end else begin
+      head_mirror <= route_mirror[route_rd_next];
+      head_len <= route_len[route_rd_next];
     end
   end
 

@@ -49,12 +49,14 @@ module wme_hdr_build
   logic [LEN_W-1:0] queue_len [HEADERS];
   logic [2:0] queue_wr_ptr;
   logic [2:0] queue_rd_ptr;
+  logic [2:0] queue_rd_next;
   logic [3:0] queue_count;
   logic queue_push;
   logic queue_pop;
 
   assign queue_push = push_valid & push_mirror;
   assign hq_ready = (queue_count != 4'(HEADERS));
+  assign queue_rd_next = queue_rd_ptr + 3'(queue_pop);
 
   always_ff @(posedge core_clk) begin
     if (queue_push) begin
@@ -74,10 +76,21 @@ module wme_hdr_build
       if (queue_push) begin
         queue_wr_ptr <= queue_wr_ptr + 3'd1;
       end
-      if (queue_pop) begin
-        queue_rd_ptr <= queue_rd_ptr + 3'd1;
-      end
+      queue_rd_ptr <= queue_rd_next;
       queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+    end
+  end
+
+  // length of the head write, registered so that the beat count compare
+  // starts from flops. A header pushed into an empty queue, or behind the one
+  // popped, is taken straight from the push.
+  logic [LEN_W-1:0] head_len;
+
+  always_ff @(posedge core_clk) begin
+    if (queue_push & (queue_rd_next == queue_wr_ptr)) begin
+      head_len <= push_len;
+    end else begin
+      head_len <= queue_len[queue_rd_next];
     end
   end
 
@@ -88,7 +101,7 @@ module wme_hdr_build
   logic last_beat;
 
   assign first_beat = (beat_count == '0);
-  assign last_beat = (beat_count == queue_len[queue_rd_ptr]);
+  assign last_beat = (beat_count == head_len);
   assign queue_pop = st_fire & last_beat;
 
   always_ff @(posedge core_clk) begin

@@ -40,6 +40,10 @@ module wme_id_order
   logic [ID_W-1:0] push_id_q;
   logic [TAG_W-1:0] push_tag_q;
   logic [TAG_W-1:0] push_tail_q;
+  logic [IDS-1:0] push_sel_q;
+  logic [IDS-1:0] settle_sel_q;
+  logic push_listed_q;
+  logic push_meets_pop_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -59,6 +63,21 @@ module wme_id_order
     push_id_q <= push_id;
     push_tag_q <= push_tag;
     push_tail_q <= tail_q[push_id];
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n_q) push_valid_q |-> !push_valid);
+
+  // list selects, decoded a cycle ahead from the ids of the push and the pop
+  for (genvar k = 0; k < IDS; k++) begin : g_select
+    always_ff @(posedge core_clk) begin
+      if (!rst_n_q) begin
+        push_sel_q[k] <= 1'b0;
+        settle_sel_q[k] <= 1'b0;
+      end else begin
+        push_sel_q[k] <= push_valid & (push_id == ID_W'(k));
+        settle_sel_q[k] <= pop_valid_q & (pop_id_q == ID_W'(k));
+      end
+    end
   end
 
   // link of the registered pop, and-or select so that a tag past the last entry reads zero
@@ -120,8 +139,17 @@ module wme_id_order
   logic settle_empty;
 
   assign refill = push_valid_q & (push_id_q == pop_id_q) & popped_last;
-  assign settle_empty = settle_valid_q & settle_drained_q & (push_id_q == settle_id_q);
-  assign link = push_valid_q & listed_q[push_id_q] & ~settle_empty;
+  assign settle_empty = push_meets_pop_q & settle_drained_q;
+  assign link = push_valid_q & push_listed_q & ~settle_empty;
+
+  // the list state that the registered push meets is taken in the cycle of
+  // the push, which has no registered push of its own: whether its list is
+  // still listed after a settle in that cycle, and whether the pop of that
+  // cycle is of the same id
+  always_ff @(posedge core_clk) begin
+    push_listed_q <= listed_q[push_id] & ~(settle_valid_q & settle_drained_q & (settle_id_q == push_id));
+    push_meets_pop_q <= pop_valid_q & (pop_id_q == push_id);
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -143,8 +171,8 @@ module wme_id_order
     logic drained;
     logic empty;
 
-    assign push_here = push_valid_q & (push_id_q == ID_W'(k));
-    assign settle_here = settle_valid_q & (settle_id_q == ID_W'(k));
+    assign push_here = push_sel_q[k];
+    assign settle_here = settle_sel_q[k];
     assign drained = settle_here & settle_drained_q;
     assign empty = ~listed_q[k] | drained;
 

@@ -315,16 +315,16 @@ module wme_intercept
   // due in the next cycle, the query moves on to the next slot, so that a
   // head which allocates then is followed two cycles later.
   // The page and id of the head slot and the two behind it are registered in
-  // every cycle through a copy of the head pointer, and the query takes them
+  // every cycle through copies of the head pointer, and the query takes them
   // through a select for a grant in the previous cycle. A slot is asked
   // about from the second cycle after its acceptance.
   logic [3:0] grant_age;
-  logic query_valid [2];
-  logic [SLOT_W-1:0] query_slot [2];
-  logic query_next;
+  logic query_valid;
+  logic [SLOT_W-1:0] query_slot;
   logic [SLOT_W-1:0] query_target;
   logic decide;
-  logic [SLOT_W-1:0] head_query;
+  logic [SLOT_W-1:0] view_slot [3];
+  logic query_due;
   logic [PAGE_HASH_W-1:0] view_page [3];
   logic [ID_W-1:0] view_id [3];
   logic [2:0] view_filled;
@@ -337,13 +337,9 @@ module wme_intercept
   logic following_filled;
 
   for (genvar k = 0; k < 3; k++) begin : g_view
-    logic [SLOT_W-1:0] view_slot;
-
-    assign view_slot = head_query + SLOT_W'(k);
-
     always_ff @(posedge core_clk) begin
-      view_page[k] <= slot_addr[view_slot][PAGE_LSB +: PAGE_HASH_W];
-      view_id[k] <= slot_id[view_slot];
+      view_page[k] <= slot_addr[view_slot[k]][PAGE_LSB +: PAGE_HASH_W];
+      view_id[k] <= slot_id[view_slot[k]];
     end
 
     always_ff @(posedge core_clk) begin
@@ -363,27 +359,35 @@ module wme_intercept
   assign following_id = moved ? view_id[2] : view_id[1];
   assign following_filled = moved ? view_filled[2] : view_filled[1];
 
-  assign query_next = query_valid[1] & (query_slot[1] == head);
-  assign query_target = query_next ? head_plus_one : head;
-  assign hz_valid = query_next ? following_filled : current_filled;
-  assign hz_page = query_next ? following_page : current_page;
-  assign hz_id = query_next ? following_id : current_id;
+  assign query_target = query_due ? head_plus_one : head;
+  assign hz_valid = query_due ? following_filled : current_filled;
+  assign hz_page = query_due ? following_page : current_page;
+  assign hz_id = query_due ? following_id : current_id;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
-      query_valid[0] <= 1'b0;
-      query_valid[1] <= 1'b0;
+      query_valid <= 1'b0;
       decide <= 1'b0;
     end else begin
-      query_valid[0] <= hz_valid;
-      query_valid[1] <= query_valid[0];
-      decide <= query_next;
+      query_valid <= hz_valid;
+      decide <= query_due;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    query_slot[0] <= query_target;
-    query_slot[1] <= query_slot[0];
+    query_slot <= query_target;
+  end
+
+  // the match of the previous query with the head is registered against
+  // the head of the next cycle, so the query select starts from flops
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      query_due <= 1'b0;
+    end else if (grant) begin
+      query_due <= query_valid & (query_slot == head_plus_one);
+    end else begin
+      query_due <= query_valid & (query_slot == head);
+    end
   end
 
   // head view
@@ -442,7 +446,9 @@ module wme_intercept
     if (!rst_n_q) begin
       head <= '0;
       head_data <= '0;
-      head_query <= '0;
+      view_slot[0] <= SLOT_W'(0);
+      view_slot[1] <= SLOT_W'(1);
+      view_slot[2] <= SLOT_W'(2);
       head_view <= '0;
       grant_age <= '0;
     end else begin
@@ -450,7 +456,9 @@ module wme_intercept
       if (grant) begin
         head <= head_plus_one;
         head_data <= head_plus_one;
-        head_query <= head_plus_one;
+        view_slot[0] <= view_slot[0] + SLOT_W'(1);
+        view_slot[1] <= view_slot[1] + SLOT_W'(1);
+        view_slot[2] <= view_slot[2] + SLOT_W'(1);
         head_view <= head_plus_one;
       end
     end

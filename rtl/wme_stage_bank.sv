@@ -1,6 +1,9 @@
 module wme_stage_bank
   import wme_pkg::*;
-(
+#(
+  parameter int HOLD = 0,
+  parameter int SLICES = 8
+) (
   input  logic core_clk,
   input  logic test_mode,
   input  logic wr_en,
@@ -9,6 +12,7 @@ module wme_stage_bank
   input  logic rd_en,
   input  logic [5:0] rd_addr,
   output logic [DATA_W-1:0] rd_data,
+  output logic [SLICES-1:0] rd_valid,
   input  logic bist_run,
   input  logic bist_clear,
   input  logic bist_we,
@@ -19,13 +23,12 @@ module wme_stage_bank
 );
 
   localparam int HALF_W = DATA_W / 2;
-  localparam int SLICES = 8;
   localparam int SLICE_W = DATA_W / SLICES;
 
   logic macro_ce;
   logic [5:0] macro_addr;
   logic [DATA_W-1:0] macro_rdata;
-  logic [1:0] read_return;
+  logic [HOLD+1:0] read_return;
   logic [SLICES-1:0] read_return_slice;
 
   // the wrappers register the request at the macros, so the broadcast
@@ -68,17 +71,22 @@ module wme_stage_bank
     .bist_fail  (bist_fail[1])
   );
 
-  // read return, three cycles after the request
+  // read return, three cycles after the request and HOLD cycles more.
+  // The wrapper's read register holds the word until the next read of this
+  // bank returns, at least eight cycles later, so the pairs nearer the west
+  // end can take their word late and meet the collection chain in step.
   always_ff @(posedge core_clk) begin
-    read_return <= {read_return[0], rd_en};
+    read_return <= {read_return[HOLD:0], rd_en};
   end
 
   // the last stage is kept once per slice to split the fanout of 512 gates
   always_ff @(posedge core_clk) begin
-    read_return_slice <= {SLICES{read_return[1]}};
+    read_return_slice <= {SLICES{read_return[HOLD+1]}};
   end
 
-  // zero unless this bank's read returns, so staging can or the banks together
+  assign rd_valid = read_return_slice;
+
+  // zero unless this bank's read returns
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     assign rd_data[s*SLICE_W +: SLICE_W] = macro_rdata[s*SLICE_W +: SLICE_W] & {SLICE_W{read_return_slice[s]}};
   end

@@ -34,7 +34,11 @@ module wme_staging
   end
 
   localparam int WORD_W = RING_W - 3;
-  localparam int OUT_DEPTH = 6;
+  localparam int PAIRS = BANKS / 2;
+  localparam int SLICES = 8;
+  localparam int SLICE_W = DATA_W / SLICES;
+  localparam int RETURN_CYCLES = 3 + PAIRS;
+  localparam int OUT_DEPTH = RETURN_CYCLES + 1;
   localparam int PARTIALS = 16;
 
   logic sw_fire;
@@ -142,17 +146,19 @@ module wme_staging
   end
 
   // read sequencer and read broadcast register
+  // a beat reaches the output fifo seven cycles after its issue: the bank
+  // read takes four, and the collection chain one more for each pair east
+  // of pair 0
   logic [RING_W:0] read_ptr;
   logic [BANKS-1:0] read_sel;
   logic [WORD_W-1:0] read_word;
-  logic [2:0] pending;
+  logic [3:0] pending;
   logic read_avail;
   logic read_conflict;
   logic read_room;
   logic read_issue;
-  logic [3:0] return_valid;
   logic [RING_W-1:0] issue_slot;
-  logic [2:0] return_full;
+  logic [RETURN_CYCLES-2:0] return_full;
 
   // a beat in the write broadcast register can already be read, since the read
   // reaches the macro one cycle after the write. an offered write that a full
@@ -160,7 +166,7 @@ module wme_staging
   // drains that fifo
   assign read_avail = (write_ptr != read_ptr);
   assign read_conflict = sw_fire & (write_ptr[2:0] == read_ptr[2:0]);
-  assign read_room = (pending != 3'(OUT_DEPTH)) | st_fire;
+  assign read_room = (pending != 4'(OUT_DEPTH)) | st_fire;
   assign read_issue = read_avail & !read_conflict & read_room;
 
   always_ff @(posedge core_clk) begin
@@ -168,14 +174,12 @@ module wme_staging
       read_ptr <= '0;
       read_sel <= '0;
       pending <= '0;
-      return_valid <= '0;
     end else begin
       if (read_issue) begin
         read_ptr <= read_ptr + (RING_W+1)'(1);
       end
       read_sel <= read_issue ? (BANKS'(1) << read_ptr[2:0]) : '0;
-      pending <= pending + 3'(read_issue) - 3'(st_fire);
-      return_valid <= {return_valid[2:0], read_issue};
+      pending <= pending + 4'(read_issue) - 4'(st_fire);
     end
   end
 
@@ -189,7 +193,7 @@ module wme_staging
   // written in the cycle before the issue has been stored
   always_ff @(posedge core_clk) begin
     issue_slot <= read_ptr[RING_W-1:0];
-    return_full <= {return_full[1:0], beat_full[issue_slot]};
+    return_full <= {return_full[RETURN_CYCLES-3:0], beat_full[issue_slot]};
   end
 
   // bist bus, registered once more at each bank, since every bit of it
@@ -229,11 +233,28 @@ module wme_staging
     end
   end
 
-  // banks
+  // banks and read collection
+  // the read words are gathered from east to west. Each pair adds its own
+  // word to the word of the pair east of it and registers the sum in the
+  // channel of its even bank, and the output fifo takes the sum of pair 0.
+  // A pair takes its word one cycle after its east neighbour, so every word
+  // reaches the fifo in the same cycle after its issue, and 512 nets cross
+  // each pair boundary once.
   logic [DATA_W-1:0] bank_rdata [BANKS];
+  logic [SLICES-1:0] bank_rvalid [BANKS];
+  logic [DATA_W-1:0] link_data [PAIRS+1];
+  logic [SLICES-1:0] link_valid [PAIRS+1];
+
+  assign link_data[PAIRS] = '0;
+  assign link_valid[PAIRS] = '0;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    wme_stage_bank u_bank (
+    localparam int PAIR = b / 2;
+
+    wme_stage_bank #(
+      .HOLD   (PAIRS - 1 - PAIR),
+      .SLICES (SLICES)
+    ) u_bank (
       .core_clk   (core_clk),
       .test_mode  (test_mode),
       .wr_en      (write_sel[b]),
@@ -242,6 +263,7 @@ module wme_staging
       .rd_en      (read_sel[b]),
       .rd_addr    (read_word),
       .rd_data    (bank_rdata[b]),
+      .rd_valid   (bank_rvalid[b]),
       .bist_run   (bist_run_q[b]),
       .bist_clear (bist_clear_q[b]),
       .bist_we    (bist_we_q[b]),
@@ -250,33 +272,76 @@ module wme_staging
       .bist_value (bist_value_q[b]),
       .bist_fail  (bist_fail[2*b +: 2])
     );
-  end
 
-  // read collection, only the returning bank drives its data
-  logic [DATA_W-1:0] collected;
+    if (b % 2 == 0) begin : g_link
+      logic [SLICES-1:0] valid_next;
+      logic [DATA_W-1:0] data_next;
 
-  always_comb begin
-    collected = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      collected = collected | bank_rdata[b];
+      // the east word is held under its enable, so its valid masks it
+      for (genvar s = 0; s < SLICES; s++) begin : g_slice
+        assign valid_next[s] = bank_rvalid[b][s] | bank_rvalid[b+1][s] | link_valid[PAIR+1][s];
+        assign data_next[s*SLICE_W +: SLICE_W] = bank_rdata[b][s*SLICE_W +: SLICE_W]
+          | bank_rdata[b+1][s*SLICE_W +: SLICE_W]
+          | (link_data[PAIR+1][s*SLICE_W +: SLICE_W] & {SLICE_W{link_valid[PAIR+1][s]}});
+      end
+
+      // the output fifo is the register of the west pair
+      if (PAIR == 0) begin : g_west
+        assign link_data[PAIR] = data_next;
+        assign link_valid[PAIR] = valid_next;
+      end else begin : g_register
+        logic link_rst_n_q;
+        logic [SLICES-1:0] valid_q;
+        logic [DATA_W-1:0] data_q;
+
+        always_ff @(posedge core_clk) begin
+          link_rst_n_q <= rst_n;
+        end
+
+        always_ff @(posedge core_clk) begin
+          if (!link_rst_n_q) begin
+            valid_q <= '0;
+          end else begin
+            valid_q <= valid_next;
+          end
+        end
+
+        for (genvar s = 0; s < SLICES; s++) begin : g_slice
+          always_ff @(posedge core_clk) begin
+            if (valid_next[s]) begin
+              data_q[s*SLICE_W +: SLICE_W] <= data_next[s*SLICE_W +: SLICE_W];
+            end
+          end
+        end
+
+        assign link_data[PAIR] = data_q;
+        assign link_valid[PAIR] = valid_q;
+      end
     end
   end
 
-  // output fifo, written straight from the collection, pointers one-hot
+  // output fifo, written from the west end of the collection chain, pointers one-hot
   logic [DATA_W-1:0] out_data [OUT_DEPTH];
   logic [OUT_DEPTH-1:0] out_full;
   logic [OUT_DEPTH-1:0] out_wr_sel;
   logic [OUT_DEPTH-1:0] out_rd_sel;
-  logic [2:0] out_count;
+  logic [3:0] out_count;
   logic out_push;
 
-  assign out_push = return_valid[3];
+  assign out_push = link_valid[0][0];
 
   for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      always_ff @(posedge core_clk) begin
+        if (link_valid[0][s] && out_wr_sel[e]) begin
+          out_data[e][s*SLICE_W +: SLICE_W] <= link_data[0][s*SLICE_W +: SLICE_W];
+        end
+      end
+    end
+
     always_ff @(posedge core_clk) begin
       if (out_push && out_wr_sel[e]) begin
-        out_data[e] <= collected;
-        out_full[e] <= return_full[2];
+        out_full[e] <= return_full[RETURN_CYCLES-2];
       end
     end
   end
@@ -293,7 +358,7 @@ module wme_staging
       if (st_fire) begin
         out_rd_sel <= {out_rd_sel[OUT_DEPTH-2:0], out_rd_sel[OUT_DEPTH-1]};
       end
-      out_count <= out_count + 3'(out_push) - 3'(st_fire);
+      out_count <= out_count + 4'(out_push) - 4'(st_fire);
     end
   end
 
@@ -305,7 +370,7 @@ module wme_staging
     end
   end
 
-  assign st_valid = (out_count != 3'd0);
+  assign st_valid = (out_count != 4'd0);
   assign st_fire = st_valid & st_ready;
   assign st_full = |(out_full & out_rd_sel);
   assign st_strb = st_full ? '1 : partial_strb[partial_rd_ptr];

@@ -57,8 +57,8 @@ module wme_track_seg
   logic free_valid_q;
   logic [TAG_W-1:0] free_tag_q;
   logic hz_valid_q;
-  logic [PAGE_HASH_W-1:0] hz_page_q [COPIES];
-  logic [ID_W-1:0] hz_id_q [COPIES];
+  logic [PAGE_HASH_W-1:0] hz_page_q;
+  logic [ID_W-1:0] hz_id_q;
 
   // the allocation payload is the widest broadcast, so only the segment that owns the tag loads it
   assign alloc_here = alloc_valid & ((alloc_tag - TAG_W'(BASE)) < TAG_W'(SIZE));
@@ -90,8 +90,8 @@ module wme_track_seg
     end
   end
 
-  // the acknowledgment and the hazard query reach every entry, so their
-  // registers are kept once per group of entries to split the fanout
+  // the acknowledgment reaches every entry, so its registers are kept once
+  // per group of entries to split the fanout
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     always_ff @(posedge core_clk) begin
       if (rack_valid) begin
@@ -99,11 +99,13 @@ module wme_track_seg
         rack_psn_q[c] <= rack_psn;
       end
     end
+  end
 
-    always_ff @(posedge core_clk) begin
-      hz_page_q[c] <= hz_page;
-      hz_id_q[c] <= hz_id;
-    end
+  // the hazard query is kept once per segment, since its source has to
+  // reach every segment along the length in one cycle
+  always_ff @(posedge core_clk) begin
+    hz_page_q <= hz_page;
+    hz_id_q <= hz_id;
   end
 
   // the tag and query fields load in every cycle, so the late lookup and
@@ -195,7 +197,7 @@ module wme_track_seg
     end
 
     // ordering hazard
-    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q[COPY]) & (id_q != hz_id_q[COPY]);
+    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q) & (id_q != hz_id_q);
 
     assign done[i] = done_q;
     assign resp[2*i +: 2] = bresp_q;
