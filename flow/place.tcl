@@ -33,6 +33,11 @@ foreach region [$block getRegions] {
 }
 estimate_parasitics -placement
 repair_design
+
+# setup repair on placement wires: long nets between zones get sized buffers, since the slew repair above uses
+# small ones. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -max_passes 4
 detailed_placement
 check_placement -verbose
 

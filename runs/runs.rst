@@ -27,3 +27,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 65,762
      - :doc:`place-1`
+   * - place-2
+     - 4868964
+     - placement, global route
+     - -916
+     - not recorded
+     - not run
+     - 79,853
+     - not run
+     - 68,207
+     - :doc:`place-2`
