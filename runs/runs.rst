@@ -37,3 +37,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 68,207
      - :doc:`place-2`
+   * - place-3
+     - f5a87c6
+     - placement, clock tree, global route
+     - -39.0 (placed); -295.6 (global route)
+     - -159 (placed)
+     - -172.4 (clock tree)
+     - 0
+     - not run
+     - 69,440
+     - :doc:`place-3`
