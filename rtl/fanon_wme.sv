@@ -104,6 +104,7 @@ module fanon_wme
   // clocks and resets
   logic regs_clk;
   logic core_rst_sync_n;
+  logic core_rst_relay_n;
   logic regs_rst_sync_n;
   logic test_mode;
 
@@ -185,6 +186,7 @@ module fanon_wme
   logic sw_ready;
   logic [DATA_W-1:0] sw_data;
   logic [STRB_W-1:0] sw_strb;
+  logic sw_offer;
   logic dup_idle;
   logic ev_beat;
 
@@ -209,6 +211,7 @@ module fanon_wme
   logic [TAG_W-1:0] cr_raddr;
   logic [CMPL_W-1:0] cr_rdata;
   logic ev_rack;
+  logic ev_bresp_error;
 
   // staging ring and mirror stream
   logic st_valid;
@@ -280,7 +283,7 @@ module fanon_wme
   // device port
   wme_dev_ingress u_ingress (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_rst_relay_n),
     .test_mode    (test_mode),
     .intake_open  (intake_open),
     .dev_awvalid  (dev_awvalid),
@@ -327,7 +330,7 @@ module fanon_wme
   // intercept pipeline
   wme_intercept u_intercept (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_rst_relay_n),
     .aw_valid     (ing_aw_valid),
     .aw_ready     (ing_aw_ready),
     .aw_id        (ing_aw_id),
@@ -381,7 +384,7 @@ module fanon_wme
 
   wme_desc_table u_desc_table (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_relay_n),
     .test_mode   (test_mode),
     .lk_valid    (lk_valid),
     .lk_fn       (lk_fn),
@@ -409,7 +412,7 @@ module fanon_wme
 
   wme_seq_table u_seq_table (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_relay_n),
     .test_mode   (test_mode),
     .rd_valid    (ps_rd_valid),
     .rd_qp       (ps_rd_qp),
@@ -438,7 +441,7 @@ module fanon_wme
   // w beats to the fabric and to staging
   wme_dup u_dup (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_relay_n),
     .rt_valid    (alloc_valid),
     .rt_mirror   (alloc_mirror),
     .rt_len      (alloc_len),
@@ -457,13 +460,14 @@ module fanon_wme
     .sw_ready    (sw_ready),
     .sw_data     (sw_data),
     .sw_strb     (sw_strb),
+    .sw_offer    (sw_offer),
     .ev_beat     (ev_beat),
     .idle        (dup_idle)
   );
 
   wme_fabric_master u_fabric (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_relay_n),
     .test_mode   (test_mode),
     .aw_push     (alloc_valid),
     .aw_id       (alloc_id),
@@ -509,7 +513,7 @@ module fanon_wme
     .ENTRIES (TRACKER_ENTRIES)
   ) u_id_order (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_relay_n),
     .push_valid    (alloc_valid),
     .push_id       (alloc_id),
     .push_tag      (alloc_tag),
@@ -553,14 +557,15 @@ module fanon_wme
     .resp         (trk_resp),
     .empty        (trk_empty),
     .count        (trk_count),
-    .ev_rack      (ev_rack)
+    .ev_rack      (ev_rack),
+    .rst_relay_n  (core_rst_relay_n)
   );
 
   wme_retire #(
     .ENTRIES (TRACKER_ENTRIES)
   ) u_retire (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_relay_n),
     .done        (trk_done),
     .resp        (trk_resp),
     .alloc_valid (alloc_valid),
@@ -573,7 +578,8 @@ module fanon_wme
     .b_valid     (ret_b_valid),
     .b_ready     (ret_b_ready),
     .b_id        (ret_b_id),
-    .b_resp      (ret_b_resp)
+    .b_resp      (ret_b_resp),
+    .ev_bresp_error (ev_bresp_error)
   );
 
   wme_cmpl_table u_cmpl_table (
@@ -603,7 +609,7 @@ module fanon_wme
   // staging ring and mirror stream
   wme_staging u_staging (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_relay_n),
     .test_mode  (test_mode),
     .rs_valid   (alloc_valid),
     .rs_mirror  (alloc_mirror),
@@ -613,6 +619,7 @@ module fanon_wme
     .sw_ready   (sw_ready),
     .sw_data    (sw_data),
     .sw_strb    (sw_strb),
+    .sw_offer   (sw_offer),
     .st_valid   (st_valid),
     .st_ready   (st_ready),
     .st_data    (st_data),
@@ -629,7 +636,7 @@ module fanon_wme
 
   wme_hdr_build u_hdr_build (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_relay_n),
     .test_mode  (test_mode),
     .push_valid (alloc_valid),
     .push_mirror(alloc_mirror),
@@ -662,7 +669,7 @@ module fanon_wme
     .regs_clk        (regs_clk),
     .regs_rst_n      (regs_rst_sync_n),
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_sync_n),
+    .core_rst_n      (core_rst_relay_n),
     .test_mode       (test_mode),
     .csr_awvalid     (csr_awvalid),
     .csr_awready     (csr_awready),
@@ -701,9 +708,8 @@ module fanon_wme
     .ev_alloc        (alloc_valid),
     .ev_mirror       (alloc_mirror),
     .ev_beat         (ev_beat),
-    .ev_b_valid      (ret_b_valid),
-    .ev_b_ready      (ret_b_ready),
-    .ev_b_resp       (ret_b_resp),
+    .ev_bresp        (free_valid),
+    .ev_bresp_error  (ev_bresp_error),
     .ev_rack         (ev_rack),
     .ev_unexpected_b (ev_unexpected_b),
     .engine_idle     (engine_idle),
@@ -717,7 +723,7 @@ module fanon_wme
   // memory bist and test access
   wme_mbist u_mbist (
     .core_clk        (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_relay_n),
     .bist_req_tck    (bist_req),
     .port_open       (csr_port_open),
     .engine_idle     (engine_idle),

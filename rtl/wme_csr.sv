@@ -43,9 +43,8 @@ module wme_csr
   input  logic ev_alloc,
   input  logic ev_mirror,
   input  logic ev_beat,
-  input  logic ev_b_valid,
-  input  logic ev_b_ready,
-  input  logic [1:0] ev_b_resp,
+  input  logic ev_bresp,
+  input  logic ev_bresp_error,
   input  logic ev_rack,
   input  logic ev_unexpected_b,
   input  logic engine_idle,
@@ -376,37 +375,37 @@ module wme_csr
     end
   end
 
-  // core side: events registered at the boundary
-  logic event_alloc;
+  // core side: events, registered at their sources and again on arrival
+  logic arrive_alloc;
+  logic arrive_mirror;
+  logic arrive_beat;
+  logic arrive_bresp;
+  logic arrive_bresp_error;
+  logic arrive_rack;
+  logic arrive_unexpected;
   logic event_mirror;
-  logic event_beat;
-  logic event_bresp;
-  logic event_bresp_error;
-  logic event_rack;
-  logic event_unexpected;
-  logic unused_bresp_exokay;
-
-  assign unused_bresp_exokay = ev_b_resp[0];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_q) begin
-      event_alloc <= 1'b0;
-      event_mirror <= 1'b0;
-      event_beat <= 1'b0;
-      event_bresp <= 1'b0;
-      event_bresp_error <= 1'b0;
-      event_rack <= 1'b0;
-      event_unexpected <= 1'b0;
+      arrive_alloc <= 1'b0;
+      arrive_mirror <= 1'b0;
+      arrive_beat <= 1'b0;
+      arrive_bresp <= 1'b0;
+      arrive_bresp_error <= 1'b0;
+      arrive_rack <= 1'b0;
+      arrive_unexpected <= 1'b0;
     end else begin
-      event_alloc <= ev_alloc;
-      event_mirror <= ev_alloc & ev_mirror;
-      event_beat <= ev_beat;
-      event_bresp <= ev_b_valid & ev_b_ready;
-      event_bresp_error <= ev_b_valid & ev_b_ready & ev_b_resp[1];
-      event_rack <= ev_rack;
-      event_unexpected <= ev_unexpected_b;
+      arrive_alloc <= ev_alloc;
+      arrive_mirror <= ev_mirror;
+      arrive_beat <= ev_beat;
+      arrive_bresp <= ev_bresp;
+      arrive_bresp_error <= ev_bresp_error;
+      arrive_rack <= ev_rack;
+      arrive_unexpected <= ev_unexpected_b;
     end
   end
+
+  assign event_mirror = arrive_alloc & arrive_mirror;
 
   // counters
   always_ff @(posedge core_clk) begin
@@ -417,11 +416,11 @@ module wme_csr
       count_bresp <= 32'd0;
       count_racks <= 32'd0;
     end else begin
-      count_writes <= count_writes + 32'(event_alloc);
+      count_writes <= count_writes + 32'(arrive_alloc);
       count_mirrored <= count_mirrored + 32'(event_mirror);
-      count_beats <= count_beats + 32'(event_beat);
-      count_bresp <= count_bresp + 32'(event_bresp);
-      count_racks <= count_racks + 32'(event_rack);
+      count_beats <= count_beats + 32'(arrive_beat);
+      count_bresp <= count_bresp + 32'(arrive_bresp);
+      count_racks <= count_racks + 32'(arrive_rack);
     end
   end
 
@@ -441,8 +440,8 @@ module wme_csr
     if (!core_rst_n_q) begin
       irq_status <= 2'b00;
     end else begin
-      irq_status[0] <= event_unexpected | (irq_status[0] & ~(irq_clear & irq_clear_mask[0]));
-      irq_status[1] <= event_bresp_error | (irq_status[1] & ~(irq_clear & irq_clear_mask[1]));
+      irq_status[0] <= arrive_unexpected | (irq_status[0] & ~(irq_clear & irq_clear_mask[0]));
+      irq_status[1] <= arrive_bresp_error | (irq_status[1] & ~(irq_clear & irq_clear_mask[1]));
     end
   end
 

@@ -35,6 +35,33 @@ module wme_desc_table
     rst_n_q <= rst_n;
   end
 
+  // bist bus, registered on arrival from the east edge
+  logic bist_run_q;
+  logic bist_clear_q;
+  logic bist_we_q;
+  logic bist_re_q;
+  logic [BIST_ADDR_W-1:0] bist_addr_q;
+  logic bist_value_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      bist_run_q <= 1'b0;
+      bist_clear_q <= 1'b0;
+      bist_we_q <= 1'b0;
+      bist_re_q <= 1'b0;
+    end else begin
+      bist_run_q <= bist_run;
+      bist_clear_q <= bist_clear;
+      bist_we_q <= bist_we;
+      bist_re_q <= bist_re;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bist_addr_q <= bist_addr;
+    bist_value_q <= bist_value;
+  end
+
   localparam int FUNCTIONS = 1 << FN_W;
   localparam int HALF_W = DESC_W / 2;
 
@@ -56,7 +83,7 @@ module wme_desc_table
   logic [2:0] enable_stage;
   logic [FUNCTIONS-1:0] enable;
 
-  assign csr_serve = csr_wait & ~lk_valid & ~bist_run;
+  assign csr_serve = csr_wait & ~lk_valid & ~bist_run_q;
 
   always_ff @(posedge core_clk) begin
     write_q <= csr_write;
@@ -104,12 +131,12 @@ module wme_desc_table
     .addr       (macro_addr),
     .wdata      (csr_wdata[HALF_W-1:0]),
     .rdata      (lk_desc[HALF_W-1:0]),
-    .bist_run   (bist_run),
-    .bist_clear (bist_clear),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_value (bist_value),
+    .bist_run   (bist_run_q),
+    .bist_clear (bist_clear_q),
+    .bist_we    (bist_we_q),
+    .bist_re    (bist_re_q),
+    .bist_addr  (bist_addr_q),
+    .bist_value (bist_value_q),
     .bist_fail  (bist_fail[0])
   );
 
@@ -121,12 +148,12 @@ module wme_desc_table
     .addr       (macro_addr),
     .wdata      (csr_wdata[DESC_W-1:HALF_W]),
     .rdata      (lk_desc[DESC_W-1:HALF_W]),
-    .bist_run   (bist_run),
-    .bist_clear (bist_clear),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_value (bist_value),
+    .bist_run   (bist_run_q),
+    .bist_clear (bist_clear_q),
+    .bist_we    (bist_we_q),
+    .bist_re    (bist_re_q),
+    .bist_addr  (bist_addr_q),
+    .bist_value (bist_value_q),
     .bist_fail  (bist_fail[1])
   );
 
@@ -144,7 +171,7 @@ module wme_desc_table
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       enable <= '0;
-    end else if (bist_clear) begin
+    end else if (bist_clear_q) begin
       enable <= '0;
     end else if (csr_serve & en_write_q) begin
       enable[index_q] <= en_value_q;

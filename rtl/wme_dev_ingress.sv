@@ -63,6 +63,7 @@ module wme_dev_ingress
   // cycle that awready is granted, so the port valid and the intercept's
   // ready only move pointers and counts
   logic aw_ready_reg;
+  logic intake_open_q;
   logic aw_accept;
   logic aw_pop;
   logic aw_write_ptr;
@@ -70,6 +71,15 @@ module wme_dev_ingress
   logic [1:0] aw_count;
   logic [1:0] aw_count_next;
   logic [AW_W-1:0] aw_queue [2];
+
+  // the port control comes from the east edge and is registered on arrival
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      intake_open_q <= 1'b0;
+    end else begin
+      intake_open_q <= intake_open;
+    end
+  end
 
   assign dev_awready = aw_ready_reg & ~test_mode;
   assign aw_accept = dev_awvalid & dev_awready;
@@ -83,7 +93,7 @@ module wme_dev_ingress
       aw_read_ptr <= 1'b0;
       aw_count <= '0;
     end else begin
-      aw_ready_reg <= intake_open & (aw_count_next != 2'd2);
+      aw_ready_reg <= intake_open_q & (aw_count_next != 2'd2);
       aw_write_ptr <= aw_write_ptr ^ aw_accept;
       aw_read_ptr <= aw_read_ptr ^ aw_pop;
       aw_count <= aw_count_next;
@@ -207,8 +217,15 @@ module wme_dev_ingress
   assign {dev_bid, dev_bresp} = b_queue[b_read_ptr];
 
   // idle
-  // the cycle after intake_open falls still shows a registered awready, so
-  // the port does not count as idle until that grant has expired.
-  assign idle = (aw_count == '0) & ~w_in_valid & (w_count == '0) & (b_count == '0) & ~(aw_ready_reg & ~intake_open);
+  // the cycle after intake_open_q falls still shows a registered awready, so
+  // the port does not count as idle until that grant has expired. The idle
+  // is registered here and again at the controller across the block.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (aw_count == '0) & ~w_in_valid & (w_count == '0) & (b_count == '0) & ~(aw_ready_reg & ~intake_open_q);
+    end
+  end
 
 endmodule

@@ -21,6 +21,7 @@ module wme_dup
   input  logic sw_ready,
   output logic [DATA_W-1:0] sw_data,
   output logic [STRB_W-1:0] sw_strb,
+  output logic sw_offer,
   output logic ev_beat,
   output logic idle
 );
@@ -104,18 +105,49 @@ module wme_dup
     end
   end
 
-  // beat fan-out
-  assign staging_ok = !head_mirror || sw_ready;
-  assign w_ready = head_valid & fw_ready & staging_ok;
-  assign fw_valid = head_valid & w_valid & staging_ok;
-  assign sw_valid = head_valid & w_valid & head_mirror & fw_ready;
+  // beat register
+  // a beat taken from the ingress fifo waits here for both destinations, so
+  // the fan-out handshakes start from flops. It is taken while the register
+  // is empty or leaves in the same cycle, so one beat a cycle still moves.
+  logic beat_valid;
+  logic beat_last;
+  logic [DATA_W-1:0] beat_data;
+  logic [STRB_W-1:0] beat_strb;
+  logic beat_leave;
+
+  assign staging_ok = !sw_offer || sw_ready;
+  assign beat_leave = beat_valid & fw_ready & staging_ok;
+  assign w_ready = head_valid & (!beat_valid | beat_leave);
   assign beat_fire = w_valid & w_ready;
 
-  assign fw_data = w_data;
-  assign fw_strb = w_strb;
-  assign fw_last = last_beat;
-  assign sw_data = w_data;
-  assign sw_strb = w_strb;
+  // sw_offer marks a mirrored beat in the register, so that staging can load
+  // its wide write register without the handshake
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      beat_valid <= 1'b0;
+      sw_offer <= 1'b0;
+    end else begin
+      beat_valid <= beat_fire | (beat_valid & ~beat_leave);
+      sw_offer <= beat_fire ? head_mirror : (sw_offer & ~beat_leave);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_fire) begin
+      beat_last <= last_beat;
+      beat_data <= w_data;
+      beat_strb <= w_strb;
+    end
+  end
+
+  // beat fan-out
+  assign fw_valid = beat_valid & staging_ok;
+  assign sw_valid = sw_offer & fw_ready;
+  assign fw_data = beat_data;
+  assign fw_strb = beat_strb;
+  assign fw_last = beat_last;
+  assign sw_data = beat_data;
+  assign sw_strb = beat_strb;
 
   // beats of the head write
   assign last_beat = (beat_count == head_len);
@@ -144,6 +176,13 @@ module wme_dup
     end
   end
 
-  assign idle = !head_valid;
+  // registered here and again at the controller, since it crosses the block
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= !head_valid & !beat_valid;
+    end
+  end
 
 endmodule

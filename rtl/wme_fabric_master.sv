@@ -168,6 +168,13 @@ module wme_fabric_master
   end
 
   // idle
-  assign idle = (aw_count == '0) & (w_count == '0) & ~fb_valid;
+  // registered here and again at the controller, since it crosses the block
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (aw_count == '0) & (w_count == '0) & ~fb_valid;
+    end
+  end
 
 endmodule

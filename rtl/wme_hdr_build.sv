@@ -172,6 +172,13 @@ module wme_hdr_build
   assign mir_sop = out_sop & out_valid;
   assign mir_eop = out_eop & out_valid;
 
-  assign idle = (queue_count == '0) & (out_count == '0);
+  // registered here and again at the controller, since it crosses the block
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (queue_count == '0) & (out_count == '0);
+    end
+  end
 
 endmodule

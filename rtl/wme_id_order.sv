@@ -26,6 +26,24 @@ module wme_id_order
 
   localparam int IDS = 1 << ID_W;
 
+  // pushes come from the allocation broadcast and are registered on arrival
+  logic push_in_valid;
+  logic [ID_W-1:0] push_in_id;
+  logic [TAG_W-1:0] push_in_tag;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      push_in_valid <= 1'b0;
+    end else begin
+      push_in_valid <= push_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    push_in_id <= push_id;
+    push_in_tag <= push_tag;
+  end
+
   logic [IDS-1:0] listed_q;
   logic [TAG_W-1:0] head_q [IDS];
   logic [TAG_W-1:0] tail_q [IDS];
@@ -50,8 +68,8 @@ module wme_id_order
       pop_valid_q <= 1'b0;
       push_valid_q <= 1'b0;
     end else begin
-      pop_valid_q <= lb_valid;
-      push_valid_q <= push_valid;
+      pop_valid_q <= pop_found;
+      push_valid_q <= push_in_valid;
     end
   end
 
@@ -59,13 +77,13 @@ module wme_id_order
   // because pushes never come in consecutive cycles
   always_ff @(posedge core_clk) begin
     pop_id_q <= fb_id;
-    pop_tag_q <= lb_tag;
-    push_id_q <= push_id;
-    push_tag_q <= push_tag;
-    push_tail_q <= tail_q[push_id];
+    pop_tag_q <= pop_tag;
+    push_id_q <= push_in_id;
+    push_tag_q <= push_in_tag;
+    push_tail_q <= tail_q[push_in_id];
   end
 
-  assert property (@(posedge core_clk) disable iff (!rst_n_q) push_valid_q |-> !push_valid);
+  assert property (@(posedge core_clk) disable iff (!rst_n_q) push_valid_q |-> !push_in_valid);
 
   // list selects, decoded a cycle ahead from the ids of the push and the pop
   for (genvar k = 0; k < IDS; k++) begin : g_select
@@ -74,7 +92,7 @@ module wme_id_order
         push_sel_q[k] <= 1'b0;
         settle_sel_q[k] <= 1'b0;
       end else begin
-        push_sel_q[k] <= push_valid & (push_id == ID_W'(k));
+        push_sel_q[k] <= push_in_valid & (push_in_id == ID_W'(k));
         settle_sel_q[k] <= pop_valid_q & (pop_id_q == ID_W'(k));
       end
     end
@@ -104,11 +122,13 @@ module wme_id_order
   // that pop, and one of the id popped two cycles before in the registered
   // pop result, since the head table only holds either from the cycle after.
   // The registered push is not seen here: the fabric returns no b within
-  // three cycles of the allocation, and a push only moves a tail or fills an
-  // empty list.
+  // four cycles of the allocation pulse, and a push only moves a tail or
+  // fills an empty list.
   logic repeat_id;
   logic settle_id;
   logic found;
+  logic pop_found;
+  logic [TAG_W-1:0] pop_tag;
 
   assign repeat_id = pop_valid_q & (fb_id == pop_id_q);
   assign settle_id = settle_valid_q & (fb_id == settle_id_q);
@@ -116,19 +136,37 @@ module wme_id_order
   always_comb begin
     if (repeat_id) begin
       found = ~popped_last;
-      lb_tag = popped_next;
+      pop_tag = popped_next;
     end else if (settle_id) begin
       found = ~settle_drained_q;
-      lb_tag = settle_head_q;
+      pop_tag = settle_head_q;
     end else begin
       found = listed_q[fb_id];
-      lb_tag = head_q[fb_id];
+      pop_tag = head_q[fb_id];
     end
   end
 
-  assign lb_valid = fb_valid & found;
-  assign lb_resp = fb_resp;
-  assign ev_unexpected = fb_valid & ~found;
+  assign pop_found = fb_valid & found;
+
+  // the tag found leaves from the pop register, since it is broadcast to
+  // every tracker segment; its response and the unexpected event go with it
+  logic [1:0] pop_bresp_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      ev_unexpected <= 1'b0;
+    end else begin
+      ev_unexpected <= fb_valid & ~found;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pop_bresp_q <= fb_resp;
+  end
+
+  assign lb_valid = pop_valid_q;
+  assign lb_tag = pop_tag_q;
+  assign lb_resp = pop_bresp_q;
 
   // list update
   // a pop of a list that a push of the same cycle refills leaves the pushed
@@ -147,8 +185,8 @@ module wme_id_order
   // still listed after a settle in that cycle, and whether the pop of that
   // cycle is of the same id
   always_ff @(posedge core_clk) begin
-    push_listed_q <= listed_q[push_id] & ~(settle_valid_q & settle_drained_q & (settle_id_q == push_id));
-    push_meets_pop_q <= pop_valid_q & (pop_id_q == push_id);
+    push_listed_q <= listed_q[push_in_id] & ~(settle_valid_q & settle_drained_q & (settle_id_q == push_in_id));
+    push_meets_pop_q <= pop_valid_q & (pop_id_q == push_in_id);
   end
 
   always_ff @(posedge core_clk) begin

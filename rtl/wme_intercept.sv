@@ -314,10 +314,10 @@ module wme_intercept
   // when its query was for the current head. Once a result for the head is
   // due in the next cycle, the query moves on to the next slot, so that a
   // head which allocates then is followed two cycles later.
-  // The page and id of the head slot and the two behind it are registered in
-  // every cycle through copies of the head pointer, and the query takes them
-  // through a select for a grant in the previous cycle. A slot is asked
-  // about from the second cycle after its acceptance.
+  // The query leaves from its own registers, because it is broadcast to
+  // every tracker segment. They are loaded with the head slot or one of the
+  // two behind it, picked by the grant and the due result of this cycle. A
+  // slot is asked about from the second cycle after its acceptance.
   logic [3:0] grant_age;
   logic query_valid;
   logic [SLOT_W-1:0] query_slot;
@@ -325,44 +325,35 @@ module wme_intercept
   logic decide;
   logic [SLOT_W-1:0] view_slot [3];
   logic query_due;
+  logic query_due_next;
+  logic [1:0] view_pick;
   logic [PAGE_HASH_W-1:0] view_page [3];
   logic [ID_W-1:0] view_id [3];
   logic [2:0] view_filled;
-  logic moved;
-  logic [PAGE_HASH_W-1:0] current_page;
-  logic [ID_W-1:0] current_id;
-  logic current_filled;
-  logic [PAGE_HASH_W-1:0] following_page;
-  logic [ID_W-1:0] following_id;
-  logic following_filled;
 
   for (genvar k = 0; k < 3; k++) begin : g_view
-    always_ff @(posedge core_clk) begin
-      view_page[k] <= slot_addr[view_slot[k]][PAGE_LSB +: PAGE_HASH_W];
-      view_id[k] <= slot_id[view_slot[k]];
-    end
+    assign view_page[k] = slot_addr[view_slot[k]][PAGE_LSB +: PAGE_HASH_W];
+    assign view_id[k] = slot_id[view_slot[k]];
+    assign view_filled[k] = count > (SLOT_W + 1)'(k);
+  end
 
-    always_ff @(posedge core_clk) begin
-      if (!rst_n_q) begin
-        view_filled[k] <= 1'b0;
-      end else begin
-        view_filled[k] <= count > (SLOT_W + 1)'(k);
-      end
+  assign query_due_next = query_valid & (query_slot == (grant ? head_plus_one : head));
+  assign view_pick = 2'(query_due_next) + 2'(grant);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      hz_valid <= 1'b0;
+    end else begin
+      hz_valid <= view_filled[view_pick];
     end
   end
 
-  assign moved = grant_age[0];
-  assign current_page = moved ? view_page[1] : view_page[0];
-  assign current_id = moved ? view_id[1] : view_id[0];
-  assign current_filled = moved ? view_filled[1] : view_filled[0];
-  assign following_page = moved ? view_page[2] : view_page[1];
-  assign following_id = moved ? view_id[2] : view_id[1];
-  assign following_filled = moved ? view_filled[2] : view_filled[1];
+  always_ff @(posedge core_clk) begin
+    hz_page <= view_page[view_pick];
+    hz_id <= view_id[view_pick];
+  end
 
   assign query_target = query_due ? head_plus_one : head;
-  assign hz_valid = query_due ? following_filled : current_filled;
-  assign hz_page = query_due ? following_page : current_page;
-  assign hz_id = query_due ? following_id : current_id;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -379,14 +370,12 @@ module wme_intercept
   end
 
   // the match of the previous query with the head is registered against
-  // the head of the next cycle, so the query select starts from flops
+  // the head of the next cycle
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       query_due <= 1'b0;
-    end else if (grant) begin
-      query_due <= query_valid & (query_slot == head_plus_one);
     end else begin
-      query_due <= query_valid & (query_slot == head);
+      query_due <= query_due_next;
     end
   end
 
@@ -515,6 +504,13 @@ module wme_intercept
     end
   end
 
-  assign idle = (count == '0) & ~alloc_valid;
+  // registered here and again at the controller, since it crosses the block
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (count == '0) & ~alloc_valid;
+    end
+  end
 
 endmodule

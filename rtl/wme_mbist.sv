@@ -37,8 +37,9 @@ module wme_mbist
     rst_n_q <= rst_n;
   end
 
-  // the fail flags are read eight cycles after the last operation on the bus,
-  // which covers one more bus register in a unit and the wrapper's own three
+  // the fail flags are taken eight cycles after the last operation on the
+  // bus: the unit's bus register, the wrapper's own three and the arrival
+  // register of the flags, with one cycle to spare
   localparam logic [2:0] DRAIN_LAST = 3'd7;
 
   typedef enum logic [1:0] {
@@ -48,13 +49,28 @@ module wme_mbist
     ACKED
   } state_t;
 
-  // engine idle, registered once
+  // engine idle
+  // every unit registers its own idle, and each is registered again on
+  // arrival, so all of them are sampled in the same cycle
+  localparam int IDLES = 9;
+
+  logic [IDLES-1:0] unit_idle;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
+      unit_idle <= '0;
       engine_idle <= 1'b0;
     end else begin
-      engine_idle <= ingress_idle & intercept_idle & dup_idle & fabric_idle & trk_empty & staging_idle & hdr_idle & ~dt_busy & ~pt_busy;
+      unit_idle <= {ingress_idle, intercept_idle, dup_idle, fabric_idle, trk_empty, staging_idle, hdr_idle, ~dt_busy, ~pt_busy};
+      engine_idle <= &unit_idle;
     end
+  end
+
+  // fail flags of the wrappers, registered on arrival
+  logic [BIST_MACROS-1:0] fail_in;
+
+  always_ff @(posedge core_clk) begin
+    fail_in <= bist_fail;
   end
 
   // the request synchronizer is not reset. a reset would make a request held
@@ -169,7 +185,15 @@ module wme_mbist
   end
 
   assign busy = (state == RUN) | (state == DRAIN);
-  assign intake_open = port_open & ~busy;
+
+  // the device port control leaves from a register
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      intake_open <= 1'b0;
+    end else begin
+      intake_open <= port_open & ~busy;
+    end
+  end
 
   // registered bist bus
   always_ff @(posedge core_clk) begin
@@ -205,7 +229,7 @@ module wme_mbist
       end
       if (drain_end) begin
         done <= 1'b1;
-        fail_flags <= bist_fail;
+        fail_flags <= fail_in;
       end
       ack <= (start & ~accept) | drain_end | ((state == ACKED) & request);
     end

@@ -21,7 +21,8 @@ module wme_retire
   output logic b_valid,
   input  logic b_ready,
   output logic [ID_W-1:0] b_id,
-  output logic [1:0] b_resp
+  output logic [1:0] b_resp,
+  output logic ev_bresp_error
 );
 
   // reset, registered once near its loads
@@ -137,13 +138,16 @@ module wme_retire
     end
   end
 
-  // free, registered because it is broadcast to every segment
+  // free, registered because it is broadcast to every segment. The error
+  // event for the counters goes with it.
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       free_valid <= 1'b0;
       free_tag <= '0;
+      ev_bresp_error <= 1'b0;
     end else begin
       free_valid <= fire;
+      ev_bresp_error <= fire & b_resp[1];
       if (fire) begin
         free_tag <= head_q;
       end

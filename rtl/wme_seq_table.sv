@@ -35,6 +35,33 @@ module wme_seq_table
     rst_n_q <= rst_n;
   end
 
+  // bist bus, registered on arrival from the east edge
+  logic bist_run_q;
+  logic bist_clear_q;
+  logic bist_we_q;
+  logic bist_re_q;
+  logic [BIST_ADDR_W-1:0] bist_addr_q;
+  logic bist_value_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      bist_run_q <= 1'b0;
+      bist_clear_q <= 1'b0;
+      bist_we_q <= 1'b0;
+      bist_re_q <= 1'b0;
+    end else begin
+      bist_run_q <= bist_run;
+      bist_clear_q <= bist_clear;
+      bist_we_q <= bist_we;
+      bist_re_q <= bist_re;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bist_addr_q <= bist_addr;
+    bist_value_q <= bist_value;
+  end
+
   localparam int WORD_W = 32;
 
   // register access
@@ -49,7 +76,7 @@ module wme_seq_table
   logic [2:0] csr_stage;
   logic [2:0] read_stage;
 
-  assign csr_serve = hold & ~rd_valid & ~wr_valid & ~bist_run;
+  assign csr_serve = hold & ~rd_valid & ~wr_valid & ~bist_run_q;
 
   always_ff @(posedge core_clk) begin
     write_q <= csr_write;
@@ -100,12 +127,12 @@ module wme_seq_table
     .addr       (macro_addr),
     .wdata      ({{(WORD_W - PSN_W){1'b0}}, macro_wdata}),
     .rdata      ({spare_rdata_unused, macro_rdata}),
-    .bist_run   (bist_run),
-    .bist_clear (bist_clear),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_value (bist_value),
+    .bist_run   (bist_run_q),
+    .bist_clear (bist_clear_q),
+    .bist_we    (bist_we_q),
+    .bist_re    (bist_re_q),
+    .bist_addr  (bist_addr_q),
+    .bist_value (bist_value_q),
     .bist_fail  (bist_fail)
   );
 

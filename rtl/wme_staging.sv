@@ -12,6 +12,7 @@ module wme_staging
   output logic sw_ready,
   input  logic [DATA_W-1:0] sw_data,
   input  logic [STRB_W-1:0] sw_strb,
+  input  logic sw_offer,
   output logic st_valid,
   input  logic st_ready,
   output logic [DATA_W-1:0] st_data,
@@ -62,7 +63,14 @@ module wme_staging
   end
 
   // every beat of a reservation has left once the whole ring is free again
-  assign idle = (ring_free == (RING_W+1)'(RING_BEATS));
+  // registered here and again at the controller, since it crosses the block
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (ring_free == (RING_W+1)'(RING_BEATS));
+    end
+  end
 
   // write pointer and write broadcast register
   logic [RING_W:0] write_ptr;
@@ -124,8 +132,11 @@ module wme_staging
     end
   end
 
+  // the write register loads whenever the dup holds a mirrored beat, since
+  // it is used only in the cycle after a handshake; this keeps the handshake
+  // off the enables of the wide register
   always_ff @(posedge core_clk) begin
-    if (sw_fire) begin
+    if (sw_offer) begin
       write_slot <= write_ptr[RING_W-1:0];
       write_data <= sw_data;
       write_strb <= sw_strb;
@@ -169,6 +180,13 @@ module wme_staging
   assign read_room = (pending != 4'(OUT_DEPTH)) | st_fire;
   assign read_issue = read_avail & !read_conflict & read_room;
 
+  // both counts are ready before the late issue selects one
+  logic [3:0] pending_up;
+  logic [3:0] pending_down;
+
+  assign pending_up = pending + 4'(!st_fire);
+  assign pending_down = pending - 4'(st_fire);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       read_ptr <= '0;
@@ -179,7 +197,7 @@ module wme_staging
         read_ptr <= read_ptr + (RING_W+1)'(1);
       end
       read_sel <= read_issue ? (BANKS'(1) << read_ptr[2:0]) : '0;
-      pending <= pending + 4'(read_issue) - 4'(st_fire);
+      pending <= read_issue ? pending_up : pending_down;
     end
   end
 

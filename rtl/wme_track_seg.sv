@@ -26,7 +26,9 @@ module wme_track_seg
   input  logic [ID_W-1:0] hz_id,
   output logic hz_hit,
   output logic [SIZE-1:0] done,
-  output logic [2*SIZE-1:0] resp
+  output logic [2*SIZE-1:0] resp,
+  input  logic rst_relay_in_n,
+  output logic rst_relay_n
 );
 
   // reset, registered once near its loads
@@ -34,6 +36,12 @@ module wme_track_seg
 
   always_ff @(posedge core_clk) begin
     rst_n_q <= rst_n;
+  end
+
+  // relay of the core reset on its way to every unit; only the first
+  // segment's is used
+  always_ff @(posedge core_clk) begin
+    rst_relay_n <= rst_relay_in_n;
   end
 
   localparam int GROUP = 7;
@@ -142,6 +150,7 @@ module wme_track_seg
     logic free_hit;
     logic lb_hit;
     logic ack_hit;
+    logic ack_match_q;
     logic [PSN_W-1:0] psn_distance;
     logic valid_next;
     logic local_next;
@@ -157,7 +166,18 @@ module wme_track_seg
 
     assign valid_next = alloc_hit | (valid_q & ~free_hit);
     assign local_next = ~alloc_hit & (local_q | lb_hit);
-    assign remote_next = alloc_hit ? ~alloc_mirror_q : (remote_q | ack_hit);
+    assign remote_next = alloc_hit ? ~alloc_mirror_q : (remote_q | ack_match_q);
+
+    // the match is registered and sets the remote bit a cycle later. A match
+    // made against the fields of an entry that is allocated in the same
+    // cycle belongs to the old write and is dropped.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n_q) begin
+        ack_match_q <= 1'b0;
+      end else begin
+        ack_match_q <= ack_hit & ~alloc_hit;
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n_q) begin
@@ -176,7 +196,7 @@ module wme_track_seg
     end
 
     always_ff @(posedge core_clk) begin
-      if (alloc_hit | ack_hit) begin
+      if (alloc_hit | ack_match_q) begin
         remote_q <= remote_next;
       end
     end

@@ -30,14 +30,16 @@ module wme_tracker
   output logic [2*ENTRIES-1:0] resp,
   output logic empty,
   output logic [TAG_W:0] count,
-  output logic ev_rack
+  output logic ev_rack,
+  output logic rst_relay_n
 );
 
-  // reset, registered once near its loads
+  // reset, registered once near its loads, from the relay in the first
+  // segment
   logic rst_n_q;
 
   always_ff @(posedge core_clk) begin
-    rst_n_q <= rst_n;
+    rst_n_q <= rst_relay_n;
   end
 
   localparam int SIZE = ENTRIES / SEGMENTS;
@@ -79,29 +81,44 @@ module wme_tracker
 
   assign alloc_tag = tail_q;
 
-  // occupancy, counted from the alloc pulse to the free pulse
+  // occupancy
+  // the alloc and free pulses are registered on arrival and counted a cycle
+  // later. A pulse of the cycle before is then not yet counted, so ready
+  // leaves room for it and drops one entry early.
+  logic alloc_in;
+  logic free_in;
   logic [TAG_W:0] count_q;
   logic [TAG_W:0] count_next;
   logic ready_q;
+  logic empty_q;
 
-  assign count_next = count_q + (TAG_W + 1)'(alloc_valid) - (TAG_W + 1)'(free_valid);
+  assign count_next = count_q + (TAG_W + 1)'(alloc_in) - (TAG_W + 1)'(free_in);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
+      alloc_in <= 1'b0;
+      free_in <= 1'b0;
       count_q <= '0;
       ready_q <= 1'b0;
+      empty_q <= 1'b0;
     end else begin
+      alloc_in <= alloc_valid;
+      free_in <= free_valid;
       count_q <= count_next;
-      ready_q <= count_next != FULL;
+      ready_q <= count_next < FULL - (TAG_W + 1)'(1);
+      empty_q <= (count_q == '0) & ~alloc_in;
     end
   end
 
   assign alloc_ready = ready_q;
   assign count = count_q;
-  assign empty = count_q == '0;
+  assign empty = empty_q;
 
   // segments
   logic [SEGMENTS-1:0] segment_hit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SEGMENTS-1:0] segment_relay_n;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment
     wme_track_seg #(
@@ -109,7 +126,7 @@ module wme_tracker
       .SIZE (SIZE)
     ) u_segment (
       .core_clk     (core_clk),
-      .rst_n        (rst_n),
+      .rst_n        (rst_relay_n),
       .rack_valid   (rack_valid_q),
       .rack_qp      (rack_qp_q),
       .rack_psn     (rack_psn_q),
@@ -130,9 +147,16 @@ module wme_tracker
       .hz_id        (hz_id),
       .hz_hit       (segment_hit[s]),
       .done         (done[s*SIZE +: SIZE]),
-      .resp         (resp[2*s*SIZE +: 2*SIZE])
+      .resp         (resp[2*s*SIZE +: 2*SIZE]),
+      .rst_relay_in_n (rst_n),
+      .rst_relay_n  (segment_relay_n[s])
     );
   end
+
+  // the core reset passes one register in the first segment, near the
+  // middle of the length, on its way to every unit, so that no reset wire
+  // spans the whole block
+  assign rst_relay_n = segment_relay_n[0];
 
   // the segments span the length, so their hits are gathered in a register
   // of their own and reach the intercept a cycle later
