@@ -6,7 +6,8 @@ part in it, working concrete cases through it. Each fault they could show is
 a row below, with the fix now in the plan and the test or run that covers it.
 Testbench runs are named by their ``+test=`` argument. Rows S1 to S4 come from
 a second reading of the fixed plan, and rows M1 and M2 from the protocol
-models.
+models. Rows P1 to P4 come from runs and tests after the RTL was written, not
+from a review by other people (see the end of this page).
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,7 @@ models.
        was written.
      - high
      - No write is refused for its range, the local bit is set only by the
-       fabric B, and retire reads a record again when its tag is allocated
-       after the read.
+       fabric B, and retire reads a record only after its tag is allocated.
      - ``small``, pipeline model
    * - R4
      - At full mirrored rate the PSN read of one write met the write-back of
@@ -61,18 +61,19 @@ models.
      - A 15 um band along the length holds about 3,900 um2 of cells at 57%,
        and the tracker alone needs 5,200 to 9,700 um2.
      - high
-     - The tracker takes both bands and the east zone in segments with their
+     - The tracker takes the outer bands in eight segment regions with their
        own broadcast registers, and every region is sized from its units'
        synthesized area.
-     - first placement run, region density report
+     - runs place-1 and place-2, region density report
    * - R7
      - The estimated power over the outline gave 4.4 to 9% static drop at
        1.25 times peak, against 3%.
      - high
-     - Widest M9 straps under each rail's bumps with M8 across them, clock
-       gates on every wide register, macros enabled only when used, and the
-       logic held near 100 mW at peak.
-     - IR run at the first placement, sign-off IR on every routed layout
+     - Three 2 um M9 straps under each bump column, M8 at a 6 um pitch along
+       the length, VSS at the west column, clock gates on every wide
+       register, and macros enabled only when used.
+     - drop estimates of runs place-1 and place-2 (1.99% VDD, 2.17% VSS);
+       sign-off's drop analysis on the routed layout, not yet run
    * - R8
      - In capture the divider's gate was opened by ``test_mode``, so
        ``regs_clk`` ran at 680 ps against a 748 ps port budget.
@@ -145,6 +146,58 @@ models.
      - A completion read issued in the cycle its tag was allocated returned
        unwritten data, because the register file is written a cycle later.
      - high
-     - The read is repeated for an allocation in the read's own cycle as
-       well as any later one.
+     - Retire reads a record only from the cycle after its allocation pulse,
+       so the read reaches the register file after the write.
      - ``small``, pipeline model
+   * - P1
+     - The staging read collection was one OR of all eight banks, which
+       synthesis grouped freely, so each read bit crossed the middle of the
+       die three to four times. The global route of the 57% placement
+       overflowed by 79,853 tracks, with about 2,680 staging nets over about
+       3,600 tracks at x = 300 um.
+     - high
+     - A registered chain from east to west, one register per bank pair, so
+       each read bit crosses each pair boundary once (nets across the middle
+       boundary 2,698 to 1,143), and an 8-beat output queue for the longer
+       return.
+     - run place-2 (overflow), run place-3 (no overflow), ``workload``,
+       ``strobes``
+   * - P2
+     - Single-cycle paths crossed the die: the core reset, the register
+       access to the descriptor table, the hazard result, the BIST bus, and
+       the events and idles to the east edge. Placed WNS at SS was -916 ps.
+     - high
+     - Registers at both ends of every crossing between zones. The core
+       reset reaches every unit in four cycles through a relay mid-die, the
+       later completion input reaches ``dev_bvalid`` in six cycles (the
+       limit), the hazard result comes in t+3, and the tracker counts its
+       pulses a cycle late with a ready that drops one entry early.
+     - run place-3 (placed WNS -39.0 ps with the reset, table and hazard
+       registers; the rest, of commit 08ac606, have no placement run yet),
+       ``ordering``, ``resets``, ``tables``, ``bist``, ``workload``
+   * - P3
+     - The workload figure over 4,096 cycles read 100.0% with 160 tracker
+       entries as with 168, because an undersized tracker stalls only once
+       per round trip and the window fell between two stalls.
+     - medium
+     - A second figure over 10,400 cycles, a whole round trip: 98.71% at 160
+       entries, 100.00% at 168.
+     - ``workload``, run sizing-1
+   * - P4
+     - ``mir_sop`` and ``mir_eop`` were unknown after reset, because they
+       came from output entries that have no reset.
+     - medium
+     - Both are qualified by the output valid register and read 0 while the
+       stream holds no beat.
+     - four-state simulation (``make check-xprop``)
+
+Review of the later changes
+---------------------------
+
+The changes behind rows P1 to P4 moved the architecture: the registered read
+collection, the registers at both ends of every crossing (with the
+six-cycle completion, the four-cycle core reset, the hazard result in t+3 and
+the tracker's registered count), the second workload figure, and the qualified
+``mir_sop`` and ``mir_eop``. Their review was the runs and tests named in
+their rows, checked against the specification's limits. No separate review by
+people outside the work was held for them.

@@ -268,7 +268,9 @@ Registers
 ---------
 
 All registers are 32 bits at byte addresses. Other addresses read 0, and
-writes to read-only addresses are ignored, both with OKAY.
+writes to read-only addresses are ignored, both with OKAY. Write strobes
+select bytes: CTRL, IRQ_ENABLE and the IRQ_STATUS clear use byte 0, each byte
+of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
 
 .. list-table::
    :header-rows: 1
@@ -300,15 +302,21 @@ writes to read-only addresses are ignored, both with OKAY.
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - bits 1:0, reset 0; ``csr_irq`` = OR of IRQ_STATUS and IRQ_ENABLE,
-       registered on ``regs_clk``
+     - bits 1:0, reset 0; ``csr_irq`` is 1 while any bit is set in both
+       IRQ_STATUS and IRQ_ENABLE, registered on ``regs_clk``
+   * - 0x014
+     - BIST_FAIL
+     - RO
+     - bits 22:0 FAIL, one bit per macro in the order of the TAP's
+       BIST_STATUS
    * - 0x020
      - TBL_CMD
      - RW
      - write: bits 7:0 INDEX, bit 8 WRITE, bits 13:12 TABLE (0 descriptor,
-       1 PSN, 2 enable bit), bit 16 ENABLE_VALUE; starts a table access whose
-       B is held until it is done. Read: the last command, bit 24 the enable
-       bit returned by a descriptor read, bit 31 BUSY
+       1 PSN, 2 enable bit, 3 none), bit 16 ENABLE_VALUE; starts a table
+       access whose B is held until it is done. TABLE 3 starts nothing and
+       its B returns at once. Read: the last command, bit 24 the enable bit
+       returned by the last descriptor or enable-bit read, bit 31 BUSY
    * - 0x040 to 0x05C
      - TBL_DATA0 to 7
      - RW
@@ -336,12 +344,20 @@ writes to read-only addresses are ignored, both with OKAY.
      - acknowledgments accepted
 
 Counters are 32 bits, wrap, run on ``core_clk`` and are cleared by
-``core_rst_n``. The descriptor word is base [63:0], limit [127:64], remote
-base [191:128], key [223:192], queue pair [231:224]. Base and limit are page
-addresses (bits 11:0 are ignored), and a window covers the pages from base to
-limit inclusive. A table access completes with the B of its TBL_CMD write
-within 16 ``regs_clk`` cycles of the write handshake while the core runs and
-no BIST run is busy. Software reads TBL_DATA after that B.
+``core_rst_n``. STATUS.ENGINE_IDLE is the AND of the unit idles, each
+registered at its unit and again at the BIST controller, so it follows the
+engine three ``core_clk`` cycles late. The descriptor word is base [63:0],
+limit [127:64], remote base [191:128], key [223:192], queue pair [231:224].
+Base and limit are page addresses (bits 11:0 are ignored), and a window covers
+the pages from base to limit inclusive.
+
+A table access is a four-phase request from the register side to the core
+side of ``wme_csr``, which passes it to the table. The request is registered
+on arrival at the table, and the done pulse and the result are registered at
+the table and again at ``wme_csr``. An access completes with the B of its
+TBL_CMD write within 16 ``regs_clk`` cycles of the write handshake while the
+core runs and no BIST run is busy. The worst access in ``+test=tables`` takes
+11 ``regs_clk`` cycles. Software reads TBL_DATA after that B.
 
 Software enables a window only after it has written the window's descriptor
 and its queue pair's PSN. A core reset and a BIST run clear every enable bit.
@@ -400,9 +416,12 @@ The request is a four-phase level handshake from ``tck`` to ``core_clk``:
    REFUSED and runs nothing. It then raises ACK.
 4. BIST_CTRL = 0 lowers the request, and the core lowers ACK.
 
-DONE, REFUSED and FAIL hold until the next accepted request. While a run is
-busy the device AW port is closed and the tables serve only BIST. Every macro
-ends all zero. After a core reset the core ignores the request until it has
+A run takes about 2,570 ``core_clk`` cycles from the core's start to ACK.
+Every request that the core takes, accepted or refused, clears DONE, REFUSED
+and FAIL, and its outcome then sets them. They hold until the next request,
+and a core reset clears them. STATUS and BIST_FAIL read the same flags on the
+register port. While a run is busy the device AW port is closed and the
+tables serve only BIST. Every macro ends all zero. After a core reset the core ignores the request until it has
 seen it low, so a request left high never starts a run by itself.
 
 Resets
@@ -418,8 +437,8 @@ Resets
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - device, fabric, mirror stream, acknowledgments
-     - no write outstanding, every enable bit 0, counters and IRQ_STATUS 0;
-       descriptors and PSNs kept
+     - no write outstanding, every enable bit 0, counters, IRQ_STATUS and
+       the BIST flags 0; descriptors and PSNs kept
    * - ``regs_rst_n``
      - 8 ``regs_clk`` cycles
      - AXI4-Lite
@@ -429,14 +448,23 @@ Resets
      - TAP (``tap_tdo_en`` 0)
      - Test-Logic-Reset, IDCODE, ``test_mode`` 0, BIST request 0
 
-``core_rst_n`` reaches the core logic three ``core_clk`` cycles after the pin,
-on assertion and on release: two cycles through its synchronizer and one
-through the registered copy that each unit keeps near its loads. ``regs_rst_n``
-reaches the register logic two ``regs_clk`` cycles after the pin. The ports of
-a domain are idle from that cycle until the same delay after release, and a
-port takes a transfer in the first cycle after that. ``core_rst_n`` is asserted only together with the
-resets of the device DMA port, the fabric port and the RDMA transport, which
-discard their outstanding transfers. ``regs_clk`` keeps running during every
+``core_rst_n`` reaches the core logic four ``core_clk`` cycles after the pin,
+on assertion and on release: two through its synchronizer, one through the
+relay register in the middle of the block and one through each unit's own
+copy. The core ports are idle from the fourth ``core_clk`` edge after the
+edge that first samples the pin low, until the fourth edge after the edge that
+first samples it high. ``dev_wready`` and ``mem_bready`` rise at that edge,
+and ``dev_awready`` (with CTRL.PORT_OPEN 1) two edges later, because the port
+control passes two registers after the reset.
+
+``regs_rst_n`` reaches the register logic two ``regs_clk`` cycles after the
+pin, with no copy. The AXI4-Lite port is idle from the second ``regs_clk``
+edge after the edge that first samples the pin low until the second edge
+after the edge that first samples it high.
+
+``core_rst_n`` is asserted only together with the resets of the device DMA
+port, the fabric port and the RDMA transport, which discard their outstanding
+transfers. ``regs_clk`` keeps running during every
 reset. The first write after a core reset is local until software enables its
 window again.
 

@@ -46,75 +46,128 @@ Pipeline
 All datapath logic runs on ``core_clk``. Every macro request is registered in
 its wrapper, so read data is valid three cycles after the request.
 
-.. list-table:: Write intake
+.. list-table:: Write intake, in cycles from the intercept's acceptance (A)
    :header-rows: 1
 
-   * - Stage
+   * - Cycle
      - Work
      - Storage
-   * - I0
-     - AW and W input registers at the north pins, ready registered
+   * - before A
+     - AW handshake at the north pins into the two-entry ingress queue, at
+       least one cycle before A
      - flops
-   * - I1
+   * - A
+     - the intercept takes the write into one of eight slots, in every
+       second cycle only
+     - flops
+   * - A+1
      - descriptor read by AWUSER, enable flop sampled
      - 2 x 256x128 macros, 256 enable flops
-   * - I2
-     - descriptor registered, window compare on address bits 63:12
+   * - A+5
+     - descriptor register, then the window compare on address bits 63:12
+       and the 64-bit subtract of the offset (address - base)
      - flops
-   * - I3
-     - class, remote address, PSN read by queue pair (mirrored only)
+   * - A+6
+     - class and offset registered, then the 64-bit add of the remote address
+       (remote base + offset); PSN read by queue pair (mirrored only)
      - 256x32 macro
-   * - I4
-     - allocation at the tracker tail, completion record written, fabric AW
-       queued, header queued
+   * - A+7
+     - remote address registered into the slot
+     - flops
+   * - A+9
+     - PSN taken from the read data or the forward register and written into
+       the slot, PSN write-back (PSN + 1) three cycles after the read
+     - 256x32 macro
+   * - A+11
+     - slot ready seen in the registered head view, grant
+     - flops
+   * - A+12
+     - allocation pulse from registers: tracker tail, ID lists, completion
+       record, fabric AW queue, route FIFO, header queue, staging space
      - flops, 4 x 128x64 register files
-   * - I3 + 3
-     - PSN write-back (PSN + 1), three cycles after the read
-     - 256x32 macro
 
-Descriptor lookups and PSN reads fall in even cycles and PSN write-backs in
-odd ones, so the single-port tables are never read and written in one cycle.
-When two mirrored writes read two cycles apart, the first one's write-back
-lands after the second one's read, so the second takes its PSN from the
-forward register whenever the queue pairs match. The PSN read and write-back
-never wait for I4. A write that finds I4 busy waits behind it with its PSN
-already taken, so PSNs follow arrival order.
+A local write is ready once it is classified, so its grant comes in A+8 and
+its pulse in A+9. Slots allocate in the order they were filled. A grant
+blocks the next cycle's grant, so allocation pulses never come in consecutive
+cycles.
 
-A mirrored write waits at I4 while an earlier write under another ID to the
-same page hash (address bits 17:12) still waits for its local B. The tracker
-answers the query two cycles later for every entry allocated at least one
-cycle before the query, and the intercept covers the allocation two cycles
-before its decision itself (allocations are never in consecutive cycles).
-Same-ID writes need no hold because the fabric keeps their order.
+Writes are taken only in every second cycle, so descriptor lookups and PSN
+reads fall on one parity and PSN write-backs on the other, and the
+single-port tables are never read and written in one cycle. When two mirrored
+writes read two cycles apart, the first one's write-back reaches the macro
+after the second one's read, so the second takes its PSN from the forward
+register whenever the queue pairs match. The PSN read and write-back never
+wait for the allocation. A write whose allocation waits keeps its PSN in its
+slot, so PSNs follow arrival order. A register access to the PSN table takes
+one intake slot away, which leaves its read cycle free.
 
-.. list-table:: Completion, in cycles from the later of the two inputs
+A mirrored write waits at allocation while an earlier write under another ID
+to the same page hash (address bits 17:12) still waits for its local B. The
+intercept sends one query a cycle from registers, and the tracker answers a
+query of cycle t in t+3 (segment broadcast register, segment match register,
+gathered OR register) for every entry whose allocation pulse came in t-1 or
+earlier. The intercept compares the head itself with the writes of its
+allocation pulses in the three cycles before the decision, at most two of
+them. Same-ID writes need no hold because the fabric keeps their order.
+
+Tracker
+~~~~~~~
+
+The tracker holds ``TRACKER_ENTRIES`` = 168 entries in eight segments of 21
+along the length. Each segment registers every broadcast on arrival
+(allocation, free, local B, acknowledgment, hazard query) and keeps its own
+reset copy. The acknowledgment registers are kept in several copies per
+segment to split their fanout.
+
+An acknowledgment matches an entry of its queue pair whose PSN is not after
+the acknowledged one in serial arithmetic over 24 bits,
+``(ack - psn) mod 2^24 < 2^23``. The match is registered per entry and sets
+the remote bit in the next cycle. An entry takes at most one event of each
+kind in a cycle (allocation or free, local B, registered match). The local B
+and the match each set their own bit, so both take effect when they reach one
+entry in one cycle. A match made in the cycle that its entry is allocated
+compares the old write's fields and is dropped, and an allocation overrides a
+registered match of the same cycle. The done flag of an entry is registered
+with its bits.
+
+The allocation and free pulses are registered on arrival and counted a cycle
+later. A grant therefore sees a count that lacks the pulse of the grant two
+cycles before, and the registered ready drops one entry early to leave room
+for it. All 168 entries can hold writes, and full rate needs 163 (see
+Sizing).
+
+.. list-table:: Completion, in cycles from the later of the two inputs at the pins
    :header-rows: 1
 
    * - Cycle
      - Remote acknowledgment
      - Local B
    * - 1
-     - rack input register
+     - rack input register at the middle of the south edge
      - fabric B input register
    * - 2
      - broadcast register in each tracker segment
-     - tag from the ID list, broadcast register in each segment
+     - tag found, pop register in ``wme_id_order``
    * - 3
-     - compare and set remote bit
-     - decode and set local bit
+     - match register in each entry
+     - broadcast register in each tracker segment
    * - 4
-     - done vector registered
-     - done vector registered
+     - remote bit and done set
+     - local bit and done set
    * - 5
+     - done vector registered in retire
+     - done vector registered in retire
+   * - 6
      - device B output register
      - device B output register
 
 ``dev_bvalid`` is therefore high in the sixth cycle after the later input at
-the pins, against the six allowed. Retire frees at most one entry a cycle. It
-keeps the completion records of the head and of the next entry in two
-registers and reads them ahead. A record read is discarded and issued again
-when its tag is allocated in the cycle of the read request or later, because
-the register file is written one cycle after the allocation.
+the pins, against the six allowed, with no cycle to spare. Retire frees at
+most one entry a cycle. It reads the completion record of every allocated tag
+in allocation order, up to eight ahead of the head, and keeps their AWIDs in
+an eight-entry queue. A record is read only from the cycle after its
+allocation pulse, which puts the read at the register file a cycle after the
+record's write.
 
 Units
 -----
@@ -127,33 +180,36 @@ Units
    * - ``fanon_wme``
      - top level, instances only
    * - ``wme_dev_ingress``
-     - device AXI4 slave registers, W FIFO, B output register
+     - device AXI4 slave, two-entry AW queue, W input register and FIFO, B
+       output queue
    * - ``wme_intercept``
-     - stages I1 to I4, class, PSN read-modify-write with its forward register,
-       ordering hold
+     - eight write slots, lookup, class, remote address, PSN read-modify-write
+       with its forward register, hazard query, allocation
    * - ``wme_desc_table``
      - descriptor macros, enable flops, arbitration of lookup, CSR and BIST
    * - ``wme_seq_table``
      - PSN macro and its arbitration
    * - ``wme_dup``
-     - W beat fan-out to fabric and staging, route FIFO
+     - route FIFO, beat register, W beat fan-out to fabric and staging
    * - ``wme_fabric_master``
      - fabric AXI4 master registers, B input register
    * - ``wme_id_order``
      - per-ID tag lists for matching fabric B responses
    * - ``wme_staging``, ``wme_stage_bank``
-     - staging ring, bank arbitration, strobe store, one bank each
+     - staging ring, write broadcast, read collection chain, strobe store,
+       output queue; one bank each
    * - ``wme_hdr_build``
      - header queue, header merge, mirror stream output registers
    * - ``wme_tracker``, ``wme_track_seg``
-     - tracker in eight segments, each with its own broadcast registers
+     - acknowledgment input register, tail, occupancy, hazard OR, and eight
+       segments with their own broadcast registers; the core reset relay
    * - ``wme_retire``
      - head pointer, completion read-ahead, B response
    * - ``wme_cmpl_table``
      - completion record register files
    * - ``wme_csr``
-     - AXI4-Lite slave and registers on ``regs_clk``, counters and interrupt
-       status on ``core_clk``
+     - AXI4-Lite slave and registers on ``regs_clk``; counters, interrupt
+       status and the core side of the table access on ``core_clk``
    * - ``wme_tap``
      - IEEE 1149.1 TAP and its data registers on ``tck``
    * - ``wme_mbist``
@@ -193,12 +249,52 @@ Memories
 
 The 256 enable bits are flops, cleared by ``core_rst_n`` and at BIST start,
 so that a reset or a BIST run never leaves a window mirroring with a PSN that
-the destination does not expect. Staging keeps one full-strobe flag a beat and
-a 16-entry FIFO for the strobes of partial beats, which stops W while it is
-full. When a write and the stream read want one bank, the write wins and the
-read waits a cycle. The kit's Liberty for these macros is one typical view, so
-their timing carries a 10% derate and every figure that rests on it is an
-estimate.
+the destination does not expect. The kit's Liberty for these macros is one
+typical view, so their timing carries a 10% derate and every figure that rests
+on it is an estimate.
+The project's macro models (``tb/macros``) drive the read port to the inverse
+of the addressed word in every cycle without a read, so a wrapper that takes
+read data in any other cycle fails simulation.
+
+Staging
+~~~~~~~
+
+The duplicator holds each W beat in a register until both the fabric and,
+for a mirrored write, staging take it. Staging loads the beat into its write
+broadcast register whenever the duplicator holds a mirrored beat and writes it
+in the cycle after the handshake, with one net per bit to all eight banks.
+When a write and the stream read want one bank, the write wins and the read
+waits a cycle.
+
+The read words are collected from east to west in a registered chain. Each
+bank pair ORs its own word into the word of the pair east of it and
+registers the result in its channel, so each read bit crosses each pair
+boundary once. The banks of the pairs further west hold their read data one
+cycle longer per pair, so every beat reaches the output queue seven cycles
+after its read is issued. The output queue holds 8 beats, the seven-cycle
+return plus one. With W waiting and every ready high, the first beat of a
+mirrored write is at ``mir_valid`` 12 cycles after its allocation pulse:
+route into the duplicator, beat register and staging write handshake, read
+issue, seven cycles of return, output queue, and the output register of the
+header builder.
+
+Staging keeps one full-strobe flag per beat and a 16-entry FIFO for the
+strobes of partial beats. Both are written from the write broadcast register.
+The staging ready drops once 15 partial strobes are held, which keeps an entry
+for the push still in the register, and then holds back every beat, not only
+partial ones.
+
+Memory BIST
+~~~~~~~~~~~
+
+``wme_mbist`` at the east edge runs March C- on all 23 macros at once through
+one bus (run, clear, write, read, address, value). The bus leaves the
+controller from registers and is registered again on arrival at each table
+and at each staging bank. The sweep runs over 256 addresses, and a macro of
+fewer words takes only the addresses it holds. A run is 2,560 operations at
+one a cycle, one start cycle and an eight-cycle drain before the fail flags
+are taken, about 2,570 ``core_clk`` cycles. The unit idles are registered at their sources and again
+on arrival at the controller, so a start sees them all from one cycle.
 
 Clocks
 ------
@@ -235,11 +331,15 @@ Resets
 ------
 
 Each domain has its own reset. ``core_rst_n`` and ``regs_rst_n`` pass a
-two-flop synchronizer and reset the logic synchronously, because the kit has
-no scan flop with an asynchronous reset. Each unit registers the synchronized
-core reset once more near its loads (the tracker segments and the staging
-banks each keep their own copy), so that the reset never crosses the block in
-one cycle and every flop sees it three cycles after the pin. The TAP is not
+two-flop synchronizer at the east edge and reset the logic synchronously,
+because the kit has no scan flop with an asynchronous reset. The synchronized
+core reset then passes a relay register in tracker segment 0, near the middle
+of the length, and a register in each unit near its loads (every tracker
+segment, staging bank and collection register keeps its own copy). No reset
+wire therefore spans the block in one cycle, and the core reset reaches every
+unit four ``core_clk`` cycles after the pin, on assertion and on release, all
+units in the same cycle. ``regs_rst_n`` is used as its synchronizer gives it,
+beside ``wme_csr``, two ``regs_clk`` cycles after the pin. The TAP is not
 scanned and resets asynchronously. Every port is idle while the logic behind
 it is in reset.
 
@@ -257,16 +357,24 @@ it is in reset.
        handshake. Macro contents (descriptors, PSNs) are kept.
    * - ``regs_rst_n``
      - 8 ``regs_clk`` cycles (16 ``core_clk`` cycles)
-     - AXI4-Lite slave, CTRL (PORT_OPEN to 1), IRQ_ENABLE, table command and
-       data registers, ``csr_irq``, the request side of the table handshake
+     - AXI4-Lite slave, CTRL (PORT_OPEN to 1), IRQ_ENABLE, table command
+       register, ``csr_irq``, the request side of the table handshake.
+       TBL_DATA is kept.
    * - ``tap_trst_n``
      - 1 ``tck`` cycle, asynchronous
      - TAP controller to Test-Logic-Reset, instruction to IDCODE,
        ``test_mode`` and the BIST request to 0
 
-Eight cycles cover the two synchronizer flops and the registered copy, the three-cycle macro wrapper
-pipelines that must see reset before their control state restarts, and the
-handshake flops on each side. ``core_rst_n`` is asserted only together with
+The registers on the reset path delay the reset but never shorten it, so
+every unit is held in reset for as many cycles as the pin. What the length
+must cover is the valid flops that have no reset of their own and clear only
+once their source is held in reset. The longest such chain is the read return
+of bank pair 0 (five return stages and the slice register behind the reset
+read select), which is clear seven cycles into the reset. The macro wrapper
+pipelines and the BIST compare clear in three. Eight ``core_clk`` cycles
+therefore leave one to spare. The register side has no such chain, so one
+``regs_clk`` cycle at the logic would clear it, and the minimum of eight is
+kept. ``core_rst_n`` is asserted only together with
 the resets of the device DMA port, the fabric port and the RDMA transport,
 which discard their outstanding transfers. A core reset alone in mid-traffic
 would otherwise leave fabric B responses and acknowledgments arriving for
@@ -317,91 +425,186 @@ enable.
 Sizing
 ------
 
-A 4 KB write holds its entry from AW acceptance to retire: about 8 cycles to
-its first mirror beat, 64 beats, the 7.0 us round trip counted from its last
-beat (7.0 us / 680 ps = 10,294 cycles) and 5 cycles to retire, 10,371 cycles
-in all. At one beat a cycle a new 4 KB write arrives every 64 cycles, so full
-rate needs 10,371 / 64 = 162.05, at least 163 entries. ``TRACKER_ENTRIES`` is
-rounded up to the next multiple of the eight segments, 168, and may be set to
-any multiple of 8 from 64 to 224. The 24-bit serial compare holds while the
-entries of one queue pair plus the age of the stalest acknowledgment stay
-below 2^23 PSNs, which 224 entries leave wide open.
+A 4 KB write is counted in the tracker from the second cycle after its
+allocation pulse to the cycle after its ``dev_bvalid``. With every ready high
+that is 12 cycles to its first mirror beat, 63 more to its last, the 7.0 us
+round trip counted from the last beat (7.0 us / 680 ps = 10,294 cycles) and 6
+cycles to ``dev_bvalid``, 10,375 cycles in all. At one beat a cycle a new 4 KB
+write arrives every 64 cycles, so full rate needs 10,375 / 64 = 162.1, at
+least 163 entries. ``TRACKER_ENTRIES`` is rounded up to the next multiple of
+the eight segments, 168, and may be set to any multiple of 8 from 64 to 224. The 24-bit serial compare holds while the entries of one queue pair plus
+the age of the stalest acknowledgment stay below 2^23 PSNs, which 224 entries
+leave wide open.
 
-.. list-table:: Estimates (replaced by the run record in runs/)
+The workload run measures the beat rate over 4,096 cycles and again over
+10,400 cycles, a whole round trip. Only the second can tell an undersized
+tracker, which stalls once per round trip (run sizing-1, RTL of commit
+cccada7).
+
+.. list-table:: Beat rate of ``+test=workload`` (run sizing-1)
+   :header-rows: 1
+
+   * - ``TRACKER_ENTRIES``
+     - 4,096 cycles
+     - 10,400 cycles
+   * - 160
+     - 100.0%
+     - 98.71%
+   * - 168
+     - 100.0%
+     - 100.00%
+
+.. list-table:: Estimates against the block as built
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Basis
-   * - cells per tracker entry
-     - about 306
-     - 51,000 cells at 64 entries, 100,000 at 224
-   * - cells at 168 entries
-     - about 83,000
-     - 51,000 + 104 x 306
-   * - standard-cell area
-     - about 16,000 um2
-     - synthesized area of a comparable netlist, scan and taps included
+     - As built
+     - Run
+   * - synthesized cells at 168 entries
+     - about 83,000 (51,000 + 104 x 306 per tracker entry)
+     - 108,101 at commit ae31eae, 110,663 at commit 08ac606
+     - place-3, synthesis
    * - macro area
      - about 29,200 um2
-     - kit LEF, 23 macros
-   * - core area
+     - 29,181 um2
+     - floorplan
+   * - standard cells with scan flops and taps
+     - about 16,000 um2
+     - about 22,900 um2
+     - place-3
+   * - core
      - about 57,300 um2
-     - 29,200 + 16,000 / 0.57
-   * - outline
+     - 498.4 x 139.3 um, 69,440 um2
+     - place-3
+   * - die
      - about 448 x 128 um
-     - 3.5:1 at 57% starting utilization
+     - 502.7 x 143.6 um, ratio 3.500
+     - place-3
+
+The specification estimates about 81,000 cells. The block as built has a
+third more, for three reasons that the per-entry scaling of the estimate did
+not hold. The 23 macro wrappers register every request and their read data
+(about 9,600 flops, most of them in the 16 staging wrappers). Staging carries
+the registered collection chain, its 8-beat output queue and the write
+broadcast register (42,557 cells with its macros at commit 08ac606). The
+tracker at 168 entries, with the broadcast registers of its segments, has
+25,465 cells. The count was neither padded toward the estimate nor cut to it.
+Lowering ``TRACKER_ENTRIES`` to the next multiple of 8 below 168 would not hold
+full rate.
 
 Floorplan
 ---------
 
-The outline is 3.5 times as wide as it is tall and fills a channel between
-the host DMA complex (north) and the RDMA transport (south). The device DMA
-port is on the north edge at the west end, the fabric port on the west edge,
-the mirror stream and acknowledgments on the south edge, and AXI4-Lite, TAP,
-scan, clocks and resets on the east edge.
+The die is 502.7 x 143.6 um (core 498.4 x 139.3 um, ratio 3.500, run
+place-3) and fills a channel between the host DMA complex (north) and the
+RDMA transport (south). Its core is the macros' area plus the synthesized
+cells at 57% utilization, with every flop counted as its scan cell and the
+taps included (56.99% in place-3). The floorplan script sizes the outline and
+every zone from each unit group's synthesized area, and holds each group in an
+exclusive placement region during global placement. The regions are removed
+after it, so that repair and clock buffers can go where their nets run.
 
-The staging banks stand in a row along the length, in the middle of the
-height. Each bank is a column of its two macros (33.25 x 93.6 um). Columns
-face each other in pairs across a 20 um channel, the left one mirrored (MY),
-and the channel holds both banks' registers, BIST multiplexers and hold
-buffers. Four pairs take about 360 um and leave a band about 15 um tall above
-and below the row, a west zone and a small east zone. The west zone holds the
-fabric master and ID lists at the west edge, the ingress under the device
-pins, the intercept, the header builder next to the mirror pins, the
-descriptor and PSN macros with their pins facing east, and the completion
-register files under the device B pins. The tracker segments fill both bands
-and the east zone, with the acknowledgment input register at the middle of the
-south edge, so each broadcast spans the length in one registered cycle. The
-registers, TAP, BIST controller, divider and reset synchronizers sit at the
-east edge next to their pins.
+.. list-table:: Zones and regions, west to east
+   :header-rows: 1
 
-Macros stay in R0 or MY on the manufacturing grid, with 2 um halos on their
-pinless sides. Signals route on M1 to M7. Port registers sit within about
-40 um of their pins, because a 306 ps port budget leaves about 330 ps inside
-the block. The clock enters at the east edge and runs along a buffered trunk
-on double-width, double-spacing routing. Port registers on all four edges hang
-at matched depth within 30 ps of the mean, and macro clock pins are taken
-about 50 ps early by tree structure, which gives their 50 ps hold at FF.
+   * - Region
+     - Contents
+     - Placement
+   * - west
+     - fabric master, ID lists, ingress, intercept, duplicator, header
+       builder, retire, the tables, and the staging logic that serves every
+       bank (write broadcast register, strobe store, full flags, output queue)
+     - the west end of the core, plus the west ends of both outer bands when
+       its rows fall short
+   * - pair0 to pair3
+     - the logic of one bank pair: wrapper registers, BIST bus registers and
+       the pair's collection register
+     - the 20 um channel between the pair's two bank columns, and a strip
+       above and below the pair grown a row at a time to its area
+   * - bus
+     - staging cells whose neighbours lie in two pairs, or in a pair and the
+       west zone
+     - one-row strips along both sides of the staging row
+   * - segment0 to segment7
+     - one tracker segment each, in order along the length
+     - slices of the outer bands from the end of the west zone to the east
+       strip, each as long as its area needs
+   * - free box
+     - the acknowledgment input register
+     - 24 um at the middle of the south edge, next to the ``rack_*`` pins
+   * - east
+     - registers, TAP, BIST controller, divider, reset synchronizers
+     - a strip along the east edge next to their pins
+
+The staging banks stand in a row along the length, centred in the height.
+Each bank is a column of its two macros (33.25 x 93.6 um). Columns face each
+other in pairs across a 20 um channel, the left one mirrored (MY), and the
+pairs stand 4 um apart, twice the halo. The four pairs take 358 um of the
+length. The descriptor and PSN macros sit flush with the south edge of the
+west zone with their pins facing east (MY), and the four completion register
+files flush with its north edge under the device B pins, in pairs facing each
+other. Every macro origin is snapped so that each signal pin lies on a track
+of its layer (0 of 23 macros off track in place-2). Soft blockages keep the
+first 4 um of each bank channel's mouth for the wires that turn into it.
+
+The device B pins are on the north edge over the completion register files
+and the other device pins east of them, the fabric port on the west edge, the
+mirror stream on the south edge along the west zone, the acknowledgment pins
+within 10 um of the middle of the south edge, and AXI4-Lite, TAP, scan,
+clocks and resets on the east edge. Pins are on M4 and M5.
+
+Macros stay in R0 or MY, with 2 um halos. Signals route on M1 to M7. Port
+registers sit within about 40 um of their pins, because a 306 ps port budget
+leaves about 330 ps inside the block. The clock enters at the east edge and
+runs along a buffered trunk on double-width, double-spacing routing. Port
+registers on all four edges hang at matched depth within 30 ps of the mean,
+and macro clock pins are taken about 50 ps early by tree structure, which
+gives their 50 ps hold at FF.
 
 Power
 -----
 
-M1 and M2 carry the rails, M5 and M6 the core straps over logic and macros
-(macro supply pins are on M4), M7 more straps, and M8 and M9 carry power only
-from bumps on a 50 um pitch, VDD and VSS in alternate columns. Each rail's M9
-straps lie under its bump columns as wide as the rules allow, and M8 crosses
-them under each bump row. Sign-off feeds each rail at its bumps over a 20 um
-pad.
+M1 and M2 carry the cell rails. M5 (0.12 um at 5.4 um) and M6 (0.288 um at
+5.4 um) carry the core straps over logic and macros, whose supply pins are on
+M4, and M7 (0.544 um at 10.8 um) more straps. Where a rail's last M5 or M7
+strap stops more than a quarter pitch short of a core edge, one more strap is
+added there. M8 and M9 carry power only. The block lies under 10 columns and
+3 rows of bumps at a 50 um pitch, VDD and VSS in alternate columns, with VSS
+at the west column because with VDD there the drop at the east end was the
+worst. Each bump column has three 2 um M9 straps of its rail under it. M8
+runs along the length in 2 um straps at a 6 um pitch across the whole height,
+VDD and VSS alternating 1 um apart, since the spread along the length between
+columns of one rail 100 um apart sets most of the drop. Sign-off feeds each
+rail at its bumps over a 20 um pad.
 
 The macros alone give about 100 mW at the workload (16 x 5 mW of staging,
-2 x 5 mW of descriptors, 5 x 2 mW for the others), about 1.75 W/mm2 over
-57,300 um2, so the logic must stay near 100 mW at the peak workload. These are
-estimates, because the macro power is the figure set for the analysis, not
-the kit's. The limit of 3% static drop at 1.25 times peak power is 2.4% at the
-workload's power, because static drop scales with current. Every wide
-register is behind a clock gate and each macro is enabled only in the cycles
-that use it.
+2 x 5 mW of descriptors, 5 x 2 mW for the others), about 1.44 W/mm2 over the
+69,440 um2 core. These are estimates, because the macro power is the figure
+set for the analysis, not the kit's. The limit of 3% static drop at 1.25
+times peak power is 2.4% at the workload's power, because static drop scales
+with current. Every wide register is behind a clock gate and each macro is
+enabled only in the cycles that use it.
+
+.. list-table:: Static drop estimate at placement (run place-2)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - first grid (place-1)
+     - 5.24%
+     - 5.68%
+   * - M8 straps at 10 um
+     - 4.05%
+     - 2.59%
+   * - M8 at 6 um, VSS at the west column, edge straps
+     - 1.99%
+     - 2.17%
+
+The estimate uses the macro powers above and an activity of 0.15 on placed
+wires, so it is an estimate twice over, and the margin of about 0.2% on VSS
+is not yet a result. Sign-off's drop analysis of the routed layout decides.
 
 Timing budget
 -------------
@@ -409,8 +612,15 @@ Timing budget
 At SS, 0.63 V, 100 C with 5% OCV and 20 ps of setup uncertainty, a 680 ps
 cycle leaves about 550 ps of logic and wire between flops. A macro read takes
 about 240 ps to its register with the 10% derate (an estimate on the typical
-Liberty). Each 64-bit addition or comparison gets a stage of its own. Every
-broadcast that spans the length is registered in each segment.
+Liberty). Each 64-bit addition or comparison gets a stage of its own. A path
+between two zones has a register at each end and no logic on the wire
+between them. Runs place-2 and place-3 showed such paths failing by up to
+916 ps when they had logic at either end. This covers
+the core reset (relay and unit copies), the register access to the tables
+(request, done and result), the hazard query and result, the BIST bus, the
+port control, the events to the counters and the idles to the BIST
+controller. Every broadcast that spans the length is registered in each
+segment.
 
 Protocol findings
 -----------------
@@ -432,8 +642,8 @@ they found and what had to be decided is part of this specification.
   so an older free never clears a reallocation. The occupancy count falls
   when the clear lands.
 - A completion read issued in the cycle its tag is allocated returns
-  unwritten data, so the read is repeated for an allocation in the read's own
-  cycle as well as in any later one.
+  unwritten data. Retire therefore reads a record only from the cycle after
+  its allocation pulse.
 - The forward register is needed exactly when two mirrored writes read their
   PSNs two cycles apart. Without it both take one PSN.
 - Without the hold on overlapping writes under different IDs, local memory
