@@ -85,7 +85,8 @@
    "+test=tables",
    "+test=strobes",
    "+test=resets",
-   "+test=bist"
+   "+test=bist",
+   "+test=bist_faults +macro_fault=all"
   ]
  },
  "spec": "doc/plan.rst",

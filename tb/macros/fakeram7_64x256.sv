@@ -9,6 +9,15 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
 
+  // +macro_fault=all makes bit 3 of the top word read as 1 in every instance
+  logic [255:0] fault_bits = '0;
+
+  initial begin
+    string fault;
+    if ($value$plusargs("macro_fault=%s", fault) && fault == "all")
+      fault_bits[3] = 1'b1;
+  end
+
   // an unknown enable, or an unknown address or write enable while enabled,
   // corrupts the whole array and the read port
   always_ff @(posedge clk) begin
@@ -19,8 +28,12 @@ module fakeram7_64x256 (
       rd_out <= 'x;
     end else if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+      rd_out <= ~memory[addr_in];
     end else if (ce_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] | (&addr_in ? fault_bits : '0);
+    end else begin
+      // no read: the inverse of the addressed word, never the last read data
+      rd_out <= ~memory[addr_in];
     end
   end
 
