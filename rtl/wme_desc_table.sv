@@ -158,10 +158,18 @@ module wme_desc_table
   );
 
   // results
+  // the enable of the accessed function is selected a cycle ahead, since a
+  // select of 256 flops and the result's load do not fit one cycle
+  logic enable_read_q;
+
+  always_ff @(posedge core_clk) begin
+    enable_read_q <= enable[index_q];
+  end
+
   always_ff @(posedge core_clk) begin
     if (csr_stage[2]) begin
       csr_rdata <= lk_desc;
-      csr_en_rdata <= enable[index_q];
+      csr_en_rdata <= enable_read_q;
     end
   end
 

@@ -37,6 +37,7 @@ module wme_retire
   localparam logic [TAG_W-1:0] LAST_TAG = TAG_W'(ENTRIES - 1);
 
   logic [ENTRIES-1:0] done_q;
+  logic [2*ENTRIES-1:0] resp_q;
   logic [TAG_W-1:0] head_q;
   logic fire;
 
@@ -47,6 +48,11 @@ module wme_retire
     end else begin
       done_q <= done;
     end
+  end
+
+  // the responses come from the whole length, so they are registered with the done vector
+  always_ff @(posedge core_clk) begin
+    resp_q <= resp;
   end
 
   // record fetch, in allocation order and only for tags already allocated
@@ -119,7 +125,7 @@ module wme_retire
     head_done = |(done_q & head_onehot);
     head_resp = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_resp = head_resp | (resp[2*i +: 2] & {2{head_onehot[i]}});
+      head_resp = head_resp | (resp_q[2*i +: 2] & {2{head_onehot[i]}});
     end
   end
 

@@ -44,13 +44,13 @@ module wme_track_seg
     rst_relay_n <= rst_relay_in_n;
   end
 
-  localparam int GROUP = 7;
+  localparam int GROUP = 5;
   localparam int COPIES = (SIZE + GROUP - 1) / GROUP;
 
   // broadcast registers
   logic alloc_here;
-  logic alloc_valid_q;
-  logic [TAG_W-1:0] alloc_tag_q;
+  logic [SIZE-1:0] alloc_onehot;
+  logic [SIZE-1:0] alloc_onehot_q;
   logic alloc_mirror_q;
   logic [QP_W-1:0] alloc_qp_q;
   logic [PSN_W-1:0] alloc_psn_q;
@@ -65,21 +65,26 @@ module wme_track_seg
   logic free_valid_q;
   logic [TAG_W-1:0] free_tag_q;
   logic hz_valid_q;
-  logic [PAGE_HASH_W-1:0] hz_page_q;
-  logic [ID_W-1:0] hz_id_q;
+  logic [PAGE_HASH_W-1:0] hz_page_q [COPIES];
+  logic [ID_W-1:0] hz_id_q [COPIES];
 
   // the allocation payload is the widest broadcast, so only the segment that owns the tag loads it
   assign alloc_here = alloc_valid & ((alloc_tag - TAG_W'(BASE)) < TAG_W'(SIZE));
 
+  // the entry's tag is decoded before the broadcast register, so each entry sees one flop and no compare
+  for (genvar i = 0; i < SIZE; i++) begin : g_alloc_decode
+    assign alloc_onehot[i] = alloc_valid & (alloc_tag == TAG_W'(BASE + i));
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
-      alloc_valid_q <= 1'b0;
+      alloc_onehot_q <= '0;
       rack_valid_q <= '0;
       lb_valid_q <= 1'b0;
       free_valid_q <= 1'b0;
       hz_valid_q <= 1'b0;
     end else begin
-      alloc_valid_q <= alloc_here;
+      alloc_onehot_q <= alloc_onehot;
       rack_valid_q <= {COPIES{rack_valid}};
       lb_valid_q <= lb_valid;
       free_valid_q <= free_valid;
@@ -89,7 +94,6 @@ module wme_track_seg
 
   always_ff @(posedge core_clk) begin
     if (alloc_here) begin
-      alloc_tag_q <= alloc_tag;
       alloc_mirror_q <= alloc_mirror;
       alloc_qp_q <= alloc_qp;
       alloc_psn_q <= alloc_psn;
@@ -109,11 +113,12 @@ module wme_track_seg
     end
   end
 
-  // the hazard query is kept once per segment, since its source has to
-  // reach every segment along the length in one cycle
-  always_ff @(posedge core_clk) begin
-    hz_page_q <= hz_page;
-    hz_id_q <= hz_id;
+  // the hazard query, like the acknowledgment, is kept once per group of entries
+  for (genvar c = 0; c < COPIES; c++) begin : g_query_copy
+    always_ff @(posedge core_clk) begin
+      hz_page_q[c] <= hz_page;
+      hz_id_q[c] <= hz_id;
+    end
   end
 
   // the tag and query fields load in every cycle, so the late lookup and
@@ -156,7 +161,7 @@ module wme_track_seg
     logic local_next;
     logic remote_next;
 
-    assign alloc_hit = alloc_valid_q & (alloc_tag_q == TAG);
+    assign alloc_hit = alloc_onehot_q[i];
     assign free_hit = free_valid_q & (free_tag_q == TAG);
     assign lb_hit = lb_valid_q & (lb_tag_q == TAG);
 
@@ -217,7 +222,7 @@ module wme_track_seg
     end
 
     // ordering hazard
-    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q) & (id_q != hz_id_q);
+    assign hz_match[i] = valid_q & ~local_q & (page_q == hz_page_q[COPY]) & (id_q != hz_id_q[COPY]);
 
     assign done[i] = done_q;
     assign resp[2*i +: 2] = bresp_q;

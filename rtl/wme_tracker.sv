@@ -92,7 +92,18 @@ module wme_tracker
   logic ready_q;
   logic empty_q;
 
+  logic below_full_less_two;
+  logic below_full_less_one;
+  logic below_full;
+  logic ready_next;
+
   assign count_next = count_q + (TAG_W + 1)'(alloc_in) - (TAG_W + 1)'(free_in);
+
+  // ready compares the old count with constants in parallel and then picks by the pulses, to keep the adder off it
+  assign below_full_less_two = count_q < FULL - (TAG_W + 1)'(2);
+  assign below_full_less_one = count_q < FULL - (TAG_W + 1)'(1);
+  assign below_full = count_q < FULL;
+  assign ready_next = (alloc_in & ~free_in) ? below_full_less_two : ((free_in & ~alloc_in) ? below_full : below_full_less_one);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -105,7 +116,7 @@ module wme_tracker
       alloc_in <= alloc_valid;
       free_in <= free_valid;
       count_q <= count_next;
-      ready_q <= count_next < FULL - (TAG_W + 1)'(1);
+      ready_q <= ready_next;
       empty_q <= (count_q == '0) & ~alloc_in;
     end
   end
