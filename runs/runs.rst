@@ -47,3 +47,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 69,440
      - :doc:`place-3`
+   * - route-1
+     - f5a87c6
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1,592
+     - 69,440
+     - :doc:`route-1`
