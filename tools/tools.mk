@@ -31,10 +31,11 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_THREADS ?= 8
 
+# $(1) stage, $(2) more environment for the stage, $(3) suffix of its log
 define run_layout_stage
 	mkdir -p $(FLOW_BUILD)
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(LAYPNR) -exit -threads $(FLOW_THREADS) \
-	  -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; exit 1; }
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(2) $(LAYPNR) -exit -threads $(FLOW_THREADS) \
+	  -log $(FLOW_BUILD)/$(1)$(3).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)$(3).log; exit 1; }
 endef
 
 # the layout picture comes from OpenROAD's viewer without a display
