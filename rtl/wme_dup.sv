@@ -82,10 +82,32 @@ module wme_dup
 
   // head route, registered so that the beat handshake starts from flops. A
   // route pushed into an empty fifo, or behind the last one popped, is taken
-  // straight from the push.
-  logic head_from_push;
+  // straight from the push. The heads for a pop and for no pop are both
+  // formed from flops, and the late pop only picks one of them.
+  logic [1:0] route_rd_plus_one;
+  logic stay_mirror;
+  logic [LEN_W-1:0] stay_len;
+  logic step_mirror;
+  logic [LEN_W-1:0] step_len;
 
-  assign head_from_push = route_push & (route_rd_next == route_wr_ptr);
+  assign route_rd_plus_one = route_rd_ptr + 2'd1;
+
+  always_comb begin
+    if (route_push & (route_rd_ptr == route_wr_ptr)) begin
+      stay_mirror = rt_mirror;
+      stay_len = rt_len;
+    end else begin
+      stay_mirror = route_mirror[route_rd_ptr];
+      stay_len = route_len[route_rd_ptr];
+    end
+    if (route_push & (route_rd_plus_one == route_wr_ptr)) begin
+      step_mirror = rt_mirror;
+      step_len = rt_len;
+    end else begin
+      step_mirror = route_mirror[route_rd_plus_one];
+      step_len = route_len[route_rd_plus_one];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -96,12 +118,12 @@ module wme_dup
   end
 
   always_ff @(posedge core_clk) begin
-    if (head_from_push) begin
-      head_mirror <= rt_mirror;
-      head_len <= rt_len;
+    if (route_pop) begin
+      head_mirror <= step_mirror;
+      head_len <= step_len;
     end else begin
-      head_mirror <= route_mirror[route_rd_next];
-      head_len <= route_len[route_rd_next];
+      head_mirror <= stay_mirror;
+      head_len <= stay_len;
     end
   end
 

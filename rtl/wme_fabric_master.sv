@@ -53,15 +53,19 @@ module wme_fabric_master
 
   localparam int AW_W = ID_W + ADDR_W + LEN_W + 3 + 2 + 4 + 3 + FN_W;
   localparam int W_W = DATA_W + STRB_W + 1;
-  localparam int W_SLICES = 9;
-  localparam int W_SLICE_W = 65;
+  localparam int W_SLICE_W = 16;
+  localparam int W_SLICES = (W_W + W_SLICE_W - 1) / W_SLICE_W;
+  localparam int AW_SLICE_W = 16;
+  localparam int AW_SLICES = (AW_W + AW_SLICE_W - 1) / AW_SLICE_W;
 
   // aw queue
   // two entries read through a mux on the registered read pointer, so that
-  // mem_awready only moves that pointer and the count
+  // mem_awready only moves that pointer and the count. The pointer is kept
+  // once per slice of 16 bits, so that the select reaches the pins through
+  // one gate.
   logic [AW_W-1:0] aw_queue [2];
   logic aw_write_ptr;
-  logic aw_read_ptr;
+  logic [AW_SLICES-1:0] aw_read_sel;
   logic [1:0] aw_count;
   logic [1:0] aw_count_next;
   logic aw_out_valid;
@@ -74,12 +78,12 @@ module wme_fabric_master
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       aw_write_ptr <= 1'b0;
-      aw_read_ptr <= 1'b0;
+      aw_read_sel <= '0;
       aw_count <= '0;
       aw_out_valid <= 1'b0;
     end else begin
       aw_write_ptr <= aw_write_ptr ^ aw_push;
-      aw_read_ptr <= aw_read_ptr ^ aw_pop;
+      aw_read_sel <= aw_read_sel ^ {AW_SLICES{aw_pop}};
       aw_count <= aw_count_next;
       aw_out_valid <= aw_count_next != '0;
     end
@@ -92,7 +96,13 @@ module wme_fabric_master
   end
 
   assign mem_awvalid = aw_out_valid & ~test_mode;
-  assign {mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst, mem_awcache, mem_awprot, mem_awuser} = aw_queue[aw_read_ptr];
+  logic [AW_W-1:0] aw_out;
+
+  for (genvar i = 0; i < AW_W; i++) begin : g_aw_out
+    assign aw_out[i] = aw_queue[aw_read_sel[i / AW_SLICE_W]][i];
+  end
+
+  assign {mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst, mem_awcache, mem_awprot, mem_awuser} = aw_out;
 
   // w queue
   // the same two-entry form; w_ready is granted while an entry is free after
@@ -136,7 +146,7 @@ module wme_fabric_master
 
   assign mem_wvalid = w_out_valid & ~test_mode;
 
-  // the read pointer is kept once per slice of 65 bits to split its fanout
+  // the read pointer is kept once per slice of 16 bits to split its fanout
   logic [W_W-1:0] w_out;
 
   for (genvar i = 0; i < W_W; i++) begin : g_w_out

@@ -314,22 +314,32 @@ module wme_intercept
   // when its query was for the current head. Once a result for the head is
   // due in the next cycle, the query moves on to the next slot, so that a
   // head which allocates then is followed two cycles later.
-  // The query leaves from its own registers, because it is broadcast to
-  // every tracker segment. They are loaded with the head slot or one of the
-  // two behind it, picked by the grant and the due result of this cycle. A
-  // slot is asked about from the second cycle after its acceptance.
+  // The query is chosen a cycle ahead into local registers and leaves in
+  // the next cycle from its own registers, which are loaded from those with
+  // no logic, because they are broadcast to every tracker segment and are
+  // placed toward their loads. The choice is made for the grant of this
+  // cycle and for none, and assumes that a result due in the next cycle
+  // grants its head. A slot is asked about from the third cycle after its
+  // acceptance.
   logic [3:0] grant_age;
   logic query_valid;
   logic [SLOT_W-1:0] query_slot;
-  logic [SLOT_W-1:0] query_target;
   logic decide;
   logic [SLOT_W-1:0] view_slot [3];
   logic query_due;
   logic query_due_next;
-  logic [1:0] view_pick;
   logic [PAGE_HASH_W-1:0] view_page [3];
   logic [ID_W-1:0] view_id [3];
   logic [2:0] view_filled;
+  logic [SLOT_W-1:0] stay_ahead;
+  logic stay_skip;
+  logic step_skip;
+  logic [1:0] view_pick;
+  logic ahead_valid;
+  logic [SLOT_W-1:0] ahead_slot;
+  logic [PAGE_HASH_W-1:0] ahead_page;
+  logic [ID_W-1:0] ahead_id;
+  logic [SLOT_W-1:0] hz_slot;
 
   for (genvar k = 0; k < 3; k++) begin : g_view
     assign view_page[k] = slot_addr[view_slot[k]][PAGE_LSB +: PAGE_HASH_W];
@@ -338,22 +348,31 @@ module wme_intercept
   end
 
   assign query_due_next = query_valid & (query_slot == (grant ? head_plus_one : head));
-  assign view_pick = 2'(query_due_next) + 2'(grant);
+
+  // slot of the next query, counted from the head
+  assign stay_ahead = query_due ? view_slot[1] : view_slot[0];
+  assign stay_skip = hz_valid & (hz_slot == stay_ahead);
+  assign step_skip = hz_valid & (hz_slot == view_slot[1]);
+  assign view_pick = grant ? (2'd1 + 2'(step_skip)) : (2'(query_due) + 2'(stay_skip));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
+      ahead_valid <= 1'b0;
       hz_valid <= 1'b0;
     end else begin
-      hz_valid <= view_filled[view_pick];
+      ahead_valid <= view_filled[view_pick];
+      hz_valid <= ahead_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    hz_page <= view_page[view_pick];
-    hz_id <= view_id[view_pick];
+    ahead_slot <= view_slot[view_pick];
+    ahead_page <= view_page[view_pick];
+    ahead_id <= view_id[view_pick];
+    hz_slot <= ahead_slot;
+    hz_page <= ahead_page;
+    hz_id <= ahead_id;
   end
-
-  assign query_target = query_due ? head_plus_one : head;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -366,7 +385,7 @@ module wme_intercept
   end
 
   always_ff @(posedge core_clk) begin
-    query_slot <= query_target;
+    query_slot <= hz_slot;
   end
 
   // the match of the previous query with the head is registered against

@@ -97,7 +97,6 @@ module wme_staging
   logic partial_stop;
 
   assign sw_full = &sw_strb;
-  assign partial_stop = partial_count >= 5'(PARTIALS - 1);
   assign sw_ready = !partial_stop;
   assign sw_fire = sw_valid & sw_ready;
   assign write_held = |write_sel;
@@ -123,6 +122,21 @@ module wme_staging
         partial_rd_ptr <= partial_rd_ptr + 4'd1;
       end
       partial_count <= partial_count + 5'(partial_push) - 5'(partial_pop);
+    end
+  end
+
+  // the stop is registered, so sw_ready reaches the duplicator from a flop.
+  // It is the count of the next cycle compared with 15, taken from three
+  // compares of the present count selected by the push and the pop.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      partial_stop <= 1'b0;
+    end else if (partial_push & !partial_pop) begin
+      partial_stop <= partial_count >= 5'(PARTIALS - 2);
+    end else if (partial_pop & !partial_push) begin
+      partial_stop <= partial_count >= 5'(PARTIALS);
+    end else begin
+      partial_stop <= partial_count >= 5'(PARTIALS - 1);
     end
   end
 

@@ -156,7 +156,10 @@ module wme_track_seg
     logic lb_hit;
     logic ack_hit;
     logic ack_match_q;
-    logic [PSN_W-1:0] psn_distance;
+    logic [PSN_W/2:0] low_distance;
+    logic [PSN_W/2-1:0] high_distance;
+    logic [PSN_W/2-1:0] high_distance_borrow;
+    logic psn_after;
     logic valid_next;
     logic local_next;
     logic remote_next;
@@ -166,8 +169,13 @@ module wme_track_seg
     assign lb_hit = lb_valid_q & (lb_tag_q == TAG);
 
     // cumulative acknowledgment, serial comparison over the 24-bit sequence space
-    assign psn_distance = rack_psn_q[COPY] - psn_q;
-    assign ack_hit = rack_valid_q[COPY] & (rack_qp_q[COPY] == qp_q) & ~psn_distance[PSN_W-1];
+    // the sign of the distance is a carry select: the high half is
+    // subtracted for both borrows of the low half, beside the queue pair compare
+    assign low_distance = {1'b0, rack_psn_q[COPY][PSN_W/2-1:0]} - {1'b0, psn_q[PSN_W/2-1:0]};
+    assign high_distance = rack_psn_q[COPY][PSN_W-1:PSN_W/2] - psn_q[PSN_W-1:PSN_W/2];
+    assign high_distance_borrow = rack_psn_q[COPY][PSN_W-1:PSN_W/2] + ~psn_q[PSN_W-1:PSN_W/2];
+    assign psn_after = low_distance[PSN_W/2] ? high_distance_borrow[PSN_W/2-1] : high_distance[PSN_W/2-1];
+    assign ack_hit = rack_valid_q[COPY] & (rack_qp_q[COPY] == qp_q) & ~psn_after;
 
     assign valid_next = alloc_hit | (valid_q & ~free_hit);
     assign local_next = ~alloc_hit & (local_q | lb_hit);
