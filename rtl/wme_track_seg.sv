@@ -155,7 +155,11 @@ module wme_track_seg
     logic free_hit;
     logic lb_hit;
     logic ack_hit;
-    logic ack_match_q;
+    logic ack_match;
+    logic ack_candidate_q;
+    logic ack_borrow_q;
+    logic ack_after_q;
+    logic ack_after_borrow_q;
     logic [PSN_W/2:0] low_distance;
     logic [PSN_W/2-1:0] high_distance;
     logic [PSN_W/2-1:0] high_distance_borrow;
@@ -169,27 +173,35 @@ module wme_track_seg
     assign lb_hit = lb_valid_q & (lb_tag_q == TAG);
 
     // cumulative acknowledgment, serial comparison over the 24-bit sequence space
-    // the sign of the distance is a carry select: the high half is
-    // subtracted for both borrows of the low half, beside the queue pair compare
+    // The sign of the distance is a carry select: the low half's borrow and the high half's sign for both borrows
+    // are registered, and the select falls into the next cycle, so that synthesis cannot fold the halves back
+    // into one long subtraction.
     assign low_distance = {1'b0, rack_psn_q[COPY][PSN_W/2-1:0]} - {1'b0, psn_q[PSN_W/2-1:0]};
     assign high_distance = rack_psn_q[COPY][PSN_W-1:PSN_W/2] - psn_q[PSN_W-1:PSN_W/2];
     assign high_distance_borrow = rack_psn_q[COPY][PSN_W-1:PSN_W/2] + ~psn_q[PSN_W-1:PSN_W/2];
-    assign psn_after = low_distance[PSN_W/2] ? high_distance_borrow[PSN_W/2-1] : high_distance[PSN_W/2-1];
-    assign ack_hit = rack_valid_q[COPY] & (rack_qp_q[COPY] == qp_q) & ~psn_after;
+    assign ack_hit = rack_valid_q[COPY] & (rack_qp_q[COPY] == qp_q);
+    assign psn_after = ack_borrow_q ? ack_after_borrow_q : ack_after_q;
+    assign ack_match = ack_candidate_q & ~psn_after;
 
     assign valid_next = alloc_hit | (valid_q & ~free_hit);
     assign local_next = ~alloc_hit & (local_q | lb_hit);
-    assign remote_next = alloc_hit ? ~alloc_mirror_q : (remote_q | ack_match_q);
+    assign remote_next = alloc_hit ? ~alloc_mirror_q : (remote_q | ack_match);
 
     // the match is registered and sets the remote bit a cycle later. A match
     // made against the fields of an entry that is allocated in the same
     // cycle belongs to the old write and is dropped.
     always_ff @(posedge core_clk) begin
       if (!rst_n_q) begin
-        ack_match_q <= 1'b0;
+        ack_candidate_q <= 1'b0;
       end else begin
-        ack_match_q <= ack_hit & ~alloc_hit;
+        ack_candidate_q <= ack_hit & ~alloc_hit;
       end
+    end
+
+    always_ff @(posedge core_clk) begin
+      ack_borrow_q <= low_distance[PSN_W/2];
+      ack_after_q <= high_distance[PSN_W/2-1];
+      ack_after_borrow_q <= high_distance_borrow[PSN_W/2-1];
     end
 
     always_ff @(posedge core_clk) begin
@@ -209,7 +221,7 @@ module wme_track_seg
     end
 
     always_ff @(posedge core_clk) begin
-      if (alloc_hit | ack_match_q) begin
+      if (alloc_hit | ack_match) begin
         remote_q <= remote_next;
       end
     end
