@@ -42,6 +42,11 @@ set_effort high
 repair_timing -setup
 set_effort normal
 detailed_placement
+
+# legalization moves the new cells apart, so the paths are repaired once more on the legal places
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 write_db $build_dir/placed.odb
