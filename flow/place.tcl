@@ -55,6 +55,7 @@ write_def $build_dir/placed.def
 # timing at the slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
 set reports $build_dir/reports
+file mkdir $reports
 report_worst_slack -max > $reports/place_timing.rpt
 report_tns >> $reports/place_timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/place_timing.rpt
