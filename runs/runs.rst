@@ -57,3 +57,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 1,592
      - 69,440
      - :doc:`route-1`
+   * - place-4
+     - 9eb9fc3
+     - placement
+     - +12.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 71,320
+     - :doc:`place-4`
