@@ -124,7 +124,10 @@ signoff: $(FLOW_BUILD)/fanon_wme.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # the test that continuous integration runs
-test: function synth eqcheck-synth flow-ci early check-floorplan check-xprop check-cases check-pending
+# the scan checks read the stitched netlist, which every flow run reaches, rather than the final one
+test: FINAL_NETLIST = $(FLOW_BUILD)/scan_stitch.v
+test: FINAL_DEF = $(FLOW_BUILD)/scan_stitch.def
+test: function synth eqcheck-synth flow-ci early check-floorplan check-scan scan-sim check-xprop check-cases check-pending
 
 clean:
 	rm -rf build/*

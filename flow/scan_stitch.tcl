@@ -214,9 +214,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr position
   }
 
-  # the output buffer that held scan_out low now takes the last QN
+  # the output buffer that held scan_out low now takes the last QN. Synthesis may tie all sixteen outputs low
+  # on one net, so a port that shares its net gets a net of its own first.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
+  if {[llength [$out_net getBTerms]] > 1} {
+    set own_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $scan_out disconnect
+    $scan_out connect $own_net
+    set out_net $own_net
+  }
   set driver ""
   foreach iterm [$out_net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -314,3 +321,4 @@ if {$spread > 1.0} {
 
 write_db $build_dir/scan_stitch.odb
 write_def $build_dir/scan_stitch.def
+write_verilog $build_dir/scan_stitch.v

@@ -170,6 +170,10 @@ class Circuit:
         """Source of a net through buffers and inverters: ((inst or 'port', pin), inversions)."""
         inversions = 0
         for _ in range(1000):
+            # an output port wired to a net of another name reads as a plain assign
+            if net not in self.driver and net in self.netlist.aliases:
+                net = self.netlist.aliases[net]
+                continue
             if net not in self.driver:
                 raise CheckError(f"net {net} has no driver")
             inst, pin = self.driver[net]
@@ -436,7 +440,8 @@ def main():
             continue
         output = "QN" if "QN" in netlist.connections[inst] else "Q"
         sinks = functional_sinks(circuit, inst, output, sequential)
-        if len(sinks) != 1 or clocks.get(next(iter(sinks)), ("",))[0] != own:
+        # a register that feeds only itself (a toggle or a pointer) is no synchronizer
+        if len(sinks) != 1 or next(iter(sinks)) == inst or clocks.get(next(iter(sinks)), ("",))[0] != own:
             continue
         first_stages.append((inst, next(iter(sinks))))
     if not first_stages:

@@ -105,6 +105,7 @@ class Netlist:
         self.ports = {}
         self.instances = {}
         self.connections = {}
+        self.aliases = {}
 
 
 def _net_name(token):
@@ -145,7 +146,10 @@ def read_netlist(path):
         elif head in ("wire", "endmodule"):
             continue
         elif head == "assign":
-            raise ReadError(f"assign statement in the netlist: {' '.join(tokens[:6])}")
+            # only a plain copy of one net onto another is expected, such as two outputs tied together
+            if len(tokens) != 4 or tokens[2] != "=" or not re.match(r"^[\\A-Za-z_]", tokens[3]):
+                raise ReadError(f"assign statement not parsed: {' '.join(tokens[:6])}")
+            netlist.aliases[_net_name(tokens[1])] = _net_name(tokens[3])
         else:
             if len(tokens) < 3 or tokens[2] != "(":
                 raise ReadError(f"statement not parsed: {' '.join(tokens[:8])}")
