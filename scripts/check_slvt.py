@@ -17,7 +17,8 @@ LIMIT_PCT = 32.0
 KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-SKIPPED = re.compile(r"^\s*(module|input|output|inout|wire|endmodule|\.|\)|$)")
+# plain port assigns of a written netlist carry no cell
+SKIPPED = re.compile(r"^\s*(module|input|output|inout|wire|endmodule|assign\s+\S+\s*=\s*[\\A-Za-z_]\S*\s*;|\.|\)|$)")
 CONTINUATION = re.compile(r"^\s*(\\\S+\s*|[A-Za-z_][\w$]*(\[\d+\])?\s*|\d+'[bh]\w+\s*)?[,;)}]")
 
 
