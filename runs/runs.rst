@@ -67,3 +67,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 71,320
      - :doc:`place-4`
+   * - scan-1
+     - b105e30
+     - scan stitching (place-3 database)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 69,440
+     - :doc:`scan-1`
