@@ -181,39 +181,46 @@ counterexample is a testbench case.
        together; the fabric commits ID 0 first and then ID 1, the destination
        applies 0, 1, 2 in PSN order; local memory ends with write 0 and the
        destination with write 2
-     - ``ordering``: writes to one page alternating two IDs, the fabric model
-       returning the later ID first; final local and remote pages equal
+     - ``+test=ordering``, ``test_ordering`` in ``tb/tb_fanon_wme.sv``
+       (overlapping pairs at every tag): writes to one page alternating two
+       IDs, the fabric model returning the later ID first; final local and
+       remote pages equal
    * - early acknowledgment (messages)
      - an acknowledgment for write 0's PSN before the destination applied it
        sets the remote bit, and the B leaves before the remote copy
-     - ``ordering``: an acknowledgment ahead of the last PSN sent; the
-       remote bits of that queue pair's entries up to it are set, and later
-       entries wait for their own acknowledgment
+     - ``+test=ordering``, ``ordering_early_ack``: an acknowledgment ahead
+       of the last PSN sent; the remote bits of that queue pair's entries up
+       to it are set, and later entries wait for their own acknowledgment
    * - PSN window too small for the entries (messages, 2 bits, 2 entries)
      - a stale acknowledgment of the first write is delivered when the
        entries hold the next two PSNs, and the wrapped compare sets the
        newer one's remote bit
-     - ``ordering``: acknowledgments exactly 2^23 and 2^23 + 1 behind a
-       waiting entry; the first sets nothing, the second sets its bit
+     - ``+test=ordering``, ``ordering_half_window``: acknowledgments exactly
+       2^23 and 2^23 + 1 behind a waiting entry; the first sets nothing, the
+       second sets its bit
    * - one event per entry a cycle (pipeline)
      - the fabric B and the acknowledgment of a mirrored write reach the
        pins in one cycle, so both act on the entry in the same cycle; the
        remote bit is lost and nothing retires
-     - ``ordering``: fabric B and acknowledgment of one write in the same
-       cycle, for the head and for a later entry; B within 6 cycles
+     - ``+test=ordering``, ``ordering_same_cycle``: fabric B and
+       acknowledgment of one write in the same cycle, for the head and for a
+       later entry; B within 6 cycles
    * - no re-read for an allocation in the read's cycle (pipeline)
      - with the tracker nearly empty, retire reads the next head's record in
        the cycle that tag is allocated; the register file is written and read
        at one edge and the B is built from unwritten data
-     - ``small``: single writes after the tags have wrapped, each completing
-       as soon as allowed; BID checked on every B
+     - ``+test=small``, ``small_single_writes``: single writes after the
+       tags have wrapped, each completing as soon as allowed; BID checked on
+       every B
    * - no forward register (pipeline)
      - two mirrored writes of one queue pair read their PSNs two cycles
        apart and both take the same PSN
-     - ``small``: back-to-back 64-byte mirrored writes to one queue pair and
-       to alternating queue pairs; PSNs consecutive per queue pair
+     - ``+test=small``, ``test_small`` (one queue pair) and
+       ``small_queue_pairs`` (alternating queue pairs): back-to-back 64-byte
+       mirrored writes; PSNs consecutive per queue pair
    * - no own cover of the previous allocation (pipeline)
      - a mirrored write under another ID to the same page is allocated two
        cycles after the first, before the tracker can report it
-     - ``ordering``: two writes to one page under different IDs offered in
-       consecutive write slots; the second waits for the first's local B
+     - ``+test=ordering``, ``ordering_consecutive_slots``: two writes to one
+       page under different IDs offered in consecutive write slots; the
+       second waits for the first's local B
