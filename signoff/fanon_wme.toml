@@ -101,3 +101,8 @@ reason = "BIST status holds from the acknowledge until the next accepted request
 scheme = "static"
 from = ["u_tap.test_mode*"]
 reason = "written through the TAP before a test mode starts and held for the whole mode, and each mode's constraints hold it by case analysis"
+
+# a stuck bit in one staging macro's model must fail the BIST run through the TAP
+[[fault]]
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench"
