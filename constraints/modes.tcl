@@ -8,7 +8,9 @@ if {$mode eq "shift"} {
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # test_mode is 0 in func and 1 in the three test modes. The cell may store it inverted behind QN.
-set test_mode_pin [get_pins -of_objects [get_cells {u_tap.test_mode$*}] -filter "direction == output"]
+# tie cells that repair splits off take the name of their load, so the register is picked by its cell
+set test_mode_pin [get_pins -of_objects [get_cells -filter "ref_name !~ TIE*" {u_tap.test_mode$*}] \
+  -filter "direction == output"]
 set test_mode_level [expr {$mode eq "func" ? 0 : 1}]
 if {[string match */QN [get_full_name $test_mode_pin]]} {
   set test_mode_level [expr {!$test_mode_level}]

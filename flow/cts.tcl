@@ -117,11 +117,24 @@ foreach net $core_nets {
   set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
   lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
 }
-# a micron of new wire is priced as a picosecond of miss
+# a micron of new wire is priced as a picosecond of miss. Each macro gets a buffer of its own beside its clock
+# pins, and a tree net feeds one such buffer at most: the macros' clock pins take 25 fF each, and two register
+# files hung straight on leaf nets (a BUFx4 and a BUFx6f) slowed the registers behind those nets by 150 to 200 ps,
+# so hold failed on every path into them.
 set reach [expr {40 * $dbu}]
+set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer_delay 20.0
+set taken {}
+set used_nets {}
 foreach entry $macro_clocks {
   lassign $entry pin old_net
   set inst [$pin getInst]
+  if {[dict exists $taken [$inst getName]]} {
+    set best [dict get $taken [$inst getName]]
+    $pin connect $best
+    puts "cts: [$inst getName]/[[$pin getMTerm] getName] on [$best getName] with its macro's other clock pin"
+    continue
+  }
   set box [$inst getBBox]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
@@ -130,10 +143,10 @@ foreach entry $macro_clocks {
   foreach candidate $candidates {
     lassign $candidate net x y arrival
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $reach} {
+    if {$distance > $reach || [lsearch -exact $used_nets $net] >= 0} {
       continue
     }
-    set cost [expr {abs($arrival - $target) + double($distance) / $dbu}]
+    set cost [expr {abs($arrival + $macro_buffer_delay - $target) + double($distance) / $dbu}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -146,10 +159,24 @@ foreach entry $macro_clocks {
     puts "cts: [$inst getName] kept on [$old_net getName]"
     continue
   }
-  $pin connect $best
+  set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_[dict size $taken]"]
+  set buffered [odb::dbNet_create $block "macro_clock_[dict size $taken]"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffered
+  set outward [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $outward * round(($macro_halo + 1.0) * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  $pin connect $buffered
+  dict set taken [$inst getName] $buffered
+  lappend used_nets $best
   puts [format "cts: %s/%s on %s, %.1f ps at its driver, %.1f um away" [$inst getName] [[$pin getMTerm] getName] \
     [$best getName] $best_arrival [expr {double($best_distance) / $dbu}]]
 }
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 
 # double width and spacing on the trunk, every core_clk net above the leaf level
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}

@@ -292,6 +292,63 @@ proc track_phase {master orient} {
   return $phase
 }
 
+# the x phase that keeps the tracks of the layer above a horizontal pin layer off the pin column at the macro's
+# pin edge. A via dropped on a track over the column takes its lower enclosure past the pin, towards the macro's
+# own supply rails and obstruction (a register file's sit 0.048 and 0.1 um in), so the nearest track is put just
+# outside the edge and the next one too far in to land on the pins.
+proc edge_phase {master orient} {
+  global block macro_via_clearance dbu
+  set width [$master getWidth]
+  set left $width
+  set right 0
+  set above NULL
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} {
+          continue
+        }
+        set lx [$shape xMin]
+        set ux [$shape xMax]
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $ux}] [expr {$width - $lx}]] lx ux
+        }
+        set left [expr {min($left, $lx)}]
+        set right [expr {max($right, $ux)}]
+        set above [[$layer getUpperLayer] getUpperLayer]
+      }
+    }
+  }
+  if {$above eq "NULL"} {
+    return ""
+  }
+  set grid [$block findTrackGrid $above]
+  lassign [lrange [$grid getGridX] 0 1] first second
+  set step [expr {$second - $first}]
+  set clearance [expr {round($macro_via_clearance * $dbu)}]
+  if {$left == 0} {
+    return [list $step [expr {($first + $clearance) % $step}]]
+  }
+  if {$right == $width} {
+    return [list $step [expr {($first - $clearance - $width) % $step}]]
+  }
+  return ""
+}
+
+# whether a pin edge at x (dbu) keeps its distance from the M5 straps of the core grid, which run over the
+# macros and drop vias onto their supply rails; a strap over the pin column blocks access and its vias crowd the pins
+proc clear_of_straps {x} {
+  global core_margin_x m5_offset m5_pitch m5_width macro_strap_clearance dbu
+  set spacing [expr {$m5_pitch / 2}]
+  set position [expr {double($x) / $dbu - $core_margin_x - $m5_offset}]
+  set nearest [expr {abs($position - round($position / $spacing) * $spacing)}]
+  return [expr {$nearest - $m5_width / 2 >= $macro_strap_clearance}]
+}
+
 # a coordinate in dbu moved to the nearest, next lower or next higher value of the given phase
 proc snap_phase {value step residue direction} {
   set low [expr {$value - (($value - $residue) % $step)}]
@@ -313,6 +370,13 @@ proc place_at {inst x y orient {direction near}} {
     lassign [dict get $phase x] step residue missed
     set x [snap_phase $x $step $residue near]
     incr macro_tracks_missed $missed
+  } elseif {[set edge [edge_phase [$inst getMaster] $orient]] ne ""} {
+    lassign $edge step residue
+    set x [snap_phase $x $step $residue up]
+    set pin_edge [expr {$orient in {MY R180} ? [[$inst getMaster] getWidth] : 0}]
+    while {![clear_of_straps [expr {$x + $pin_edge}]]} {
+      incr x $step
+    }
   }
   if {[dict exists $phase y]} {
     lassign [dict get $phase y] step residue missed
@@ -354,7 +418,7 @@ proc rows_in {box} {
 # lays out the outline, macros and taps for one core height and west zone width, and returns the tap area
 proc lay_out {core_height west_width} {
   global block site core_margin_x core_margin_y macro_halo tap_distance tap_master aspect_ratio
-  global bank_width bank_height bank_channel pair_gap banks staging
+  global bank_width bank_height bank_channel pair_gap banks staging bank_stack_gap
   global descriptor_macros descriptor_width descriptor_height descriptor_channel intercept_channel
   global psn_macros psn_width psn_height psn_channel regfile_macros regfile_width regfile_height regfile_channel
   global row_height site_width zone platform_dir macro_tracks_missed dbu
@@ -434,7 +498,9 @@ proc lay_out {core_height west_width} {
     set x [snap_up $x $site_width]
     set orient [expr {$side ? "R0" : "MY"}]
     place_at $staging($bank,low) $x $low_y $orient
-    place_at $staging($bank,high) $x [expr {[[$staging($bank,low) getBBox] yMax] / double($dbu)}] $orient up
+    place_at $staging($bank,high) $x [expr {[[$staging($bank,low) getBBox] yMax] / double($dbu) + $bank_stack_gap}] \
+      $orient up
+    set x [expr {[[$staging($bank,low) getBBox] xMin] / double($dbu)}]
     if {!$side} {
       set zone(pair_left,$pair) $x
       set zone(channel_left,$pair) [expr {$x + $bank_width}]
@@ -442,7 +508,7 @@ proc lay_out {core_height west_width} {
       set zone(channel_right,$pair) $x
       set zone(pair_right,$pair) [expr {$x + $bank_width}]
     }
-    set x [expr {$x + $bank_width + ($side ? $pair_gap : $bank_channel)}]
+    set x [expr {[[$staging($bank,low) getBBox] xMax] / double($dbu) + ($side ? $pair_gap : $bank_channel)}]
   }
   set x [expr {$x - $bank_width - $pair_gap}]
   set zone(core_lx) $core_lx
@@ -783,6 +849,24 @@ close $report
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%, rows filled to %.2f%%" \
   $zone(die_width) $zone(die_height) $zone(core_width) $zone(core_height) [expr {100 * $utilization}] \
   [expr {100 * $row_density}]]
+
+# the track of the layer above that runs just inside each macro's pin edge is closed along the macro. In a crowded
+# channel the router still dropped vias onto it, and their lower metal reached the register files' obstruction
+# (84 markers at one register file in a first route with the tracks phased).
+foreach inst $macros {
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  if {[edge_phase $master $orient] eq ""} {
+    continue
+  }
+  set box [$inst getBBox]
+  set layer [[[[$db getTech] findLayer $pin_layer_horizontal] getUpperLayer] getUpperLayer]
+  set step [expr {[lindex [[$block findTrackGrid $layer] getGridX] 1] - [lindex [[$block findTrackGrid $layer] getGridX] 0]}]
+  set inward [expr {round(($step - $macro_via_clearance * $dbu))}]
+  set centre [expr {$orient in {MY R180} ? [$box xMax] - $inward : [$box xMin] + $inward}]
+  set half [expr {[$layer getWidth] / 2}]
+  odb::dbObstruction_create $block $layer [expr {$centre - $half}] [$box yMin] [expr {$centre + $half}] [$box yMax]
+}
 
 # soft blockages at the mouths of the bank channels, where the bands' wires turn into them
 for {set pair 0} {$pair < $zone(pairs)} {incr pair} {

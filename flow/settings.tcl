@@ -67,8 +67,15 @@ set site_width 0.054
 set core_margin_x 2.160
 set core_margin_y 2.160
 set macro_halo 2.0
+# distance from a macro's pin edge out to the nearest track of the layer above its pins
+set macro_via_clearance 0.020
+# distance from a macro's pin edge to the nearest M5 strap
+set macro_strap_clearance 0.15
 set tap_distance 25
 set bank_channel 20.0
+# the two bank macros' obstructions are wide shapes and want 0.072 um between them and from the wires on the upper
+# macro's lowest pins, 0.048 um above its edge, so the two stand two M4 pitches apart
+set bank_stack_gap 0.096
 set pair_gap [expr {2 * $macro_halo}]
 set descriptor_channel 8.0
 set intercept_channel 10.0

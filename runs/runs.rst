@@ -77,3 +77,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 69,440
      - :doc:`scan-1`
+   * - route-2
+     - (table window in the west, not kept)
+     - detailed route
+     - -108.0 (placed); -627.1 (global route)
+     - -545 (placed)
+     - +5.4 (clock tree)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`route-2`

@@ -23,8 +23,10 @@ EAST_PORTS = {"core_clk", "tck", "core_rst_n", "regs_rst_n", "regs_phase"}
 MACRO_ORIENTS = {"N", "FN"}
 UTILIZATION_TOLERANCE = 1.0
 REGION_TOLERANCE = 3.0
-# repair and legalization run after the regions are released and may push a few cells over an edge
-REGION_STRAY_SHARE = 0.01
+# repair and legalization run after the regions are released and push some cells over an edge. The two setup
+# repairs of placement move about 1.1 to 1.2% of the cells a few microns out, while a unit placed in the wrong
+# zone shows as tens of percent.
+REGION_STRAY_SHARE = 0.02
 REGION_STRAY_DISTANCE = 2.0
 RATIO_TOLERANCE = 0.02
 MANUFACTURING_GRID = 0.001
@@ -353,6 +355,40 @@ def main():
     check.report("macro_tracks", pins_checked and not off_track,
                  "%d macro pins checked; %d macros off track %s" % (pins_checked, len(off_track),
                                                                     " ".join(off_track[:3])))
+    # pin edges of macros whose pins lie on a horizontal layer: the first track of the layer above sits just
+    # outside the edge, so no via lands over the pin column, and no M5 strap of the grid runs over or beside it
+    via_clearance = float(settings["macro_via_clearance"])
+    strap_clearance = float(settings["macro_strap_clearance"])
+    strap_spacing = float(settings["m5_pitch"]) / 2
+    strap_first = float(settings["core_margin_x"]) + float(settings["m5_offset"])
+    strap_width = float(settings["m5_width"])
+    tracks_above = design["tracks"].get(("M5", "x"), [])
+    edge_faults = []
+    edges_checked = 0
+    for component in macros:
+        width, _ = sizes[component["master"]]
+        columns = [x for _, layer, x, _ in block_pins.get(component["master"], [])
+                   if directions.get(layer) == "HORIZONTAL"]
+        if not columns or not tracks_above:
+            continue
+        if component["orient"] in ("FN", "S"):
+            columns = [width - x for x in columns]
+        outward = -1 if max(columns) < width / 2 else 1
+        edge = component["x"] / units + (width if outward > 0 else 0.0)
+        edges_checked += 1
+        start, _, step = tracks_above[0]
+        step_um = step / units
+        offset = ((edge - start / units) * outward) % step_um
+        first_outside = step_um - offset if offset > 1e-6 else 0.0
+        if abs(first_outside - via_clearance) > 0.002:
+            edge_faults.append("%s track %.3f um out" % (component["name"], first_outside))
+        position = edge - strap_first
+        nearest = abs(position - round(position / strap_spacing) * strap_spacing) - strap_width / 2
+        if nearest < strap_clearance - 0.001:
+            edge_faults.append("%s strap %.3f um off" % (component["name"], nearest))
+    check.report("macro_pin_edges", edges_checked and not edge_faults,
+                 "%d pin edges, first M5 track %.3f um out, straps %.2f um off; %s" % (
+                     edges_checked, via_clearance, strap_clearance, ", ".join(edge_faults[:3]) or "all clear"))
     macro_boxes = []
     for component in macros:
         width, height = oriented_size(sizes[component["master"]], component["orient"])

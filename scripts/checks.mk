@@ -66,6 +66,9 @@ check-cases:
 	$(call scan_sim_files,$(CASES_BUILD)/scan_link_cut/final.v,$(CASES_BUILD)/scan_link_cut)
 	$(call expect_failure,$(call run_poppy,$(CASES_BUILD)/scan_link_cut/files.f,scan_shift_tb,$(SCAN_SEED),),\
 	  $(CASES_BUILD)/scan_link_cut/scan_sim.log,scan_link_cut,tests/cases/scan_link_cut/expected.txt)
+	$(call expect_failure,python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --floorplan-def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl,\
+	  $(CASES_BUILD)/floorplan_bad.log,floorplan_bad,tests/cases/floorplan_bad/expected.txt)
 	$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_over,\
 	  $(CASES_BUILD)/slvt_over.log,slvt_over,tests/cases/slvt_over/expected.txt)
 	rm -rf $(CASES_BUILD)/xprop_unknown_ready
