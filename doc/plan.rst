@@ -538,14 +538,22 @@ after it, so that repair and clock buffers can go where their nets run.
      - a strip along the east edge next to their pins
 
 The staging banks stand in a row along the length, centred in the height.
-Each bank is a column of its two macros (33.25 x 93.6 um). Columns face each
+Each bank is a column of its two macros (33.25 x 46.8 um each), which stand
+0.096 um apart, two M4 pitches, because their obstructions are wide shapes and
+want 0.072 um from each other and from the wires on the upper macro's lowest
+pins. Columns face each
 other in pairs across a 20 um channel, the left one mirrored (MY), and the
 pairs stand 4 um apart, twice the halo. The four pairs take 358 um of the
 length. The descriptor and PSN macros sit flush with the south edge of the
 west zone with their pins facing east (MY), and the four completion register
 files flush with its north edge under the device B pins, in pairs facing each
 other. Every macro origin is snapped so that each signal pin lies on a track
-of its layer (0 of 23 macros off track in place-2). Soft blockages keep the
+of its layer (0 of 23 macros off track in place-2), and so that the first M5
+track lies 0.020 um outside the pin edge with the next one inside closed by a
+narrow M5 obstruction, and every M5 strap 0.15 um off the edge: a via dropped
+on a track over the pin column reaches the macro's own supply rails and
+obstruction (route-1 had 363 violations at one register file from this).
+Soft blockages keep the
 first 4 um of each bank channel's mouth for the wires that turn into it.
 
 The device B pins are on the north edge over the completion register files
@@ -560,7 +568,9 @@ leaves about 330 ps inside the block. The clock enters at the east edge and
 runs along a buffered trunk on double-width, double-spacing routing. Port
 registers on all four edges hang at matched depth within 30 ps of the mean,
 and macro clock pins are taken about 50 ps early by tree structure, which
-gives their 50 ps hold at FF.
+gives their 50 ps hold at FF. Each macro's clock pin has a buffer of its own
+beside it, since six register file pins on one leaf buffer (160 fF) came
+150 to 290 ps late and broke hold (route-2).
 
 Power
 -----
