@@ -120,8 +120,10 @@ function:
 early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/placed.def --out build/signoff/early
 
+# the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(FLOW_BUILD)/fanon_wme.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan check-scan scan-sim check-slvt check-xprop
 
 # the test that continuous integration runs
 # the scan checks read the stitched netlist, which every flow run reaches, rather than the final one
