@@ -9,7 +9,7 @@ SDC_FILES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fanon_wme.v
 
-.PHONY: eqcheck-synth
+.PHONY: equiv-synth
 
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 
@@ -21,7 +21,7 @@ endef
 
 # equivalence of the synthesized netlist with the RTL. The checker refuses inputs reached through a link or lying in
 # its own folder, so it runs in the real folder with a copy of the netlist one level below.
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv/inputs/fanon_wme.v
 	cd $$(realpath $(SYNTH_DIR)/equiv) && $(EQCHECK) --config job.yaml
 
@@ -45,6 +45,6 @@ endef
 
 # four-state simulation
 POPPY ?= poppy
-define run_poppy
+define run_simulation
 	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 endef
