@@ -11,7 +11,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all test ci flow-ci layout-picture function synth floorplan place cts route detail eco finish gds views signoff early \
-        check-floorplan check-scan check-slvt check-xprop check-cases scan-sim check-pending eqcheck lint clean FORCE
+        check-floorplan check-scan check-slvt check-xprop check-cases scan-sim check-pending lint clean FORCE
 
 all: views
 
@@ -129,7 +129,7 @@ signoff: $(FLOW_BUILD)/fanon_wme.gds
 # the scan checks read the stitched netlist, which every flow run reaches, rather than the final one
 test: FINAL_NETLIST = $(FLOW_BUILD)/scan_stitch.v
 test: FINAL_DEF = $(FLOW_BUILD)/scan_stitch.def
-test: function synth eqcheck-synth flow-ci early check-floorplan check-scan scan-sim check-xprop check-cases check-pending
+test: function synth equiv-synth flow-ci early check-floorplan check-scan scan-sim check-xprop check-cases check-pending
 
 clean:
 	rm -rf build/*

@@ -28,7 +28,7 @@ endef
 
 scan-sim:
 	$(call scan_sim_files,$(FINAL_NETLIST),$(SCAN_SIM_DIR))
-	$(call run_poppy,$(SCAN_SIM_DIR)/files.f,scan_shift_tb,$(SCAN_SEED),) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1 \
+	$(call run_simulation,$(SCAN_SIM_DIR)/files.f,scan_shift_tb,$(SCAN_SEED),) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1 \
 	  || { grep -v warning $(SCAN_SIM_DIR)/scan_sim.log | tail -25; exit 1; }
 	grep -v warning $(SCAN_SIM_DIR)/scan_sim.log
 	grep -q '^SCAN SHIFT PASS' $(SCAN_SIM_DIR)/scan_sim.log
@@ -42,7 +42,7 @@ endef
 
 check-xprop:
 	$(call xprop_files,rtl,$(XPROP_DIR))
-	$(call run_poppy,$(XPROP_DIR)/files.f,xprop_tb,$(XPROP_SEED),) > $(XPROP_DIR)/xprop.log 2>&1 \
+	$(call run_simulation,$(XPROP_DIR)/files.f,xprop_tb,$(XPROP_SEED),) > $(XPROP_DIR)/xprop.log 2>&1 \
 	  || { grep -v warning $(XPROP_DIR)/xprop.log | tail -25; exit 1; }
 	grep -v warning $(XPROP_DIR)/xprop.log
 	grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log
@@ -64,7 +64,7 @@ check-cases:
 	python3 tests/cases/scan_link_cut/make_case.py $(FLOW_BUILD)/scan_chains.txt $(FINAL_NETLIST) \
 	  $(CASES_BUILD)/scan_link_cut/final.v
 	$(call scan_sim_files,$(CASES_BUILD)/scan_link_cut/final.v,$(CASES_BUILD)/scan_link_cut)
-	$(call expect_failure,$(call run_poppy,$(CASES_BUILD)/scan_link_cut/files.f,scan_shift_tb,$(SCAN_SEED),),\
+	$(call expect_failure,$(call run_simulation,$(CASES_BUILD)/scan_link_cut/files.f,scan_shift_tb,$(SCAN_SEED),),\
 	  $(CASES_BUILD)/scan_link_cut/scan_sim.log,scan_link_cut,tests/cases/scan_link_cut/expected.txt)
 	$(call expect_failure,python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --floorplan-def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl,\
@@ -76,5 +76,5 @@ check-cases:
 	cp -r rtl $(CASES_BUILD)/xprop_unknown_ready/rtl
 	patch -s -d $(CASES_BUILD)/xprop_unknown_ready -p1 < tests/cases/xprop_unknown_ready/unreset_awready.patch
 	$(call xprop_files,$(CASES_BUILD)/xprop_unknown_ready/rtl,$(CASES_BUILD)/xprop_unknown_ready)
-	$(call expect_failure,$(call run_poppy,$(CASES_BUILD)/xprop_unknown_ready/files.f,xprop_tb,$(XPROP_SEED),),\
+	$(call expect_failure,$(call run_simulation,$(CASES_BUILD)/xprop_unknown_ready/files.f,xprop_tb,$(XPROP_SEED),),\
 	  $(CASES_BUILD)/xprop_unknown_ready/xprop.log,xprop_unknown_ready,tests/cases/xprop_unknown_ready/expected.txt)
