@@ -87,3 +87,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 0
      - 71,320
      - :doc:`route-2`
+   * - timing-1
+     - f5a87c6
+     - sign-off timing subset on route-1
+     - -226.5
+     - not recorded
+     - -175.2 (SS)
+     - 0
+     - 1,592
+     - 69,440
+     - :doc:`timing-1`
