@@ -6,7 +6,7 @@ part in it, working concrete cases through it. Each fault they could show is
 a row below, with the fix now in the plan and the test or run that covers it.
 Testbench runs are named by their ``+test=`` argument. Rows S1 to S4 come from
 a second reading of the fixed plan, and rows M1 and M2 from the protocol
-models. Rows P1 to P4 come from runs and tests after the RTL was written, not
+models. Rows P1 to P5 come from runs and tests after the RTL was written, not
 from a review by other people (see the end of this page).
 
 .. list-table::
@@ -190,14 +190,27 @@ from a review by other people (see the end of this page).
      - Both are qualified by the output valid register and read 0 while the
        stream holds no beat.
      - four-state simulation (``make check-xprop``)
+   * - P5
+     - The register unit's table window (TBL_DATA and the held read results,
+       1,024 registers) sat in the east strip, so the 256-bit table buses ran
+       both ways along the south band, 26% of its wire, and detailed routing
+       did not converge (route-1, route-2). Placed beside the tables, the
+       window's enables crossed the die from the core side of the table
+       access and cost 120 ps of setup.
+     - high
+     - A window unit beside the tables holds TBL_DATA, the read results and
+       the done registers, and registers the register side's loads and
+       writes on arrival. TBL_DATA changes one ``regs_clk`` cycle later than
+       before, ahead of any read that can follow the B.
+     - ``tables``, runs route-3 and signoff-1
 
 Review of the later changes
 ---------------------------
 
-The changes behind rows P1 to P4 moved the architecture: the registered read
+The changes behind rows P1 to P5 moved the architecture: the registered read
 collection, the registers at both ends of every crossing (with the
 six-cycle completion, the four-cycle core reset, the hazard result in t+3 and
-the tracker's registered count), the second workload figure, and the qualified
-``mir_sop`` and ``mir_eop``. Their review was the runs and tests named in
+the tracker's registered count), the second workload figure, the qualified
+``mir_sop`` and ``mir_eop``, and the table window beside the tables. Their review was the runs and tests named in
 their rows, checked against the specification's limits. No separate review by
 people outside the work was held for them.

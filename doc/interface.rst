@@ -354,10 +354,14 @@ the pages from base to limit inclusive.
 A table access is a four-phase request from the register side to the core
 side of ``wme_csr``, which passes it to the table. The request is registered
 on arrival at the table, and the done pulse and the result are registered at
-the table and again at ``wme_csr``. An access completes with the B of its
-TBL_CMD write within 16 ``regs_clk`` cycles of the write handshake while the
-core runs and no BIST run is busy. The worst access in ``+test=tables`` takes
-11 ``regs_clk`` cycles. Software reads TBL_DATA after that B.
+the table and again in ``wme_table_window``, which holds TBL_DATA beside the
+tables. The window registers the register side's loads and writes on arrival,
+so TBL_DATA takes a read result one ``regs_clk`` cycle after the access's done
+and a software write one cycle after its handshake, in both cases before the
+B can be followed by a read. An access completes with the B of its TBL_CMD
+write within 16 ``regs_clk`` cycles of the write handshake while the core runs
+and no BIST run is busy. The worst access in ``+test=tables`` takes 11
+``regs_clk`` cycles. Software reads TBL_DATA after that B.
 
 Software enables a window only after it has written the window's descriptor
 and its queue pair's PSN. A core reset and a BIST run clear every enable bit.

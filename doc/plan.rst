@@ -210,6 +210,9 @@ Units
    * - ``wme_csr``
      - AXI4-Lite slave and registers on ``regs_clk``; counters, interrupt
        status and the core side of the table access on ``core_clk``
+   * - ``wme_table_window``
+     - TBL_DATA words, the table read results and the done registers of the
+       table access, beside the tables
    * - ``wme_tap``
      - IEEE 1149.1 TAP and its data registers on ``tck``
    * - ``wme_mbist``
@@ -513,8 +516,9 @@ after it, so that repair and clock buffers can go where their nets run.
      - Placement
    * - west
      - fabric master, ID lists, ingress, intercept, duplicator, header
-       builder, retire, the tables, and the staging logic that serves every
-       bank (write broadcast register, strobe store, full flags, output queue)
+       builder, retire, the tables, the register unit's window on the tables,
+       and the staging logic that serves every bank (write broadcast register,
+       strobe store, full flags, output queue)
      - the west end of the core, plus the west ends of both outer bands when
        its rows fall short
    * - pair0 to pair3

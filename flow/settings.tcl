@@ -83,7 +83,7 @@ set psn_channel 8.0
 set regfile_channel 6.0
 set mouth_depth 4.0
 # units whose cells belong to the west and east zones, by instance prefix
-set west_units {u_fabric u_id_order u_ingress u_intercept u_dup u_hdr_build u_desc_table u_seq_table u_cmpl_table u_retire}
+set west_units {u_fabric u_id_order u_ingress u_intercept u_dup u_hdr_build u_desc_table u_seq_table u_table_window u_cmpl_table u_retire}
 set east_units {u_csr u_tap u_mbist u_clk_div u_core_rst_sync u_regs_rst_sync}
 set east_strip_min 4.0
 # the staging ring's own registers (write side, strobe store, full flags, output queue) serve every bank, and

@@ -664,7 +664,42 @@ module fanon_wme
     .idle       (hdr_idle)
   );
 
-  // registers and counters
+  // registers and counters, with their window on the tables beside the tables
+  logic window_load_desc;
+  logic window_load_psn;
+  logic window_load_enable;
+  logic [DESC_W/32-1:0] window_write_word;
+  logic [31:0] window_write_data;
+  logic [3:0] window_write_strb;
+  logic [$clog2(DESC_W/32)-1:0] window_read_word;
+  logic [31:0] window_read_data;
+  logic window_hold_enable;
+  logic window_done;
+
+  wme_table_window u_table_window (
+    .regs_clk    (regs_clk),
+    .regs_rst_n  (regs_rst_sync_n),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_relay_n),
+    .load_desc   (window_load_desc),
+    .load_psn    (window_load_psn),
+    .load_enable (window_load_enable),
+    .write_word  (window_write_word),
+    .write_data  (window_write_data),
+    .write_strb  (window_write_strb),
+    .read_word   (window_read_word),
+    .read_data   (window_read_data),
+    .hold_enable (window_hold_enable),
+    .done_q      (window_done),
+    .dt_done     (dt_done),
+    .dt_rdata    (dt_rdata),
+    .dt_en_rdata (dt_en_rdata),
+    .dt_wdata    (dt_wdata),
+    .pt_done     (pt_done),
+    .pt_rdata    (pt_rdata),
+    .pt_wdata    (pt_wdata)
+  );
+
   wme_csr u_csr (
     .regs_clk        (regs_clk),
     .regs_rst_n      (regs_rst_sync_n),
@@ -693,18 +728,21 @@ module fanon_wme
     .dt_req          (dt_req),
     .dt_write        (dt_write),
     .dt_index        (dt_index),
-    .dt_wdata        (dt_wdata),
     .dt_en_write     (dt_en_write),
     .dt_en_value     (dt_en_value),
-    .dt_done         (dt_done),
-    .dt_rdata        (dt_rdata),
-    .dt_en_rdata     (dt_en_rdata),
     .pt_req          (pt_req),
     .pt_write        (pt_write),
     .pt_index        (pt_index),
-    .pt_wdata        (pt_wdata),
-    .pt_done         (pt_done),
-    .pt_rdata        (pt_rdata),
+    .window_load_desc   (window_load_desc),
+    .window_load_psn    (window_load_psn),
+    .window_load_enable (window_load_enable),
+    .window_write_word  (window_write_word),
+    .window_write_data  (window_write_data),
+    .window_write_strb  (window_write_strb),
+    .window_read_word   (window_read_word),
+    .window_read_data   (window_read_data),
+    .window_hold_enable (window_hold_enable),
+    .window_done        (window_done),
     .ev_alloc        (alloc_valid),
     .ev_mirror       (alloc_mirror),
     .ev_beat         (ev_beat),

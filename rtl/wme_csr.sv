@@ -28,18 +28,21 @@ module wme_csr
   output logic dt_req,
   output logic dt_write,
   output logic [FN_W-1:0] dt_index,
-  output logic [DESC_W-1:0] dt_wdata,
   output logic dt_en_write,
   output logic dt_en_value,
-  input  logic dt_done,
-  input  logic [DESC_W-1:0] dt_rdata,
-  input  logic dt_en_rdata,
   output logic pt_req,
   output logic pt_write,
   output logic [QP_W-1:0] pt_index,
-  output logic [PSN_W-1:0] pt_wdata,
-  input  logic pt_done,
-  input  logic [PSN_W-1:0] pt_rdata,
+  output logic window_load_desc,
+  output logic window_load_psn,
+  output logic window_load_enable,
+  output logic [DESC_W/32-1:0] window_write_word,
+  output logic [31:0] window_write_data,
+  output logic [3:0] window_write_strb,
+  output logic [$clog2(DESC_W/32)-1:0] window_read_word,
+  input  logic [31:0] window_read_data,
+  input  logic window_hold_enable,
+  input  logic window_done,
   input  logic ev_alloc,
   input  logic ev_mirror,
   input  logic ev_beat,
@@ -90,9 +93,6 @@ module wme_csr
   // core clock side state read by the register side
   logic core_busy;
   logic core_ack;
-  logic [DESC_W-1:0] hold_desc;
-  logic hold_enable;
-  logic [PSN_W-1:0] hold_psn;
   logic [1:0] irq_status;
   logic [31:0] count_writes;
   logic [31:0] count_mirrored;
@@ -166,11 +166,6 @@ module wme_csr
   // register reset has abandoned, because that access reads TBL_DATA
   assign write_fire = aw_full & w_full & ~b_pending & ~table_req & ~core_busy;
 
-  // byte strobes
-  logic [31:0] write_mask;
-
-  assign write_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
-
   // control and interrupt registers
   logic irq_clear_toggle;
   logic [1:0] irq_clear_mask;
@@ -191,7 +186,7 @@ module wme_csr
       end
       if (aw_addr == ADDR_IRQ_STATUS) begin
         irq_clear_toggle <= ~irq_clear_toggle;
-        irq_clear_mask <= w_data[1:0] & write_mask[1:0];
+        irq_clear_mask <= w_data[1:0] & {2{w_strb[0]}};
       end
     end
   end
@@ -263,31 +258,24 @@ module wme_csr
     end
   end
 
-  // table data, written by software and by read results
-  logic [31:0] table_data [DATA_WORDS];
+  // table data, held in the window beside the tables
   logic result_desc;
   logic result_psn;
   logic result_enable;
+  logic window_hit;
 
   assign result_desc = table_done & ~cmd_write & (cmd_table == TABLE_DESC);
   assign result_psn = table_done & ~cmd_write & (cmd_table == TABLE_PSN);
   assign result_enable = table_done & ~cmd_write & (cmd_table == TABLE_ENABLE);
+  assign window_load_desc = result_desc;
+  assign window_load_psn = result_psn;
+  assign window_load_enable = result_enable;
+  assign window_write_data = w_data;
+  assign window_write_strb = w_strb;
 
-  always_ff @(posedge regs_clk) begin
-    if (result_desc) begin
-      for (int k = 0; k < DATA_WORDS; k++) begin
-        table_data[k] <= hold_desc[32*k +: 32];
-      end
-    end else if (result_psn) begin
-      table_data[0] <= 32'(hold_psn);
-    end else if (result_enable) begin
-      table_data[0] <= {31'd0, hold_enable};
-    end else if (write_fire) begin
-      for (int k = 0; k < DATA_WORDS; k++) begin
-        if (aw_addr == ADDR_TBL_DATA + 12'(4 * k)) begin
-          table_data[k] <= (table_data[k] & ~write_mask) | (w_data & write_mask);
-        end
-      end
+  always_comb begin
+    for (int k = 0; k < DATA_WORDS; k++) begin
+      window_write_word[k] = write_fire & (aw_addr == ADDR_TBL_DATA + 12'(4 * k));
     end
   end
 
@@ -295,7 +283,7 @@ module wme_csr
     if (!regs_rst_n) begin
       cmd_enable_read <= 1'b0;
     end else if (result_desc | result_enable) begin
-      cmd_enable_read <= hold_enable;
+      cmd_enable_read <= window_hold_enable;
     end
   end
 
@@ -304,6 +292,9 @@ module wme_csr
   logic [11:0] ar_addr;
   logic r_pending;
   logic [31:0] read_value;
+
+  assign window_hit = (ar_addr >= ADDR_TBL_DATA) & (ar_addr < ADDR_TBL_DATA + 12'(4 * DATA_WORDS)) & (ar_addr[1:0] == 2'b00);
+  assign window_read_word = ar_addr[2 +: $clog2(DATA_WORDS)];
 
   assign csr_arready = ~ar_full & regs_open & ~test_mode;
   assign csr_rvalid = r_pending & ~test_mode;
@@ -341,10 +332,8 @@ module wme_csr
       ADDR_CNT_BRESP:    read_value = count_bresp;
       ADDR_CNT_RACKS:    read_value = count_racks;
       default: begin
-        for (int k = 0; k < DATA_WORDS; k++) begin
-          if (ar_addr == ADDR_TBL_DATA + 12'(4 * k)) begin
-            read_value = table_data[k];
-          end
+        if (window_hit) begin
+          read_value = window_read_data;
         end
       end
     endcase
@@ -454,18 +443,6 @@ module wme_csr
 
   core_state_t core_state;
   logic core_take;
-  logic dt_done_q;
-  logic pt_done_q;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n_q) begin
-      dt_done_q <= 1'b0;
-      pt_done_q <= 1'b0;
-    end else begin
-      dt_done_q <= dt_done;
-      pt_done_q <= pt_done;
-    end
-  end
 
   assign core_take = (core_state == CORE_IDLE) & table_req;
   assign core_busy = (core_state != CORE_IDLE);
@@ -482,7 +459,7 @@ module wme_csr
           end
         end
         CORE_WAIT: begin
-          if (dt_done_q | pt_done_q) begin
+          if (window_done) begin
             core_state <= CORE_ACK;
           end
         end
@@ -526,29 +503,5 @@ module wme_csr
 
   assign dt_index = core_index;
   assign pt_index = core_index;
-
-  always_comb begin
-    for (int k = 0; k < DATA_WORDS; k++) begin
-      dt_wdata[32*k +: 32] = table_data[k];
-    end
-  end
-
-  assign pt_wdata = table_data[0][PSN_W-1:0];
-
-  // read results held for the register side. The tables sit at the far end
-  // of the block, so their done pulses are registered here first and the
-  // results, held in the tables' own registers, are taken a cycle later.
-  always_ff @(posedge core_clk) begin
-    if (dt_done_q) begin
-      hold_desc <= dt_rdata;
-      hold_enable <= dt_en_rdata;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (pt_done_q) begin
-      hold_psn <= pt_rdata;
-    end
-  end
 
 endmodule

@@ -18,7 +18,7 @@ UNIT_GROUPS = [
     ("staging", ("u_staging",), 0x3C78E6),
     ("fabric master, ID order", ("u_fabric", "u_id_order"), 0xF0C828),
     ("ingress and duplicator", ("u_ingress", "u_dup"), 0x3CC85A),
-    ("intercept and tables", ("u_intercept", "u_desc_table", "u_seq_table"), 0xF08C14),
+    ("intercept and tables", ("u_intercept", "u_desc_table", "u_seq_table", "u_table_window"), 0xF08C14),
     ("header builder", ("u_hdr_build",), 0xC850DC),
     ("retire and completion", ("u_retire", "u_cmpl_table"), 0x8CDCF0),
     ("CSR, TAP, BIST, clocks", ("u_csr", "u_tap", "u_mbist", "u_clk_div", "u_core_rst_sync",
