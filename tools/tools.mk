@@ -25,6 +25,32 @@ equiv-synth: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv/inputs/fanon_wme.v
 	cd $$(realpath $(SYNTH_DIR)/equiv) && $(EQCHECK) --config job.yaml
 
+# equivalence of the final netlist with the RTL, on the job, libraries and hints of the synthesis run
+FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
+EQUIV_FINAL_DIR ?= $(FLOW_BUILD)/equiv_final
+EQUIV_FINAL_WALL_S ?= 3600
+
+.PHONY: equiv-final
+
+# The stitched chains drive scan_out, which the RTL ties low. The port is taken off a reference written again from
+# the run's copy of the RTL and off a copy of the netlist, and scan_en is held low.
+equiv-final: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/inputs
+	libraries=$$(sed -n "s/^liberty_files: \[\(.*\)\]$$/\1/p" $(SYNTH_DIR)/equiv/job.yaml | tr -d "',") && \
+	$(GATESYN) ref --top fanon_wme $$(printf -- '--lib %s ' $$libraries) --remove-port scan_out \
+	  -o $(EQUIV_FINAL_DIR)/inputs/reference.v \
+	  $(SYNTH_DIR)/rtl/wme_pkg.sv $(filter-out %/wme_pkg.sv,$(sort $(wildcard $(SYNTH_DIR)/rtl/*.sv))) \
+	  > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || { cat $(EQUIV_FINAL_DIR)/reference.log; exit 1; }
+	sed -E -z -e 's/,\s*scan_out\s*\)/)/' -e 's/\(\s*scan_out\s*,/(/' -e 's/\n\s*scan_out,\n/\n/' \
+	  -e 's/\n\s*output\s+(\[[0-9]+:[0-9]+\]\s*)?scan_out;/\n wire \1scan_out;/' \
+	  $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/inputs/fanon_wme.v
+	{ grep -v -e '^hints:' -e '^budget_wall_s:' $(SYNTH_DIR)/equiv/job.yaml; \
+	  echo "hints: ['$$(realpath $(SYNTH_DIR)/equiv/inputs/hints)']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQUIV_FINAL_WALL_S)"; } > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQCHECK) --config job.yaml
+
 # layout stages: OpenROAD scripts in flow/, run by the router with a pinned thread count so that runs repeat
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
