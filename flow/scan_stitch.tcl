@@ -91,6 +91,59 @@ foreach flop $flops {
   }
 }
 
+# Every chain starts on a core_clk register and ends on a regs_clk register in the east strip, next to its ports.
+# The hops to and from the chain's slice then run between registers, with the whole period, where a port has 60%
+# of it: from the west end of the die, scan_out missed that budget by 120 ps at the tree.
+set by_east [lsort -integer -decreasing -index 1 $placed_flops]
+set heads {}
+set tails {}
+foreach flop $by_east {
+  if {[regexp $second_stage_pattern [[lindex $flop 0] getName]]} {
+    continue
+  }
+  if {[lindex $flop 3] eq "core_clk" && [llength $heads] < $scan_chains} {
+    lappend heads $flop
+  } elseif {[lindex $flop 3] eq "regs_clk" && [llength $tails] < $scan_chains} {
+    lappend tails $flop
+  }
+  if {[llength $heads] == $scan_chains && [llength $tails] == $scan_chains} {
+    break
+  }
+}
+if {[llength $heads] < $scan_chains || [llength $tails] < $scan_chains} {
+  error "scan_stitch: [llength $heads] core_clk and [llength $tails] regs_clk end registers for $scan_chains chains"
+}
+set ends {}
+foreach flop [concat $heads $tails] {
+  dict set ends [[lindex $flop 0] getName] 1
+}
+set kept {}
+foreach flop $placed_flops {
+  if {![dict exists $ends [[lindex $flop 0] getName]]} {
+    lappend kept $flop
+  }
+}
+set placed_flops $kept
+
+# each chain takes the end registers level with its ports
+proc port_y {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set chains_by_in {}
+set chains_by_out {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains_by_in [list $chain [port_y "scan_in\[$chain\]"]]
+  lappend chains_by_out [list $chain [port_y "scan_out\[$chain\]"]]
+}
+foreach entry [lsort -integer -index 1 $chains_by_in] flop [lsort -integer -index 2 $heads] {
+  set head([lindex $entry 0]) $flop
+}
+foreach entry [lsort -integer -index 1 $chains_by_out] flop [lsort -integer -index 2 $tails] {
+  set tail([lindex $entry 0]) $flop
+}
+
 # slices of the length by count, one a chain, numbered from the west
 set placed_flops [lsort -integer -index 1 $placed_flops]
 set placed_count [llength $placed_flops]
@@ -126,7 +179,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend regs {*}$stages
     }
   }
-  set order($chain) [concat $core $regs]
+  set order($chain) [concat [list $head($chain)] $core $regs [list $tail($chain)]]
 }
 
 # nets
@@ -181,13 +234,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign $flop inst x y clock
     set clock_net [[$inst findITerm CLK] getNet]
 
-    # lockup latch on the launching flop's own clock, open while it is low
+    # lockup latch on the launching flop's own clock, open while it is low. It stands beside the receiving flop,
+    # so that a hop across the die ends at the latch and has until the latch closes, not half a period.
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
       [$latch findITerm CLK] connect $previous_clock_net
       [$latch findITerm D] connect $previous_net
       set previous_net [output_net $latch Q]
-      place_near $latch $previous_x $previous_y
+      place_near $latch $x $y
       puts $chain_def "    [$latch getName] ( IN D ) ( OUT Q ) ( BITS 0 )"
       puts $chain_list "$chain $position [$latch getName] D Q $previous_clock $inverted"
       incr latches
