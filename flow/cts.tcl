@@ -197,7 +197,7 @@ report_stage cts_tree
 # slew, load and the scan_en tree, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_passes 20
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -26,5 +26,21 @@ if {[catch {global_route -guide_file $build_dir/route.guide -congestion_report_f
 }
 
 estimate_parasitics -global_routing
+report_stage global_route_before
+
+# repair on the routed estimate: detours and the small drivers on them cost setup that placement did not see
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
 report_stage global_route
 write_db $build_dir/global_route.odb
