@@ -10,7 +10,7 @@ include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all test ci flow-ci layout-picture function synth floorplan place cts route detail eco finish gds views signoff early \
+.PHONY: all test ci flow-ci equiv-last layout-picture function synth floorplan place cts route detail eco finish gds views signoff early \
         check-floorplan check-scan check-slvt check-xprop check-cases scan-sim check-pending lint clean FORCE
 
 all: views
@@ -67,12 +67,12 @@ $(FLOW_BUILD)/global_route.odb: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.sum $(FLOW_BUILD)/global_route.odb
 	$(call run_layout_stage,droute)
 
-$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/route.odb
-	$(call run_layout_stage,finish)
-
-# last violations, fixed on the routed and filled database
-$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum $(FLOW_BUILD)/final.def
+# last violations, repaired on the extracted wires of the routed database
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum $(FLOW_BUILD)/route.odb
 	$(call run_layout_stage,eco)
+
+$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/eco.odb
+	$(call run_layout_stage,finish)
 
 $(FLOW_BUILD)/fanon_wme.gds: $(STAMPS)/gds.sum $(FLOW_BUILD)/final.def
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_BUILD)/final.def --out $@
@@ -111,11 +111,16 @@ check-pending:
 
 # the flow as far as it goes; check-pending then holds the stage reached and its slack to signoff/pending
 flow-ci:
-	-$(MAKE) detail
+	-$(MAKE) finish
+
+# equivalence of the last netlist that the flow wrote: the final one, or the stitched one where it stopped earlier
+equiv-last:
+	$(MAKE) equiv-final FINAL_NETLIST=$$(if [ -f $(FLOW_BUILD)/final.v ]; then echo $(FLOW_BUILD)/final.v; \
+	  else echo $(FLOW_BUILD)/scan_stitch.v; fi)
 
 # sign-off
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/placed.def --out build/signoff/early
@@ -129,7 +134,8 @@ signoff: $(FLOW_BUILD)/fanon_wme.gds
 # the scan checks read the stitched netlist, which every flow run reaches, rather than the final one
 test: FINAL_NETLIST = $(FLOW_BUILD)/scan_stitch.v
 test: FINAL_DEF = $(FLOW_BUILD)/scan_stitch.def
-test: function synth equiv-synth flow-ci early check-floorplan check-scan scan-sim check-xprop check-cases check-pending
+test: function synth equiv-synth flow-ci equiv-last early check-floorplan check-scan scan-sim check-xprop check-cases \
+  check-pending
 
 clean:
 	rm -rf build/*

@@ -5,7 +5,7 @@ if {[info exists ::env(FLOW_BUILD)]} {
 if {[info exists ::env(ECO_FROM)]} {
   set routed $::env(ECO_FROM)
 } else {
-  set routed $build_dir/final.odb
+  set routed $build_dir/route.odb
 }
 set_thread_count $threads
 source flow/corners.tcl
@@ -21,8 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set block [ord::get_db_block]
 
-# timing on the routed wires, fillers out of the way of new cells
-remove_fillers
+# timing on the routed wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage eco_before
 
@@ -37,7 +36,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -max_passes 5
-repair_timing -hold -hold_margin 5 -max_passes 20
+repair_timing -hold -hold_margin 5
 
 # only new and resized cells move
 set locked {}
@@ -85,15 +84,12 @@ puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
 write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/eco.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage eco

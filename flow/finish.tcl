@@ -5,7 +5,7 @@ if {[info exists ::env(FLOW_BUILD)]} {
 if {[info exists ::env(FINISH_FROM)]} {
   set routed $::env(FINISH_FROM)
 } else {
-  set routed $build_dir/route.odb
+  set routed $build_dir/eco.odb
 }
 set_thread_count $threads
 source flow/corners.tcl
@@ -28,9 +28,19 @@ check_placement -verbose
 # a check that stops is recorded and fails the stage at its end, after the files are written
 set failed {}
 set faults [check_wiring]
-if {[catch {detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt} markers]} {
-  lappend failed "router check: $markers"
+# the router's check returns nothing, so its markers are counted in the report it writes
+set drc_report $build_dir/reports/final_drc.rpt
+file delete -force $drc_report
+if {[catch {detailed_route -check_only -output_drc $drc_report} message]} {
+  lappend failed "router check: $message"
   set markers unknown
+} elseif {![file exists $drc_report]} {
+  lappend failed "router check wrote no report"
+  set markers unknown
+} else {
+  set stream [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
 }
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {

@@ -22,6 +22,7 @@ STAGES = [
     ("clock tree", "cts.odb"),
     ("global route", "global_route.odb"),
     ("detailed route", "route.odb"),
+    ("eco", "eco.odb"),
     ("finish", "final.def"),
 ]
 
@@ -91,10 +92,12 @@ def main():
     print(f"check_pending: flow reached {reached}")
     problems = []
 
-    if reached not in ("detailed route", "finish"):
+    if reached not in ("detailed route", "eco", "finish"):
         problems.append(("routing", f"the flow stopped after {reached}"))
     else:
-        drc = os.path.join(args.build, "reports", "droute_drc.rpt")
+        # the last route's report: the ECO routes again what its repair touched
+        report = "droute_drc.rpt" if reached == "detailed route" else "eco_drc.rpt"
+        drc = os.path.join(args.build, "reports", report)
         if not os.path.isfile(drc):
             fail(f"no router violation report at {drc}")
         with open(drc) as handle:
@@ -105,7 +108,7 @@ def main():
 
     reports = os.path.join(args.build, "reports")
     slack = None
-    for stage in ("finish", "droute", "global_route", "cts"):
+    for stage in ("final", "eco", "global_route", "cts"):
         slack = read_slack(reports, stage)
         if slack:
             break
