@@ -48,8 +48,8 @@ reason = "scan flops, chains and lockup latches are added in the layout; the RTL
 [power]
 workload = "test=workload"
 # feed points on the M9 straps under the chip's bumps, as the power grid stage writes them (power_sources.toml)
-sources.VDD = [["M9", 71.370, 13.820], ["M9", 71.370, 17.820], ["M9", 71.370, 21.820], ["M9", 71.370, 25.820], ["M9", 71.370, 29.820], ["M9", 76.370, 13.820], ["M9", 76.370, 17.820], ["M9", 76.370, 21.820], ["M9", 76.370, 25.820], ["M9", 76.370, 29.820], ["M9", 81.370, 13.820], ["M9", 81.370, 17.820], ["M9", 81.370, 21.820], ["M9", 81.370, 25.820], ["M9", 81.370, 29.820], ["M9", 71.370, 63.820], ["M9", 71.370, 67.820], ["M9", 71.370, 71.820], ["M9", 71.370, 75.820], ["M9", 71.370, 79.820], ["M9", 76.370, 63.820], ["M9", 76.370, 67.820], ["M9", 76.370, 71.820], ["M9", 76.370, 75.820], ["M9", 76.370, 79.820], ["M9", 81.370, 63.820], ["M9", 81.370, 67.820], ["M9", 81.370, 71.820], ["M9", 81.370, 75.820], ["M9", 81.370, 79.820], ["M9", 71.370, 113.820], ["M9", 71.370, 117.820], ["M9", 71.370, 121.820], ["M9", 71.370, 125.820], ["M9", 71.370, 129.820], ["M9", 76.370, 113.820], ["M9", 76.370, 117.820], ["M9", 76.370, 121.820], ["M9", 76.370, 125.820], ["M9", 76.370, 129.820], ["M9", 81.370, 113.820], ["M9", 81.370, 117.820], ["M9", 81.370, 121.820], ["M9", 81.370, 125.820], ["M9", 81.370, 129.820], ["M9", 171.370, 13.820], ["M9", 171.370, 17.820], ["M9", 171.370, 21.820], ["M9", 171.370, 25.820], ["M9", 171.370, 29.820], ["M9", 176.370, 13.820], ["M9", 176.370, 17.820], ["M9", 176.370, 21.820], ["M9", 176.370, 25.820], ["M9", 176.370, 29.820], ["M9", 181.370, 13.820], ["M9", 181.370, 17.820], ["M9", 181.370, 21.820], ["M9", 181.370, 25.820], ["M9", 181.370, 29.820], ["M9", 171.370, 63.820], ["M9", 171.370, 67.820], ["M9", 171.370, 71.820], ["M9", 171.370, 75.820], ["M9", 171.370, 79.820], ["M9", 176.370, 63.820], ["M9", 176.370, 67.820], ["M9", 176.370, 71.820], ["M9", 176.370, 75.820], ["M9", 176.370, 79.820], ["M9", 181.370, 63.820], ["M9", 181.370, 67.820], ["M9", 181.370, 71.820], ["M9", 181.370, 75.820], ["M9", 181.370, 79.820], ["M9", 171.370, 113.820], ["M9", 171.370, 117.820], ["M9", 171.370, 121.820], ["M9", 171.370, 125.820], ["M9", 171.370, 129.820], ["M9", 176.370, 113.820], ["M9", 176.370, 117.820], ["M9", 176.370, 121.820], ["M9", 176.370, 125.820], ["M9", 176.370, 129.820], ["M9", 181.370, 113.820], ["M9", 181.370, 117.820], ["M9", 181.370, 121.820], ["M9", 181.370, 125.820], ["M9", 181.370, 129.820], ["M9", 271.370, 13.820], ["M9", 271.370, 17.820], ["M9", 271.370, 21.820], ["M9", 271.370, 25.820], ["M9", 271.370, 29.820], ["M9", 276.370, 13.820], ["M9", 276.370, 17.820], ["M9", 276.370, 21.820], ["M9", 276.370, 25.820], ["M9", 276.370, 29.820], ["M9", 281.370, 13.820], ["M9", 281.370, 17.820], ["M9", 281.370, 21.820], ["M9", 281.370, 25.820], ["M9", 281.370, 29.820], ["M9", 271.370, 63.820], ["M9", 271.370, 67.820], ["M9", 271.370, 71.820], ["M9", 271.370, 75.820], ["M9", 271.370, 79.820], ["M9", 276.370, 63.820], ["M9", 276.370, 67.820], ["M9", 276.370, 71.820], ["M9", 276.370, 75.820], ["M9", 276.370, 79.820], ["M9", 281.370, 63.820], ["M9", 281.370, 67.820], ["M9", 281.370, 71.820], ["M9", 281.370, 75.820], ["M9", 281.370, 79.820], ["M9", 271.370, 113.820], ["M9", 271.370, 117.820], ["M9", 271.370, 121.820], ["M9", 271.370, 125.820], ["M9", 271.370, 129.820], ["M9", 276.370, 113.820], ["M9", 276.370, 117.820], ["M9", 276.370, 121.820], ["M9", 276.370, 125.820], ["M9", 276.370, 129.820], ["M9", 281.370, 113.820], ["M9", 281.370, 117.820], ["M9", 281.370, 121.820], ["M9", 281.370, 125.820], ["M9", 281.370, 129.820], ["M9", 371.370, 13.820], ["M9", 371.370, 17.820], ["M9", 371.370, 21.820], ["M9", 371.370, 25.820], ["M9", 371.370, 29.820], ["M9", 376.370, 13.820], ["M9", 376.370, 17.820], ["M9", 376.370, 21.820], ["M9", 376.370, 25.820], ["M9", 376.370, 29.820], ["M9", 381.370, 13.820], ["M9", 381.370, 17.820], ["M9", 381.370, 21.820], ["M9", 381.370, 25.820], ["M9", 381.370, 29.820], ["M9", 371.370, 63.820], ["M9", 371.370, 67.820], ["M9", 371.370, 71.820], ["M9", 371.370, 75.820], ["M9", 371.370, 79.820], ["M9", 376.370, 63.820], ["M9", 376.370, 67.820], ["M9", 376.370, 71.820], ["M9", 376.370, 75.820], ["M9", 376.370, 79.820], ["M9", 381.370, 63.820], ["M9", 381.370, 67.820], ["M9", 381.370, 71.820], ["M9", 381.370, 75.820], ["M9", 381.370, 79.820], ["M9", 371.370, 113.820], ["M9", 371.370, 117.820], ["M9", 371.370, 121.820], ["M9", 371.370, 125.820], ["M9", 371.370, 129.820], ["M9", 376.370, 113.820], ["M9", 376.370, 117.820], ["M9", 376.370, 121.820], ["M9", 376.370, 125.820], ["M9", 376.370, 129.820], ["M9", 381.370, 113.820], ["M9", 381.370, 117.820], ["M9", 381.370, 121.820], ["M9", 381.370, 125.820], ["M9", 381.370, 129.820], ["M9", 471.370, 13.820], ["M9", 471.370, 17.820], ["M9", 471.370, 21.820], ["M9", 471.370, 25.820], ["M9", 471.370, 29.820], ["M9", 476.370, 13.820], ["M9", 476.370, 17.820], ["M9", 476.370, 21.820], ["M9", 476.370, 25.820], ["M9", 476.370, 29.820], ["M9", 481.370, 13.820], ["M9", 481.370, 17.820], ["M9", 481.370, 21.820], ["M9", 481.370, 25.820], ["M9", 481.370, 29.820], ["M9", 471.370, 63.820], ["M9", 471.370, 67.820], ["M9", 471.370, 71.820], ["M9", 471.370, 75.820], ["M9", 471.370, 79.820], ["M9", 476.370, 63.820], ["M9", 476.370, 67.820], ["M9", 476.370, 71.820], ["M9", 476.370, 75.820], ["M9", 476.370, 79.820], ["M9", 481.370, 63.820], ["M9", 481.370, 67.820], ["M9", 481.370, 71.820], ["M9", 481.370, 75.820], ["M9", 481.370, 79.820], ["M9", 471.370, 113.820], ["M9", 471.370, 117.820], ["M9", 471.370, 121.820], ["M9", 471.370, 125.820], ["M9", 471.370, 129.820], ["M9", 476.370, 113.820], ["M9", 476.370, 117.820], ["M9", 476.370, 121.820], ["M9", 476.370, 125.820], ["M9", 476.370, 129.820], ["M9", 481.370, 113.820], ["M9", 481.370, 117.820], ["M9", 481.370, 121.820], ["M9", 481.370, 125.820], ["M9", 481.370, 129.820]]
-sources.VSS = [["M9", 21.370, 13.820], ["M9", 21.370, 17.820], ["M9", 21.370, 21.820], ["M9", 21.370, 25.820], ["M9", 21.370, 29.820], ["M9", 26.370, 13.820], ["M9", 26.370, 17.820], ["M9", 26.370, 21.820], ["M9", 26.370, 25.820], ["M9", 26.370, 29.820], ["M9", 31.370, 13.820], ["M9", 31.370, 17.820], ["M9", 31.370, 21.820], ["M9", 31.370, 25.820], ["M9", 31.370, 29.820], ["M9", 21.370, 63.820], ["M9", 21.370, 67.820], ["M9", 21.370, 71.820], ["M9", 21.370, 75.820], ["M9", 21.370, 79.820], ["M9", 26.370, 63.820], ["M9", 26.370, 67.820], ["M9", 26.370, 71.820], ["M9", 26.370, 75.820], ["M9", 26.370, 79.820], ["M9", 31.370, 63.820], ["M9", 31.370, 67.820], ["M9", 31.370, 71.820], ["M9", 31.370, 75.820], ["M9", 31.370, 79.820], ["M9", 21.370, 113.820], ["M9", 21.370, 117.820], ["M9", 21.370, 121.820], ["M9", 21.370, 125.820], ["M9", 21.370, 129.820], ["M9", 26.370, 113.820], ["M9", 26.370, 117.820], ["M9", 26.370, 121.820], ["M9", 26.370, 125.820], ["M9", 26.370, 129.820], ["M9", 31.370, 113.820], ["M9", 31.370, 117.820], ["M9", 31.370, 121.820], ["M9", 31.370, 125.820], ["M9", 31.370, 129.820], ["M9", 121.370, 13.820], ["M9", 121.370, 17.820], ["M9", 121.370, 21.820], ["M9", 121.370, 25.820], ["M9", 121.370, 29.820], ["M9", 126.370, 13.820], ["M9", 126.370, 17.820], ["M9", 126.370, 21.820], ["M9", 126.370, 25.820], ["M9", 126.370, 29.820], ["M9", 131.370, 13.820], ["M9", 131.370, 17.820], ["M9", 131.370, 21.820], ["M9", 131.370, 25.820], ["M9", 131.370, 29.820], ["M9", 121.370, 63.820], ["M9", 121.370, 67.820], ["M9", 121.370, 71.820], ["M9", 121.370, 75.820], ["M9", 121.370, 79.820], ["M9", 126.370, 63.820], ["M9", 126.370, 67.820], ["M9", 126.370, 71.820], ["M9", 126.370, 75.820], ["M9", 126.370, 79.820], ["M9", 131.370, 63.820], ["M9", 131.370, 67.820], ["M9", 131.370, 71.820], ["M9", 131.370, 75.820], ["M9", 131.370, 79.820], ["M9", 121.370, 113.820], ["M9", 121.370, 117.820], ["M9", 121.370, 121.820], ["M9", 121.370, 125.820], ["M9", 121.370, 129.820], ["M9", 126.370, 113.820], ["M9", 126.370, 117.820], ["M9", 126.370, 121.820], ["M9", 126.370, 125.820], ["M9", 126.370, 129.820], ["M9", 131.370, 113.820], ["M9", 131.370, 117.820], ["M9", 131.370, 121.820], ["M9", 131.370, 125.820], ["M9", 131.370, 129.820], ["M9", 221.370, 13.820], ["M9", 221.370, 17.820], ["M9", 221.370, 21.820], ["M9", 221.370, 25.820], ["M9", 221.370, 29.820], ["M9", 226.370, 13.820], ["M9", 226.370, 17.820], ["M9", 226.370, 21.820], ["M9", 226.370, 25.820], ["M9", 226.370, 29.820], ["M9", 231.370, 13.820], ["M9", 231.370, 17.820], ["M9", 231.370, 21.820], ["M9", 231.370, 25.820], ["M9", 231.370, 29.820], ["M9", 221.370, 63.820], ["M9", 221.370, 67.820], ["M9", 221.370, 71.820], ["M9", 221.370, 75.820], ["M9", 221.370, 79.820], ["M9", 226.370, 63.820], ["M9", 226.370, 67.820], ["M9", 226.370, 71.820], ["M9", 226.370, 75.820], ["M9", 226.370, 79.820], ["M9", 231.370, 63.820], ["M9", 231.370, 67.820], ["M9", 231.370, 71.820], ["M9", 231.370, 75.820], ["M9", 231.370, 79.820], ["M9", 221.370, 113.820], ["M9", 221.370, 117.820], ["M9", 221.370, 121.820], ["M9", 221.370, 125.820], ["M9", 221.370, 129.820], ["M9", 226.370, 113.820], ["M9", 226.370, 117.820], ["M9", 226.370, 121.820], ["M9", 226.370, 125.820], ["M9", 226.370, 129.820], ["M9", 231.370, 113.820], ["M9", 231.370, 117.820], ["M9", 231.370, 121.820], ["M9", 231.370, 125.820], ["M9", 231.370, 129.820], ["M9", 321.370, 13.820], ["M9", 321.370, 17.820], ["M9", 321.370, 21.820], ["M9", 321.370, 25.820], ["M9", 321.370, 29.820], ["M9", 326.370, 13.820], ["M9", 326.370, 17.820], ["M9", 326.370, 21.820], ["M9", 326.370, 25.820], ["M9", 326.370, 29.820], ["M9", 331.370, 13.820], ["M9", 331.370, 17.820], ["M9", 331.370, 21.820], ["M9", 331.370, 25.820], ["M9", 331.370, 29.820], ["M9", 321.370, 63.820], ["M9", 321.370, 67.820], ["M9", 321.370, 71.820], ["M9", 321.370, 75.820], ["M9", 321.370, 79.820], ["M9", 326.370, 63.820], ["M9", 326.370, 67.820], ["M9", 326.370, 71.820], ["M9", 326.370, 75.820], ["M9", 326.370, 79.820], ["M9", 331.370, 63.820], ["M9", 331.370, 67.820], ["M9", 331.370, 71.820], ["M9", 331.370, 75.820], ["M9", 331.370, 79.820], ["M9", 321.370, 113.820], ["M9", 321.370, 117.820], ["M9", 321.370, 121.820], ["M9", 321.370, 125.820], ["M9", 321.370, 129.820], ["M9", 326.370, 113.820], ["M9", 326.370, 117.820], ["M9", 326.370, 121.820], ["M9", 326.370, 125.820], ["M9", 326.370, 129.820], ["M9", 331.370, 113.820], ["M9", 331.370, 117.820], ["M9", 331.370, 121.820], ["M9", 331.370, 125.820], ["M9", 331.370, 129.820], ["M9", 421.370, 13.820], ["M9", 421.370, 17.820], ["M9", 421.370, 21.820], ["M9", 421.370, 25.820], ["M9", 421.370, 29.820], ["M9", 426.370, 13.820], ["M9", 426.370, 17.820], ["M9", 426.370, 21.820], ["M9", 426.370, 25.820], ["M9", 426.370, 29.820], ["M9", 431.370, 13.820], ["M9", 431.370, 17.820], ["M9", 431.370, 21.820], ["M9", 431.370, 25.820], ["M9", 431.370, 29.820], ["M9", 421.370, 63.820], ["M9", 421.370, 67.820], ["M9", 421.370, 71.820], ["M9", 421.370, 75.820], ["M9", 421.370, 79.820], ["M9", 426.370, 63.820], ["M9", 426.370, 67.820], ["M9", 426.370, 71.820], ["M9", 426.370, 75.820], ["M9", 426.370, 79.820], ["M9", 431.370, 63.820], ["M9", 431.370, 67.820], ["M9", 431.370, 71.820], ["M9", 431.370, 75.820], ["M9", 431.370, 79.820], ["M9", 421.370, 113.820], ["M9", 421.370, 117.820], ["M9", 421.370, 121.820], ["M9", 421.370, 125.820], ["M9", 421.370, 129.820], ["M9", 426.370, 113.820], ["M9", 426.370, 117.820], ["M9", 426.370, 121.820], ["M9", 426.370, 125.820], ["M9", 426.370, 129.820], ["M9", 431.370, 113.820], ["M9", 431.370, 117.820], ["M9", 431.370, 121.820], ["M9", 431.370, 125.820], ["M9", 431.370, 129.820]]
+sources.VDD = [["M9", 74.691, 14.765], ["M9", 74.691, 18.765], ["M9", 74.691, 22.765], ["M9", 74.691, 26.765], ["M9", 74.691, 30.765], ["M9", 79.691, 14.765], ["M9", 79.691, 18.765], ["M9", 79.691, 22.765], ["M9", 79.691, 26.765], ["M9", 79.691, 30.765], ["M9", 84.691, 14.765], ["M9", 84.691, 18.765], ["M9", 84.691, 22.765], ["M9", 84.691, 26.765], ["M9", 84.691, 30.765], ["M9", 74.691, 64.765], ["M9", 74.691, 68.765], ["M9", 74.691, 72.765], ["M9", 74.691, 76.765], ["M9", 74.691, 80.765], ["M9", 79.691, 64.765], ["M9", 79.691, 68.765], ["M9", 79.691, 72.765], ["M9", 79.691, 76.765], ["M9", 79.691, 80.765], ["M9", 84.691, 64.765], ["M9", 84.691, 68.765], ["M9", 84.691, 72.765], ["M9", 84.691, 76.765], ["M9", 84.691, 80.765], ["M9", 74.691, 114.765], ["M9", 74.691, 118.765], ["M9", 74.691, 122.765], ["M9", 74.691, 126.765], ["M9", 74.691, 130.765], ["M9", 79.691, 114.765], ["M9", 79.691, 118.765], ["M9", 79.691, 122.765], ["M9", 79.691, 126.765], ["M9", 79.691, 130.765], ["M9", 84.691, 114.765], ["M9", 84.691, 118.765], ["M9", 84.691, 122.765], ["M9", 84.691, 126.765], ["M9", 84.691, 130.765], ["M9", 174.691, 14.765], ["M9", 174.691, 18.765], ["M9", 174.691, 22.765], ["M9", 174.691, 26.765], ["M9", 174.691, 30.765], ["M9", 179.691, 14.765], ["M9", 179.691, 18.765], ["M9", 179.691, 22.765], ["M9", 179.691, 26.765], ["M9", 179.691, 30.765], ["M9", 184.691, 14.765], ["M9", 184.691, 18.765], ["M9", 184.691, 22.765], ["M9", 184.691, 26.765], ["M9", 184.691, 30.765], ["M9", 174.691, 64.765], ["M9", 174.691, 68.765], ["M9", 174.691, 72.765], ["M9", 174.691, 76.765], ["M9", 174.691, 80.765], ["M9", 179.691, 64.765], ["M9", 179.691, 68.765], ["M9", 179.691, 72.765], ["M9", 179.691, 76.765], ["M9", 179.691, 80.765], ["M9", 184.691, 64.765], ["M9", 184.691, 68.765], ["M9", 184.691, 72.765], ["M9", 184.691, 76.765], ["M9", 184.691, 80.765], ["M9", 174.691, 114.765], ["M9", 174.691, 118.765], ["M9", 174.691, 122.765], ["M9", 174.691, 126.765], ["M9", 174.691, 130.765], ["M9", 179.691, 114.765], ["M9", 179.691, 118.765], ["M9", 179.691, 122.765], ["M9", 179.691, 126.765], ["M9", 179.691, 130.765], ["M9", 184.691, 114.765], ["M9", 184.691, 118.765], ["M9", 184.691, 122.765], ["M9", 184.691, 126.765], ["M9", 184.691, 130.765], ["M9", 274.691, 14.765], ["M9", 274.691, 18.765], ["M9", 274.691, 22.765], ["M9", 274.691, 26.765], ["M9", 274.691, 30.765], ["M9", 279.691, 14.765], ["M9", 279.691, 18.765], ["M9", 279.691, 22.765], ["M9", 279.691, 26.765], ["M9", 279.691, 30.765], ["M9", 284.691, 14.765], ["M9", 284.691, 18.765], ["M9", 284.691, 22.765], ["M9", 284.691, 26.765], ["M9", 284.691, 30.765], ["M9", 274.691, 64.765], ["M9", 274.691, 68.765], ["M9", 274.691, 72.765], ["M9", 274.691, 76.765], ["M9", 274.691, 80.765], ["M9", 279.691, 64.765], ["M9", 279.691, 68.765], ["M9", 279.691, 72.765], ["M9", 279.691, 76.765], ["M9", 279.691, 80.765], ["M9", 284.691, 64.765], ["M9", 284.691, 68.765], ["M9", 284.691, 72.765], ["M9", 284.691, 76.765], ["M9", 284.691, 80.765], ["M9", 274.691, 114.765], ["M9", 274.691, 118.765], ["M9", 274.691, 122.765], ["M9", 274.691, 126.765], ["M9", 274.691, 130.765], ["M9", 279.691, 114.765], ["M9", 279.691, 118.765], ["M9", 279.691, 122.765], ["M9", 279.691, 126.765], ["M9", 279.691, 130.765], ["M9", 284.691, 114.765], ["M9", 284.691, 118.765], ["M9", 284.691, 122.765], ["M9", 284.691, 126.765], ["M9", 284.691, 130.765], ["M9", 374.691, 14.765], ["M9", 374.691, 18.765], ["M9", 374.691, 22.765], ["M9", 374.691, 26.765], ["M9", 374.691, 30.765], ["M9", 379.691, 14.765], ["M9", 379.691, 18.765], ["M9", 379.691, 22.765], ["M9", 379.691, 26.765], ["M9", 379.691, 30.765], ["M9", 384.691, 14.765], ["M9", 384.691, 18.765], ["M9", 384.691, 22.765], ["M9", 384.691, 26.765], ["M9", 384.691, 30.765], ["M9", 374.691, 64.765], ["M9", 374.691, 68.765], ["M9", 374.691, 72.765], ["M9", 374.691, 76.765], ["M9", 374.691, 80.765], ["M9", 379.691, 64.765], ["M9", 379.691, 68.765], ["M9", 379.691, 72.765], ["M9", 379.691, 76.765], ["M9", 379.691, 80.765], ["M9", 384.691, 64.765], ["M9", 384.691, 68.765], ["M9", 384.691, 72.765], ["M9", 384.691, 76.765], ["M9", 384.691, 80.765], ["M9", 374.691, 114.765], ["M9", 374.691, 118.765], ["M9", 374.691, 122.765], ["M9", 374.691, 126.765], ["M9", 374.691, 130.765], ["M9", 379.691, 114.765], ["M9", 379.691, 118.765], ["M9", 379.691, 122.765], ["M9", 379.691, 126.765], ["M9", 379.691, 130.765], ["M9", 384.691, 114.765], ["M9", 384.691, 118.765], ["M9", 384.691, 122.765], ["M9", 384.691, 126.765], ["M9", 384.691, 130.765], ["M9", 474.691, 14.765], ["M9", 474.691, 18.765], ["M9", 474.691, 22.765], ["M9", 474.691, 26.765], ["M9", 474.691, 30.765], ["M9", 479.691, 14.765], ["M9", 479.691, 18.765], ["M9", 479.691, 22.765], ["M9", 479.691, 26.765], ["M9", 479.691, 30.765], ["M9", 484.691, 14.765], ["M9", 484.691, 18.765], ["M9", 484.691, 22.765], ["M9", 484.691, 26.765], ["M9", 484.691, 30.765], ["M9", 474.691, 64.765], ["M9", 474.691, 68.765], ["M9", 474.691, 72.765], ["M9", 474.691, 76.765], ["M9", 474.691, 80.765], ["M9", 479.691, 64.765], ["M9", 479.691, 68.765], ["M9", 479.691, 72.765], ["M9", 479.691, 76.765], ["M9", 479.691, 80.765], ["M9", 484.691, 64.765], ["M9", 484.691, 68.765], ["M9", 484.691, 72.765], ["M9", 484.691, 76.765], ["M9", 484.691, 80.765], ["M9", 474.691, 114.765], ["M9", 474.691, 118.765], ["M9", 474.691, 122.765], ["M9", 474.691, 126.765], ["M9", 474.691, 130.765], ["M9", 479.691, 114.765], ["M9", 479.691, 118.765], ["M9", 479.691, 122.765], ["M9", 479.691, 126.765], ["M9", 479.691, 130.765], ["M9", 484.691, 114.765], ["M9", 484.691, 118.765], ["M9", 484.691, 122.765], ["M9", 484.691, 126.765], ["M9", 484.691, 130.765]]
+sources.VSS = [["M9", 24.691, 14.765], ["M9", 24.691, 18.765], ["M9", 24.691, 22.765], ["M9", 24.691, 26.765], ["M9", 24.691, 30.765], ["M9", 29.691, 14.765], ["M9", 29.691, 18.765], ["M9", 29.691, 22.765], ["M9", 29.691, 26.765], ["M9", 29.691, 30.765], ["M9", 34.691, 14.765], ["M9", 34.691, 18.765], ["M9", 34.691, 22.765], ["M9", 34.691, 26.765], ["M9", 34.691, 30.765], ["M9", 24.691, 64.765], ["M9", 24.691, 68.765], ["M9", 24.691, 72.765], ["M9", 24.691, 76.765], ["M9", 24.691, 80.765], ["M9", 29.691, 64.765], ["M9", 29.691, 68.765], ["M9", 29.691, 72.765], ["M9", 29.691, 76.765], ["M9", 29.691, 80.765], ["M9", 34.691, 64.765], ["M9", 34.691, 68.765], ["M9", 34.691, 72.765], ["M9", 34.691, 76.765], ["M9", 34.691, 80.765], ["M9", 24.691, 114.765], ["M9", 24.691, 118.765], ["M9", 24.691, 122.765], ["M9", 24.691, 126.765], ["M9", 24.691, 130.765], ["M9", 29.691, 114.765], ["M9", 29.691, 118.765], ["M9", 29.691, 122.765], ["M9", 29.691, 126.765], ["M9", 29.691, 130.765], ["M9", 34.691, 114.765], ["M9", 34.691, 118.765], ["M9", 34.691, 122.765], ["M9", 34.691, 126.765], ["M9", 34.691, 130.765], ["M9", 124.691, 14.765], ["M9", 124.691, 18.765], ["M9", 124.691, 22.765], ["M9", 124.691, 26.765], ["M9", 124.691, 30.765], ["M9", 129.691, 14.765], ["M9", 129.691, 18.765], ["M9", 129.691, 22.765], ["M9", 129.691, 26.765], ["M9", 129.691, 30.765], ["M9", 134.691, 14.765], ["M9", 134.691, 18.765], ["M9", 134.691, 22.765], ["M9", 134.691, 26.765], ["M9", 134.691, 30.765], ["M9", 124.691, 64.765], ["M9", 124.691, 68.765], ["M9", 124.691, 72.765], ["M9", 124.691, 76.765], ["M9", 124.691, 80.765], ["M9", 129.691, 64.765], ["M9", 129.691, 68.765], ["M9", 129.691, 72.765], ["M9", 129.691, 76.765], ["M9", 129.691, 80.765], ["M9", 134.691, 64.765], ["M9", 134.691, 68.765], ["M9", 134.691, 72.765], ["M9", 134.691, 76.765], ["M9", 134.691, 80.765], ["M9", 124.691, 114.765], ["M9", 124.691, 118.765], ["M9", 124.691, 122.765], ["M9", 124.691, 126.765], ["M9", 124.691, 130.765], ["M9", 129.691, 114.765], ["M9", 129.691, 118.765], ["M9", 129.691, 122.765], ["M9", 129.691, 126.765], ["M9", 129.691, 130.765], ["M9", 134.691, 114.765], ["M9", 134.691, 118.765], ["M9", 134.691, 122.765], ["M9", 134.691, 126.765], ["M9", 134.691, 130.765], ["M9", 224.691, 14.765], ["M9", 224.691, 18.765], ["M9", 224.691, 22.765], ["M9", 224.691, 26.765], ["M9", 224.691, 30.765], ["M9", 229.691, 14.765], ["M9", 229.691, 18.765], ["M9", 229.691, 22.765], ["M9", 229.691, 26.765], ["M9", 229.691, 30.765], ["M9", 234.691, 14.765], ["M9", 234.691, 18.765], ["M9", 234.691, 22.765], ["M9", 234.691, 26.765], ["M9", 234.691, 30.765], ["M9", 224.691, 64.765], ["M9", 224.691, 68.765], ["M9", 224.691, 72.765], ["M9", 224.691, 76.765], ["M9", 224.691, 80.765], ["M9", 229.691, 64.765], ["M9", 229.691, 68.765], ["M9", 229.691, 72.765], ["M9", 229.691, 76.765], ["M9", 229.691, 80.765], ["M9", 234.691, 64.765], ["M9", 234.691, 68.765], ["M9", 234.691, 72.765], ["M9", 234.691, 76.765], ["M9", 234.691, 80.765], ["M9", 224.691, 114.765], ["M9", 224.691, 118.765], ["M9", 224.691, 122.765], ["M9", 224.691, 126.765], ["M9", 224.691, 130.765], ["M9", 229.691, 114.765], ["M9", 229.691, 118.765], ["M9", 229.691, 122.765], ["M9", 229.691, 126.765], ["M9", 229.691, 130.765], ["M9", 234.691, 114.765], ["M9", 234.691, 118.765], ["M9", 234.691, 122.765], ["M9", 234.691, 126.765], ["M9", 234.691, 130.765], ["M9", 324.691, 14.765], ["M9", 324.691, 18.765], ["M9", 324.691, 22.765], ["M9", 324.691, 26.765], ["M9", 324.691, 30.765], ["M9", 329.691, 14.765], ["M9", 329.691, 18.765], ["M9", 329.691, 22.765], ["M9", 329.691, 26.765], ["M9", 329.691, 30.765], ["M9", 334.691, 14.765], ["M9", 334.691, 18.765], ["M9", 334.691, 22.765], ["M9", 334.691, 26.765], ["M9", 334.691, 30.765], ["M9", 324.691, 64.765], ["M9", 324.691, 68.765], ["M9", 324.691, 72.765], ["M9", 324.691, 76.765], ["M9", 324.691, 80.765], ["M9", 329.691, 64.765], ["M9", 329.691, 68.765], ["M9", 329.691, 72.765], ["M9", 329.691, 76.765], ["M9", 329.691, 80.765], ["M9", 334.691, 64.765], ["M9", 334.691, 68.765], ["M9", 334.691, 72.765], ["M9", 334.691, 76.765], ["M9", 334.691, 80.765], ["M9", 324.691, 114.765], ["M9", 324.691, 118.765], ["M9", 324.691, 122.765], ["M9", 324.691, 126.765], ["M9", 324.691, 130.765], ["M9", 329.691, 114.765], ["M9", 329.691, 118.765], ["M9", 329.691, 122.765], ["M9", 329.691, 126.765], ["M9", 329.691, 130.765], ["M9", 334.691, 114.765], ["M9", 334.691, 118.765], ["M9", 334.691, 122.765], ["M9", 334.691, 126.765], ["M9", 334.691, 130.765], ["M9", 424.691, 14.765], ["M9", 424.691, 18.765], ["M9", 424.691, 22.765], ["M9", 424.691, 26.765], ["M9", 424.691, 30.765], ["M9", 429.691, 14.765], ["M9", 429.691, 18.765], ["M9", 429.691, 22.765], ["M9", 429.691, 26.765], ["M9", 429.691, 30.765], ["M9", 434.691, 14.765], ["M9", 434.691, 18.765], ["M9", 434.691, 22.765], ["M9", 434.691, 26.765], ["M9", 434.691, 30.765], ["M9", 424.691, 64.765], ["M9", 424.691, 68.765], ["M9", 424.691, 72.765], ["M9", 424.691, 76.765], ["M9", 424.691, 80.765], ["M9", 429.691, 64.765], ["M9", 429.691, 68.765], ["M9", 429.691, 72.765], ["M9", 429.691, 76.765], ["M9", 429.691, 80.765], ["M9", 434.691, 64.765], ["M9", 434.691, 68.765], ["M9", 434.691, 72.765], ["M9", 434.691, 76.765], ["M9", 434.691, 80.765], ["M9", 424.691, 114.765], ["M9", 424.691, 118.765], ["M9", 424.691, 122.765], ["M9", 424.691, 126.765], ["M9", 424.691, 130.765], ["M9", 429.691, 114.765], ["M9", 429.691, 118.765], ["M9", 429.691, 122.765], ["M9", 429.691, 126.765], ["M9", 429.691, 130.765], ["M9", 434.691, 114.765], ["M9", 434.691, 118.765], ["M9", 434.691, 122.765], ["M9", 434.691, 126.765], ["M9", 434.691, 130.765]]
 
 # regs_phase carries the phase of the chip's 735 MHz clock, timed to core_clk with the 40% share of the east-edge ports
 [[timing.port]]
@@ -71,12 +71,6 @@ scheme = "reset"
 from = ["core_rst_n", "regs_rst_n"]
 modes = ["func", "capture", "tap"]
 reason = "asynchronous resets, each released into its domain through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "regs_rst_n"]
-modes = ["shift"]
-reason = "while scan_en is 1 the reset synchronizers are links of the scan chains, and the tester holds both resets inactive for the whole shift"
 
 [[crossing]]
 scheme = "other"
@@ -109,3 +103,13 @@ reason = "written through the TAP before a test mode starts and held for the who
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between core_clk and regs_clk; transparent while the clock is low, they hold the last bit of the earlier domain for half a cycle"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every register access is answered OKAY: unmapped addresses read 0 and ignore writes, as the register map in the interface description states"
