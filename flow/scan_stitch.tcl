@@ -268,37 +268,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr position
   }
 
-  # the output buffer that held scan_out low now takes the last QN. Synthesis may tie all sixteen outputs low
-  # on one net, so a port that shares its net gets a net of its own first.
+  # every scan_out gets a new net and buffer of its own. Synthesis ties the sixteen outputs low on one net named
+  # after the first of them, and a port left on that net reads to sign-off as a second driver of scan_out[0]; the
+  # old net and its tie driver are removed below once nothing reads them.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set out_net [$scan_out getNet]
-  if {[llength [$out_net getBTerms]] > 1} {
-    set own_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    $scan_out disconnect
-    $scan_out connect $own_net
-    set out_net $own_net
-  }
-  set driver ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    set tie_net [[$driver findITerm A] getNet]
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $previous_net
-    lappend old_si_nets $tie_net
-  } else {
-    if {$driver ne ""} {
-      odb::dbInst_destroy $driver
-    }
-    set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$driver findITerm A] connect $previous_net
-    [$driver findITerm Y] connect $out_net
-    set pin_box [$scan_out getBBox]
-    place_near $driver [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
-  }
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  lappend old_si_nets $tie_net
+  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  $scan_out connect $out_net
+  set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$driver findITerm A] connect $previous_net
+  [$driver findITerm Y] connect $out_net
+  set pin_box [$scan_out getBBox]
+  place_near $driver [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
   set hops [expr {$hops + abs([[$scan_out getBBox] xMin] - $previous_x)}]
   puts $chain_def "  + STOP PIN scan_out\[$chain\] ;"
   set polarity [expr {$inverted ? "inverted" : "true"}]
