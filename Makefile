@@ -128,14 +128,14 @@ early: $(FLOW_BUILD)/placed.odb
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(FLOW_BUILD)/fanon_wme.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan check-scan scan-sim check-slvt check-xprop
+	$(MAKE) check-floorplan check-sources check-scan scan-sim check-slvt check-xprop
 
 # the test that continuous integration runs
 # the scan checks read the stitched netlist, which every flow run reaches, rather than the final one
 test: FINAL_NETLIST = $(FLOW_BUILD)/scan_stitch.v
 test: FINAL_DEF = $(FLOW_BUILD)/scan_stitch.def
-test: function synth equiv-synth flow-ci equiv-last early check-floorplan check-scan scan-sim check-xprop check-cases \
-  check-pending
+test: function synth equiv-synth flow-ci equiv-last early check-floorplan check-sources check-scan scan-sim check-xprop \
+  check-cases check-pending
 
 clean:
 	rm -rf build/*

@@ -9,7 +9,7 @@ CASES_BUILD ?= build/cases
 XPROP_SEED ?= 1
 SCAN_SEED ?= 1
 
-.PHONY: check-scan check-slvt scan-sim check-xprop check-cases
+.PHONY: check-scan check-slvt scan-sim check-xprop check-cases check-sources
 
 # chain structure, clocks, lockup latches and scan port edge
 check-scan:
@@ -17,6 +17,10 @@ check-scan:
 
 check-slvt:
 	python3 scripts/check_slvt.py $(FLOW_BUILD) --netlist $(FINAL_NETLIST)
+
+# the static drop check's feed points, as the grid stage of this layout wrote them
+check-sources:
+	python3 scripts/check_sources.py --config signoff/fanon_wme.toml --sources $(FLOW_BUILD)/power_sources.toml
 
 # shift through every chain of the final netlist, with cell models written from the kit's Liberty
 define scan_sim_files
@@ -71,6 +75,9 @@ check-cases:
 	  $(CASES_BUILD)/floorplan_bad.log,floorplan_bad,tests/cases/floorplan_bad/expected.txt)
 	$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_over,\
 	  $(CASES_BUILD)/slvt_over.log,slvt_over,tests/cases/slvt_over/expected.txt)
+	$(call expect_failure,python3 scripts/check_sources.py --config signoff/fanon_wme.toml \
+	  --sources tests/cases/sources_stale/power_sources.toml,\
+	  $(CASES_BUILD)/sources_stale.log,sources_stale,tests/cases/sources_stale/expected.txt)
 	rm -rf $(CASES_BUILD)/xprop_unknown_ready
 	mkdir -p $(CASES_BUILD)/xprop_unknown_ready
 	cp -r rtl $(CASES_BUILD)/xprop_unknown_ready/rtl
