@@ -73,7 +73,8 @@ from a review by other people (see the end of this page).
        the length, VSS at the west column, clock gates on every wide
        register, and macros enabled only when used.
      - drop estimates of runs place-1 and place-2 (1.99% VDD, 2.17% VSS);
-       sign-off's drop analysis on the routed layout, not yet run
+       sign-off's drop analysis on the routed layout, not yet run. The idle
+       window at the end of every testbench run fails on any macro enable.
    * - R8
      - In capture the divider's gate was opened by ``test_mode``, so
        ``regs_clk`` ran at 680 ps against a 748 ps port budget.

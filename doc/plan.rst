@@ -259,6 +259,14 @@ The project's macro models (``tb/macros``) drive the read port to the inverse
 of the addressed word in every cycle without a read, so a wrapper that takes
 read data in any other cycle fails simulation.
 
+At the end of every testbench run, once STATUS shows the engine idle with no
+BIST running, the testbench sends nothing to any port for 64 ``core_clk``
+cycles, and the models record every macro enable in that window (the chip
+enable, or either port of the register file). One such enable fails the run,
+because a macro must be enabled only in the cycles that read, write, serve a
+table access or run BIST. The run also fails unless all 23 macro instances
+report through their models.
+
 Staging
 ~~~~~~~
 
