@@ -33,10 +33,13 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [llength [$net getITerms]]
 }
 
+# slew is repaired again after the timing repair, with a margin, because the buffers of that repair and the
+# rerouted wires left 401 pins over the limit at sign-off (run signoff-2)
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -max_passes 5
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 15 -cap_margin 10
 
 # only new and resized cells move
 set locked {}
@@ -82,7 +85,58 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# The incremental route can stop with markers left in the crowded bands (1,005 in one run); a further call
+# starts again from its wires and clears most of them (57 after one), so it is repeated while markers remain.
+proc router_markers {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set drc_report $build_dir/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set markers [router_markers $drc_report]
+if {$markers > 0} {
+  puts "eco: $markers router markers, route round 2"
+  detailed_route -output_drc $drc_report -verbose 1
+  set markers [router_markers $drc_report]
+}
+
+# Further plain rounds stayed at 59 to 72 markers, so the nets named by the markers lose their wires and are
+# routed again from new guides.
+proc marker_nets {report} {
+  global block
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+for {set round 3} {$markers > 0 && $round <= 5} {incr round} {
+  set nets [marker_nets $drc_report]
+  puts "eco: $markers router markers, route round $round on the wires of [llength $nets] nets"
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  set markers [router_markers $drc_report]
+}
+puts "eco: $markers router markers"
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -31,6 +31,8 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+# a buffer at every port that switches: 657 ports met logic with none between at sign-off (run signoff-2)
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
