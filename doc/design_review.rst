@@ -73,8 +73,9 @@ from a review by other people (see the end of this page).
        the length, VSS at the west column, clock gates on every wide
        register, and macros enabled only when used.
      - drop estimates of runs place-1 and place-2 (1.99% VDD, 2.17% VSS);
-       sign-off's drop analysis on the routed layout, not yet run. The idle
-       window at the end of every testbench run fails on any macro enable.
+       sign-off's drop analysis on the routed layout misses (4.10% VDD,
+       4.72% VSS, run signoff-2). The idle window at the end of every
+       testbench run fails on any macro enable.
    * - R8
      - In capture the divider's gate was opened by ``test_mode``, so
        ``regs_clk`` ran at 680 ps against a 748 ps port budget.
@@ -203,7 +204,7 @@ from a review by other people (see the end of this page).
        the done registers, and registers the register side's loads and
        writes on arrival. TBL_DATA changes one ``regs_clk`` cycle later than
        before, ahead of any read that can follow the B.
-     - ``tables``, runs route-3 and signoff-1
+     - ``tables``, runs route-3 and signoff-2
 
 Review of the later changes
 ---------------------------

@@ -670,3 +670,10 @@ they found and what had to be decided is part of this specification.
   PSNs two cycles apart. Without it both take one PSN.
 - Without the hold on overlapping writes under different IDs, local memory
   and the destination can end with different last writes for one page.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c7d75f9, which placed the register unit's table
+window beside the tables (review row P5). A later RTL change needs a reason
+from a report, a review row or a failing test, and is listed here with it.

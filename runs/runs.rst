@@ -97,3 +97,43 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 1,592
      - 69,440
      - :doc:`timing-1`
+   * - signoff-1
+     - dacbb21 (route-2 layout)
+     - whole sign-off, stopped by memory after the slack check
+     - -384.9
+     - not recorded
+     - -36.5 (FF)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`signoff-1`
+   * - route-3
+     - c7d75f9 (RTL), bdc8d7b (flow)
+     - finish, ECO on routed wires
+     - -12.9 (placed); -67.1 (global route); -30.8 (after the ECO)
+     - -293 (after the ECO)
+     - +4.8 (after the ECO)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`route-3`
+   * - signoff-2
+     - 830c754 (route-3 layout)
+     - whole sign-off
+     - -19.9
+     - -168
+     - met in every mode and corner
+     - 0
+     - 0
+     - 71,320
+     - :doc:`signoff-2`
+   * - route-4
+     - c7d75f9 (RTL), b3606e1 (flow)
+     - finish, ECO on routed wires
+     - +12.8 (placed); -104.5 (global route); -110.8 (after the ECO)
+     - -2,420 (after the ECO)
+     - +1.3 (after the ECO)
+     - 0
+     - 93
+     - 71,320
+     - :doc:`route-4`
