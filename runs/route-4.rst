@@ -69,6 +69,9 @@ not the one signed off:
                 50.7    2.0  987.1 ^ mir_data[229] (out)
                            -110.8   slack (VIOLATED)
 
+The CI run of commit 7ca6f79 rebuilt this layout from a clean checkout and wrote a final netlist equal byte for
+byte to this run's, and ``make equiv-final`` proved that netlist equal to the RTL (EQUIVALENT, exit 0).
+
 Not done. The output buffers are placed by the placer, not held next to their pins, and no stage sizes the mux
 drivers of the mirror stream for the new load. The ECO's hold margin of 5 ps was not lowered to cut its buffer
 count. Sign-off has not run on this layout.

@@ -3,6 +3,7 @@ Run table
 
 One row per run that decided something. Slack in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 20 ps of setup uncertainty; hold at the fast corner. Placement figures use estimated wires and ideal clocks.
+``signoff.csv`` holds the figures of run signoff-2, as ``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1

@@ -13,12 +13,16 @@ first full pass. Most checks pass; the misses below are each in ``signoff/pendin
      - result
      - figure
    * - lock, size, design, grid, placement, crossings, lvs, coverage, bench, power, parasitics, corners, equiv,
-       macros, rtl, gatesim, drc, mutants
+       macros, rtl, gatesim, drc, mutants, exceptions, constrained, sdc, goals, faults
      - pass
-     - gatesim: the bench, BIST runs included, passes on the synthesized and the final netlist
+     - gatesim: the bench, BIST runs included, passes on the synthesized and the final netlist; power 296.9 mW
+       at the workload
    * - slack
      - open, 82 of 84
-     - setup -19.9 ps at SS in func and capture (22 ends); hold met in every mode at every corner
+     - setup -19.9 ps at SS in func and capture (22 ends); hold met in every mode at every corner (+3.0 ps)
+   * - clocks
+     - fail, 38 of 44
+     - 15 of 3,699 port registers more than 34 ps from the mean arrival, worst 64.8 ps at SS
    * - electrical
      - open, 20 of 25
      - slew over 0.32 ns on 401 pins at SS, worst 0.453 ns; 657 ports meet logic with no buffer
@@ -45,12 +49,17 @@ first full pass. Most checks pass; the misses below are each in ``signoff/pendin
    OPEN  slack        82 of 84 items passed, 3414 s
            fail setup/func/SS: -0.019927 ns (at least 0), dev_awsize[0] to u_ingress.aw_queue[0][17]$_DFFE_PP_/D;
              22 of 97765 endpoints miss, by 0.1684 ns in all
+   FAIL  clocks       38 of 44 items passed, 11479 s
+           fail port_skew/func/SS/core_clk: 0.064827 ns (at most 0.034), u_ingress.w_in[504]$_DFFE_PP_/CLK at 0.5354,
+             mean 0.4705; 15 of 3699 port registers over
    FAIL  routing      6 of 7 items passed, 4234 s
            fail pending/*: nothing fails under the pending row fanon_wme:routing: remove the row
    PASS  gatesim      22 of 22 items passed, 4318 s
    PASS  drc          3 of 3 items passed, 6245 s
            note: the deck ran on 153 of the die's 765 windows; --seed draws others
    PASS  mutants      2 of 2 items passed, 6338 s
+   SIGNOFF FAIL fanon_wme (not signed off): 23 passed; failed: structure, routing, ir, clocks; open: slack, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, record
 
 Against run signoff-1, setup went from -384.9 to -19.9 ps, hold from -36.5 ps to met, and slew from 611 pins
 (worst 2.31 ns) to 401 (worst 0.45 ns). The drop figures are the first with the bumps' feed points of this die.
@@ -81,7 +90,8 @@ netlist.
 What followed from it. Every ``scan_out`` gets a net of its own (commit e23ffae), every port gets a buffer and the
 ECO repairs slew last (route-4); sign-off has not measured either yet. No change has been made for the drop.
 
-Not finished when this record was written: the run was still in the audits of the clocks, sdc, constrained and
-exceptions checks, after 2 hours 15 minutes on three jobs, and goals, faults and record come after them. The
-mutants figure is that of the testbench before the idle-window check (commit 78efcdf), which leaves one
+The run took 3 hours 12 minutes on three jobs, most of it in the audits of the clocks, sdc, constrained and
+exceptions checks, about 30 minutes a mode, while other jobs shared the machine. Its figures were written to
+``runs/signoff.csv`` by ``--record``. The port registers that miss the clocks check sit behind the device write
+data and are clocked late on the extracted wires, as route-3 found with its own probe. The mutants figure is that of the testbench before the idle-window check (commit 78efcdf), which leaves one
 survivor; with that check a run of ``--only bench,mutants`` caught all 30 mutants.
