@@ -57,10 +57,14 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_THREADS ?= 8
 
+# the router's own commands that a layout stage calls through flow_hook
+FLOW_HOOKS ?= tools/hooks
+FLOW_HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
+
 # $(1) stage, $(2) more environment for the stage, $(3) suffix of its log
 define run_layout_stage
 	mkdir -p $(FLOW_BUILD)
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) $(2) $(LAYPNR) -exit -threads $(FLOW_THREADS) \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(2) $(LAYPNR) -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/$(1)$(3).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)$(3).log; exit 1; }
 endef
 
