@@ -35,7 +35,7 @@ STAGE_INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON)
 STAGE_INPUTS_cts := flow/cts.tcl $(FLOW_COMMON)
 STAGE_INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 STAGE_INPUTS_droute := flow/droute.tcl $(FLOW_COMMON)
-STAGE_INPUTS_eco := flow/eco.tcl $(FLOW_COMMON)
+STAGE_INPUTS_eco := flow/eco.tcl flow/eco_steps.tcl $(FLOW_HOOK_FILES) $(FLOW_COMMON)
 STAGE_INPUTS_finish := flow/finish.tcl $(FLOW_COMMON)
 STAGE_INPUTS_gds := scripts/stream_gds.py
 

@@ -27,71 +27,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage eco_before
 
-# what each cell and net is now, so the wires of whatever the repair touches can be found after it
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [llength [$net getITerms]]
-}
-
-# slew is repaired again after the timing repair, with a margin, because the buffers of that repair and the
-# rerouted wires left 401 pins over the limit at sign-off (run signoff-2)
-global_route -start_incremental
-repair_design_with_scan_enable -slew_margin 15 -cap_margin 10
-repair_timing -setup -max_passes 5
-# The constraints carry 8 ps of hold uncertainty. A further 5 ps here took 4,713 hold buffers for 171 ends, all
-# but one of them already met (run route-5), and the routing of so many new cells is what did not converge.
-repair_timing -hold -hold_margin 1
-repair_design_with_scan_enable -slew_margin 15 -cap_margin 10
-
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net whose pins changed or moved are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![info exists before($name)] || $before($name) ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched $net
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) != [llength [$net getITerms]])} {
-    lappend touched $net
-  }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $touched] nets routed again"
-global_route -end_incremental
-
-# The incremental route can stop with markers left in the crowded bands (1,005 in one run); a further call
-# starts again from its wires and clears most of them (57 after one), so it is repeated while markers remain.
 proc router_markers {report} {
   set stream [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $stream]]
@@ -99,48 +34,17 @@ proc router_markers {report} {
   return $count
 }
 set drc_report $build_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set markers [router_markers $drc_report]
-if {$markers > 0} {
-  puts "eco: $markers router markers, route round 2"
-  detailed_route -output_drc $drc_report -verbose 1
-  set markers [router_markers $drc_report]
-}
 
-# Further plain rounds stayed at 59 to 72 markers, so the nets named by the markers lose their wires and are
-# routed again from new guides.
-proc marker_nets {report} {
-  global block
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return [lsort -unique $nets]
-}
-for {set round 3} {$markers > 0 && $round <= 5} {incr round} {
-  set nets [marker_nets $drc_report]
-  puts "eco: $markers router markers, route round $round on the wires of [llength $nets] nets"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
+# The router's own repair of routed timing, where the tool set has one (FLOW_HOOKS), repairs, routes and extracts
+# in rounds and takes back a round that loses. On the route-8 layout it met setup with 19 hold buffers, where the
+# plain steps of eco_steps.tcl added 1,874 and left -26.8 ps (run route-9).
+if {[flow_hook eco_repair]} {
+  detailed_route -check_only -output_drc $drc_report
   set markers [router_markers $drc_report]
+  puts "eco: $markers router markers"
+} else {
+  source flow/eco_steps.tcl
 }
-puts "eco: $markers router markers"
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

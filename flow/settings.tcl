@@ -187,3 +187,18 @@ set grid_resistance {
   M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
   V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
+
+# Steps of the tool set's own stand in tools/hooks, named by FLOW_HOOKS, and a stage without them runs its plain
+# OpenROAD steps. A hook that is asked for and missing stops the stage.
+proc flow_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    puts "flow: no hooks, $name runs its own steps"
+    return 0
+  }
+  set path [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {![file exists $path]} {
+    error "flow: hook $path is missing"
+  }
+  uplevel #0 [list source $path]
+  return 1
+}
