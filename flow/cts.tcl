@@ -269,7 +269,7 @@ foreach inst [$block getInsts] {
 close $lead_report
 
 # slew, load and the scan_en tree, then setup at the slow corner and hold at the fast one
-repair_design_with_scan_enable
+repair_design_all_modes
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

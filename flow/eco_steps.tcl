@@ -9,12 +9,12 @@ foreach net [$block getNets] {
 # slew is repaired again after the timing repair, with a margin, because the buffers of that repair and the
 # rerouted wires left 401 pins over the limit at sign-off (run signoff-2)
 global_route -start_incremental
-repair_design_with_scan_enable -slew_margin 15 -cap_margin 10
+repair_design_all_modes -slew_margin 15 -cap_margin 10
 repair_timing -setup -max_passes 5
 # The constraints carry 8 ps of hold uncertainty. A further 5 ps here took 4,713 hold buffers for 171 ends, all
 # but one of them already met (run route-5), and the routing of so many new cells is what did not converge.
 repair_timing -hold -hold_margin 1
-repair_design_with_scan_enable -slew_margin 15 -cap_margin 10
+repair_design_all_modes -slew_margin 15 -cap_margin 10
 
 # only new and resized cells move
 set locked {}

@@ -36,7 +36,7 @@ buffer_ports -inputs -outputs
 source flow/port_cells.tcl
 source flow/repair.tcl
 estimate_parasitics -placement
-repair_design_with_scan_enable
+repair_design_all_modes
 
 # Each port buffer goes to its pin and the register that it serves beside it, on the inner side, so that the port
 # paths no longer depend on where global placement left them; legalization then spreads them into a band.

@@ -1,3 +1,4 @@
+source flow/repair.tcl
 source flow/port_cells.tcl
 
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are
@@ -28,6 +29,9 @@ proc report_stage {stage} {
     }
   }
   puts $summary "hold_buffers $hold_buffers"
+  free_test_signals
+  puts $summary "slew_violations [sta::max_slew_violation_count]"
+  hold_test_signals
   close $summary
 
   report_worst_slack -max > $reports/${stage}_timing.rpt
@@ -36,7 +40,9 @@ proc report_stage {stage} {
   report_tns -min >> $reports/${stage}_timing.rpt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/${stage}_timing.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/${stage}_timing.rpt
+  free_test_signals
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${stage}_timing.rpt
+  hold_test_signals
 
   report_clock_skew -setup > $reports/${stage}_clock.rpt
   report_clock_skew -hold >> $reports/${stage}_clock.rpt

@@ -38,7 +38,7 @@ read_constraints_on estimate_parasitics -global_routing
 report_stage global_route_before
 
 # repair on the routed estimate: detours and the small drivers on them cost setup that placement did not see
-repair_design_with_scan_enable -slew_margin 15 -cap_margin 10
+repair_design_all_modes -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
