@@ -65,6 +65,38 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "scan_stitch: $flop_count scan flops"
 
+# The registers behind the valid and ready outputs stay plain flops from the swap on, so that no shift data reaches
+# those outputs. The port buffers and repair now stand between them and their ports.
+set handshake_port_pattern {(valid|ready)$}
+set handshake_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp $handshake_port_pattern [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set level 0} {$level < 20} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "NULL" || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+    error "scan_stitch: [$bterm getName] is not driven by a register through buffers and inverters"
+  }
+  if {[string match SDF* [[$driver getMaster] getName]]} {
+    error "scan_stitch: [$driver getName] drives [$bterm getName] and is a scan flop"
+  }
+  lappend handshake_registers [$driver getName]
+}
+set handshake_registers [lsort $handshake_registers]
+puts "scan_stitch: [llength $handshake_registers] registers behind valid and ready outputs left off the chains"
+
 # the second stage of each synchronizer follows its first stage on the chain, so no chain ends on a first stage
 set followers {}
 array set second_of {}
@@ -408,6 +440,8 @@ puts [format "scan_stitch: %d chains of %d to %d flops (%.2f%%), %d lockup latch
   $scan_chains $shortest $longest $spread $latches $removed [expr {$hops / $dbu}]]
 set report [open $build_dir/reports/scan_stitch.rpt w]
 puts $report "scan_flops $flop_count"
+puts $report "nonscan_handshake_registers [llength $handshake_registers]"
+puts $report "nonscan_handshake_names $handshake_registers"
 puts $report "chain_lengths $lengths"
 puts $report [format "length_spread_pct %.3f" $spread]
 puts $report "lockup_latches $latches"

@@ -8,10 +8,55 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set tck_net [[$block findBTerm tck] getNet]
 set tie_master [$db findMaster $tie_low_master]
 
+# registers behind the valid and ready outputs
+# Their D is 0 while test_mode is 1, so in test they hold 0 from the first clock edge. As scan flops they would
+# put shift data on the handshake outputs in shift and in the launch cycle of capture, so they stay plain flops.
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set handshake_port_pattern {(valid|ready)$}
+set handshake_registers {}
+set handshake_list {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp $handshake_port_pattern $port]} {
+    continue
+  }
+  set via {}
+  set driver [output_driver [$bterm getNet]]
+  if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set via [[$driver getInst] getName]
+    set driver [output_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || ![regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]]} {
+    error "scan_swap: $port is not driven by a register through at most a buffer or inverter"
+  }
+  set register [$driver getInst]
+  dict set handshake_registers [$register getName] $port
+  lappend handshake_list [list $port [$register getName] [[$register getMaster] getName] \
+    [[$driver getMTerm] getName] [expr {$via eq "" ? "-" : $via}]]
+}
+if {![llength $handshake_list]} {
+  error "scan_swap: no output matches $handshake_port_pattern"
+}
+set report [open $build_dir/reports/scan_nonscan.rpt w]
+puts $report "# port register cell pin through"
+foreach entry [lsort -index 0 $handshake_list] {
+  puts "scan_swap: kept off the chains: [lindex $entry 1] ([lindex $entry 0])"
+  puts $report [join $entry " "]
+}
+close $report
+
 # flops to swap, the TAP's own left out
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFFHQNx[0-9]_ASAP7_75t_} [[$inst getMaster] getName]] && ![regexp $scan_exclude [$inst getName]]} {
+  if {[regexp {^DFFHQNx[0-9]_ASAP7_75t_} [[$inst getMaster] getName]] && ![regexp $scan_exclude [$inst getName]]
+      && ![dict exists $handshake_registers [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -103,9 +148,11 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-puts "scan_swap: $swapped flops swapped, $ties tie cells on SI, $gates clock gates on $scan_enable_port, $removed old ties removed"
+puts "scan_swap: $swapped flops swapped, [dict size $handshake_registers] handshake registers kept, $ties tie cells on SI,\
+  $gates clock gates on $scan_enable_port, $removed old ties removed"
 set report [open $build_dir/reports/scan_swap.rpt w]
 puts $report "scan_flops $swapped"
+puts $report "nonscan_handshake_registers [dict size $handshake_registers]"
 puts $report "si_tie_cells $ties"
 puts $report "clock_gates_on_scan_en $gates"
 close $report
