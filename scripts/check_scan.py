@@ -19,6 +19,9 @@ TAP_PATTERN = re.compile(r"^u_tap[._]")
 SCAN_CELL = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LOCKUP_CELL = re.compile(r"^DLLx\d+_ASAP7_75t_")
 SCAN_CLOCKS = ("core_clk", "regs_clk")
+# Outputs of the handshakes. The registers behind them hold 0 in test mode and must stay off the chains, or shift
+# data reaches these outputs.
+HANDSHAKE_PORT = re.compile(r"(valid|ready)$")
 # inputs that the specification calls asynchronous
 ASYNC_PORTS = ("core_rst_n", "regs_rst_n", "tap_trst_n")
 # The TAP's test_mode register is written before a mode starts and held through it, and every mode's constraints
@@ -359,6 +362,26 @@ def main():
         if "CLK" in netlist.connections[inst]:
             clocks[inst] = clock_of(circuit, inst, clock_cache, divider_gate)
     tck_on_chain = [name for name in on_chain if clocks.get(name, ("",))[0] == "tck"]
+
+    # registers behind the valid and ready outputs: plain flops on no chain
+    handshake = []
+    for port, (direction, width) in sorted(netlist.ports.items()):
+        if direction != "output" or not HANDSHAKE_PORT.search(port):
+            continue
+        if width is not None:
+            raise CheckError(f"handshake output {port} is a bus")
+        (source, pin), _ = circuit.trace_back(port)
+        if source == "port" or source not in sequential:
+            faults.append(f"{port} is driven from {source}/{pin}, not from a register through buffers and inverters")
+            continue
+        cell = netlist.instances[source]
+        handshake.append((port, source, cell))
+        if source in on_chain:
+            faults.append(f"{source} drives {port} and is on chain {on_chain[source]}")
+        elif SCAN_CELL.match(cell):
+            faults.append(f"{source} drives {port} and is a scan flop ({cell})")
+    if not handshake:
+        faults.append("no register behind a valid or ready output, so the search for them is broken")
     for name in tck_on_chain:
         faults.append(f"{name} is clocked by tck and is on a chain")
 
@@ -475,6 +498,12 @@ def main():
     print(f"check_scan: {len(chains)} chains, {sum(lengths.values())} scan flops of {len(scan_flops)} in the netlist")
     print("check_scan: lengths " + " ".join(str(lengths[chain]) for chain in sorted(lengths)) +
           f" (spread {spread:.3f}%)")
+    print(f"check_scan: {len(handshake)} registers behind valid and ready outputs, each to be a plain flop on no "
+          f"chain")
+    for port, register, cell in handshake:
+        state = f"chain {on_chain[register]}" if register in on_chain else \
+            "scan flop" if SCAN_CELL.match(cell) else "non-scan"
+        print(f"  {port}: {register} ({cell}), {state}")
     print(f"check_scan: {len(latches)} lockup latches")
     for chain, latch, cell, launch, capture in latches:
         print(f"  chain {chain}: {latch} ({cell}) from {launch} to {capture}")

@@ -11,7 +11,7 @@ SCAN_SEED ?= 1
 
 .PHONY: check-scan check-slvt scan-sim check-xprop check-cases check-sources check-ports
 
-# chain structure, clocks, lockup latches and scan port edge
+# chain structure, clocks, lockup latches, scan port edge and the handshake registers off the chains
 check-scan:
 	python3 scripts/check_scan.py $(FLOW_BUILD) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF)
 
@@ -79,6 +79,11 @@ check-cases:
 	$(call scan_sim_files,$(CASES_BUILD)/scan_link_cut/final.v,$(CASES_BUILD)/scan_link_cut)
 	$(call expect_failure,$(call run_simulation,$(CASES_BUILD)/scan_link_cut/files.f,scan_shift_tb,$(SCAN_SEED),),\
 	  $(CASES_BUILD)/scan_link_cut/scan_sim.log,scan_link_cut,tests/cases/scan_link_cut/expected.txt)
+	python3 tests/cases/scan_handshake_on_chain/make_case.py $(FLOW_BUILD) $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_STIL) \
+	  $(CASES_BUILD)/scan_handshake_on_chain
+	$(call expect_failure,python3 scripts/check_scan.py $(CASES_BUILD)/scan_handshake_on_chain,\
+	  $(CASES_BUILD)/scan_handshake_on_chain/check_scan.log,scan_handshake_on_chain,\
+	  tests/cases/scan_handshake_on_chain/expected.txt)
 	$(call expect_failure,python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --floorplan-def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl,\
 	  $(CASES_BUILD)/floorplan_bad.log,floorplan_bad,tests/cases/floorplan_bad/expected.txt)
