@@ -84,6 +84,11 @@ check-cases:
 	$(call expect_failure,python3 scripts/check_scan.py $(CASES_BUILD)/scan_handshake_on_chain,\
 	  $(CASES_BUILD)/scan_handshake_on_chain/check_scan.log,scan_handshake_on_chain,\
 	  tests/cases/scan_handshake_on_chain/expected.txt)
+	$(call scan_sim_files,$(CASES_BUILD)/scan_handshake_on_chain/final.v,$(CASES_BUILD)/scan_handshake_on_chain,\
+	  $(CASES_BUILD)/scan_handshake_on_chain/chains.stil)
+	$(call expect_failure,$(call run_simulation,$(CASES_BUILD)/scan_handshake_on_chain/files.f,scan_shift_tb,\
+	  $(SCAN_SEED),),$(CASES_BUILD)/scan_handshake_on_chain/scan_sim.log,scan_handshake_shift,\
+	  tests/cases/scan_handshake_on_chain/expected_sim.txt)
 	$(call expect_failure,python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --floorplan-def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl,\
 	  $(CASES_BUILD)/floorplan_bad.log,floorplan_bad,tests/cases/floorplan_bad/expected.txt)
