@@ -234,12 +234,22 @@ against the requirements and the plan alone, apart from the work on them.
        of scan data. Twelve valid and ready outputs behave so, and the
        launch cycle of capture shows the last shifted value.
      - medium
-     - Open. The proposed fix leaves the twelve registers off the chains;
-       their D is 0 whenever ``test_mode`` is 1, so no capture coverage is
-       lost. Until then the integration notes must say that these pins carry
-       scan data in shift and the launch cycle.
-     - not yet: the shift simulation is to assert that the twelve outputs
-       stay 0, and ``make check-scan`` to list them as non-scan
+     - The scan swap traces every output named ``*valid`` or ``*ready``
+       back through at most a buffer or inverter, leaves the register found
+       a plain flop and lists it (``reports/scan_nonscan.rpt``), and
+       stitching stops if one of them is a scan flop. Their D is 0 while
+       ``test_mode`` is 1, so each output is low from the first clock edge
+       in test mode, and as scan flops they would have captured only 0.
+       Faults behind them that need a 1 from them can no longer be tested,
+       and no ATPG run has counted them. The fix runs up to stitching (run
+       scan-2). The layouts and views of route-8 and before still have
+       these registers on the chains, as the integration notes say.
+     - ``make check-scan``, which lists the twelve as non-scan, and the
+       shift simulation, which requires each output to read 0 in every
+       shift cycle after the first and in the launch cycle, both passing
+       on run scan-2 and failing on case ``scan_handshake_on_chain``. The
+       simulation also fails on all twelve on the final netlist of
+       route-8.
    * - V2
      - The macro clock lead is set on slow-corner arrivals with the macro
        buffer priced at 35 ps, and measured against the mean of the writing

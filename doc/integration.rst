@@ -400,6 +400,40 @@ clock) where it passes from ``core_clk`` to ``regs_clk``. Every scan flop drives
 inverts at every cell. ``scan_out[0]`` and ``scan_out[15]`` give the scan-in bit inverted and the others give it true
 (views of route-4). The TAP registers are not scanned.
 
+The registers behind the twelve valid and ready outputs are plain flops that no chain passes, as the flow builds
+the block from run scan-2 on (16 chains of 2,832 to 2,836 flops, 45,317 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Registers
+     - Clock
+   * - ``dev_awready``, ``dev_wready``, ``dev_bvalid``
+     - ``u_ingress.aw_ready_reg``, ``u_ingress.w_ready_reg``, ``u_ingress.u_b_slice.out_valid``
+     - ``core_clk``
+   * - ``mem_awvalid``, ``mem_wvalid``, ``mem_bready``
+     - ``u_fabric.u_aw_slice.out_valid``, ``u_fabric.u_w_slice.out_valid``, ``u_fabric.mem_bready``
+     - ``core_clk``
+   * - ``mir_valid``
+     - ``u_hdr_build.u_out_slice.out_valid``
+     - ``core_clk``
+   * - ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``
+     - the ``u_csr`` register of the same name
+     - ``regs_clk``
+
+Their D is 0 while ``test_mode`` is 1. Each of these outputs is therefore low from the first ``core_clk`` edge
+after ``test_setup`` (``regs_clk`` follows it in shift) through every shift cycle and the launch cycle of capture.
+Until that edge each keeps the value it had when ``core_clk`` stopped, so the device, fabric, mirror and register
+sides must not act on these outputs between the start of ``test_setup`` and the first shift edge.
+
+Note that the layouts and views of route-4 and route-8 were built before this change. In them these registers are
+scan flops on the chains, and the twelve outputs carry chain data in shift and the last shifted bit in the launch
+cycle. The shift simulation of the route-8 final netlist showed each of them at 1 in 86 to 1,159 of 2,963 shift
+cycles and seven of them at 1 in the launch cycle (run scan-2). A top built on those views must hold the loads of
+these outputs inactive for the whole test, because a fabric that sees ``mem_awvalid`` with ``mem_awready`` high
+takes a write of scan data.
+
 ``fanon_wme.stil`` (IEEE 1450) holds the chains as the final database connects them, traced from each ``scan_out``
 back to its ``scan_in`` through buffers and inverters:
 
@@ -417,7 +451,10 @@ back to its ``scan_in`` through buffers and inverters:
 ``make scan-sim`` shifts a random pattern through every chain of the final netlist by the STIL file's own
 ``test_setup``, timing, lengths and polarities. On the route-4 netlist all 16 chains passed over 2,957 shift cycles
 without delays (views of route-4). The simulation shows that the chains connect as defined, and the shift mode's
-timing is sign-off's. No ATPG run has read the file.
+timing is sign-off's. It also requires the twelve valid and ready outputs to read 0 in every shift cycle after the
+first and in the launch cycle, which the stitched netlist of run scan-2 met. Runs before scan-2, the route-4 one
+included, held ``tap_trst_n`` low from the start and left the TAP unknown in simulation, so ``test_mode`` was not
+set in them. No ATPG run has read the file.
 
 Memory BIST
 -----------

@@ -238,3 +238,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 0
      - 71,320
      - :doc:`bist-1`
+   * - scan-2
+     - b9b4395 (flow), d2f3876 (checks)
+     - scan stitching, on a new placement and clock tree
+     - +4.2 (clock tree)
+     - 0 (clock tree)
+     - +5.0 (clock tree)
+     - not run
+     - not run
+     - 71,320
+     - :doc:`scan-2`
