@@ -145,9 +145,10 @@ foreach net $core_nets {
 # the macros' clock pins take 25 fF each, and two register files hung straight on leaf nets (a BUFx4 and a
 # BUFx6f) slowed the registers behind those nets by 150 to 200 ps, so hold failed on every path into them.
 set reach [expr {100 * $dbu}]
-# BUFx12f from its input to the macro's clock pin beside it, and the wire from the tree net's driver, both at FF
+# Delay at FF of the BUFx12f and its wire to the clock pin, which runs half the macro's height, measured on the
+# tree of run clock-2, and of the wire from the tree net's driver to the buffer in ps per micron.
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_buffer_delay 30.0
+set macro_buffer_delay {fakeram7_64x256 34.0 fakeram7_256x32 30.0 fakeregfile_128x64 41.0 fakeram_256x128 47.0}
 set macro_wire_delay 0.15
 set taken {}
 set used_nets {}
@@ -161,9 +162,10 @@ foreach entry $macro_clocks {
     continue
   }
   set target [macro_target $inst]
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer_delay [dict get $macro_buffer_delay [[$inst getMaster] getName]]
+  set box [$inst getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
   set best NULL
   set best_cost 1e18
   foreach candidate $candidates {
@@ -172,7 +174,7 @@ foreach entry $macro_clocks {
     if {$distance > $reach || [lsearch -exact $used_nets $net] >= 0} {
       continue
     }
-    set miss [expr {$arrival + $macro_buffer_delay + $macro_wire_delay * $distance / $dbu - $target}]
+    set miss [expr {$arrival + $buffer_delay + $macro_wire_delay * $distance / $dbu - $target}]
     set cost [expr {abs($miss) + max($miss, 0) + 0.25 * $distance / $dbu}]
     if {$cost < $best_cost} {
       set best $net

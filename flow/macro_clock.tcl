@@ -2,6 +2,10 @@
 # holds its inputs 50 ps after its clock and the constraints add 8 ps of hold uncertainty, so that register's clock
 # must lead the macro's by 58 ps less its own clock-to-Q, or hold buffers make up the rest.
 set macro_hold 58.0
+
+# A lead up to 5 ps short of the need passes. The need leaves out the wire from the writer, and on the trees of run
+# clock-2 the timer's hold slack at a macro's inputs lay at most 6 ps below the lead's margin over the need, so such
+# a macro takes at most one hold buffer (a BUFx2, about 15 ps at FF) on its earliest inputs.
 set macro_lead_tolerance 5.0
 
 # arrival in ps at one scene, midway between early and late, of the first rising clock edge at a clock pin or of the
