@@ -94,9 +94,9 @@ proc clock_nets_from {net} {
 set core_nets [clock_nets_from [[$block findBTerm core_clk] getNet]]
 
 # Each macro hangs on the tree net near it that lets the first data from its writing registers hold at FF by the
-# clock's lead alone. Set on slow-corner arrivals against the mean writer, with the buffer priced at 35 ps, the
-# leads came to about two thirds at FF of what they were at SS, short of the macros' hold, and the tree stage
-# padded the macro inputs instead (7,793 of its 10,997 hold buffers in run route-8).
+# clock's lead alone. Chosen on slow-corner arrivals against the mean writer, with the buffer priced at 35 ps, the
+# leads shrank at FF to -8 to 17 ps against the 21 to 25 ps that hold needs, and the tree stage padded the macro
+# inputs instead (7,793 of its 10,997 hold buffers had a macro pin in their fanout in run route-8).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints_on estimate_parasitics -placement
@@ -140,7 +140,7 @@ foreach net $core_nets {
 
 # Four microns of new wire are priced as a picosecond of miss, since the nets near a macro arrive too late for
 # the lead and an earlier net further up the tree is worth its wire. A net that arrives late costs hold buffers
-# and one that arrives early only setup into the macro, which has over 140 ps to spare, so late misses count
+# and one that arrives early only setup into the macro, which keeps about 100 ps to spare, so late misses count
 # twice. Each macro gets a buffer of its own beside its clock pins, and a tree net feeds one such buffer at most:
 # the macros' clock pins take 25 fF each, and two register files hung straight on leaf nets (a BUFx4 and a
 # BUFx6f) slowed the registers behind those nets by 150 to 200 ps, so hold failed on every path into them.
@@ -203,7 +203,7 @@ foreach entry $macro_clocks {
     [[$pin getMTerm] getName] [$best getName] $best_arrival $target [expr {double($best_distance) / $dbu}]]
 }
 
-# the repair would resize the macro buffers for area, and the lead with them
+# the lead is priced on these buffers as they stand
 set_dont_touch [get_cells macro_clock_buffer_*]
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
