@@ -9,12 +9,16 @@ foreach net [$block getNets] {
 # slew is repaired again after the timing repair, with a margin, because the buffers of that repair and the
 # rerouted wires left 401 pins over the limit at sign-off (run signoff-2)
 global_route -start_incremental
-repair_design_all_modes -slew_margin 15 -cap_margin 10
-repair_timing -setup -max_passes 5
-# The constraints carry 8 ps of hold uncertainty. A further 5 ps here took 4,713 hold buffers for 171 ends, all
-# but one of them already met (run route-5), and the routing of so many new cells is what did not converge.
-repair_timing -hold -hold_margin 1
-repair_design_all_modes -slew_margin 15 -cap_margin 10
+if {$eco_limits_only} {
+  repair_design_all_modes -slew_margin 20 -cap_margin 10
+} else {
+  repair_design_all_modes -slew_margin 15 -cap_margin 10
+  repair_timing -setup -max_passes 5
+  # The constraints carry 8 ps of hold uncertainty. A further 5 ps here took 4,713 hold buffers for 171 ends, all
+  # but one of them already met (run route-5), and the routing of so many new cells is what did not converge.
+  repair_timing -hold -hold_margin 1
+  repair_design_all_modes -slew_margin 15 -cap_margin 10
+}
 
 # only new and resized cells move
 set locked {}
@@ -61,47 +65,52 @@ foreach net $touched {
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
 
-# The incremental route can stop with markers left in the crowded bands (1,005 in one run); a further call
-# starts again from its wires and clears most of them (57 after one), so it is repeated while markers remain.
-detailed_route -output_drc $drc_report -verbose 1
-set markers [router_markers $drc_report]
-if {$markers > 0} {
-  puts "eco: $markers router markers, route round 2"
+if {[llength $touched] == 0} {
+  detailed_route -check_only -output_drc $drc_report
+  set markers [router_markers $drc_report]
+} else {
+  # The incremental route can stop with markers left in the crowded bands (1,005 in one run); a further call
+  # starts again from its wires and clears most of them (57 after one), so it is repeated while markers remain.
   detailed_route -output_drc $drc_report -verbose 1
   set markers [router_markers $drc_report]
-}
+  if {$markers > 0} {
+    puts "eco: $markers router markers, route round 2"
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [router_markers $drc_report]
+  }
 
-# Further plain rounds stayed at 59 to 72 markers, so the nets named by the markers lose their wires and are
-# routed again from new guides.
-proc marker_nets {report} {
-  global block
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+  # Further plain rounds stayed at 59 to 72 markers, so the nets named by the markers lose their wires and are
+  # routed again from new guides.
+  proc marker_nets {report} {
+    global block
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
     }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
+    return [lsort -unique $nets]
   }
-  return [lsort -unique $nets]
-}
-for {set round 3} {$markers > 0 && $round <= 5} {incr round} {
-  set nets [marker_nets $drc_report]
-  puts "eco: $markers router markers, route round $round on the wires of [llength $nets] nets"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  for {set round 3} {$markers > 0 && $round <= 5} {incr round} {
+    set nets [marker_nets $drc_report]
+    puts "eco: $markers router markers, route round $round on the wires of [llength $nets] nets"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [router_markers $drc_report]
   }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
-  set markers [router_markers $drc_report]
+  puts "eco: $markers router markers"
 }
-puts "eco: $markers router markers"
