@@ -35,19 +35,21 @@ proc router_markers {report} {
 }
 set drc_report $build_dir/reports/eco_drc.rpt
 
-# The router's own repair of routed timing, where the tool set has one (FLOW_HOOKS), repairs, routes and extracts
-# in rounds and takes back a round that loses. On the route-8 layout it met setup with 19 hold buffers, where the
-# plain steps of eco_steps.tcl added 1,874 and left -26.8 ps (run route-9).
-if {[flow_hook eco_repair]} {
-  # The hook's repair holds the test signals constant as the modes do, so the nets of scan_en and ~test_mode are
-  # brought under the slew limit by the plain steps after it (6 pins over on run route-9).
+# With the tool set's own repair of routed timing (a hook), the plain steps below repair only slew and load, with
+# scan_en and test_mode free, since the hook's repair holds them constant as every mode does and left 6 pins of their
+# nets over the limit on route-9. The hook then repairs, routes and extracts in rounds and takes back a round that
+# loses. On the route-8 layout it met setup with 19 hold buffers, where the plain steps alone added 1,874 and left
+# -26.8 ps (run route-9).
+set eco_limits_only [flow_has_hook eco_repair]
+source flow/eco_steps.tcl
+if {$eco_limits_only} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  set eco_limits_only 1
-} else {
-  set eco_limits_only 0
+  flow_hook eco_repair
+  detailed_route -check_only -output_drc $drc_report
+  set markers [router_markers $drc_report]
+  puts "eco: $markers router markers after the hook"
 }
-source flow/eco_steps.tcl
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

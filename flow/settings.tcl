@@ -190,15 +190,19 @@ set grid_resistance {
 
 # Steps of the tool set's own stand in tools/hooks, named by FLOW_HOOKS, and a stage without them runs its plain
 # OpenROAD steps. A hook that is asked for and missing stops the stage.
-proc flow_hook {name} {
+proc flow_has_hook {name} {
   if {![info exists ::env(FLOW_HOOKS)]} {
     puts "flow: no hooks, $name runs its own steps"
     return 0
   }
-  set path [file join $::env(FLOW_HOOKS) $name.tcl]
-  if {![file exists $path]} {
-    error "flow: hook $path is missing"
+  if {![file exists [file join $::env(FLOW_HOOKS) $name.tcl]]} {
+    error "flow: hook $name is missing from $::env(FLOW_HOOKS)"
   }
-  uplevel #0 [list source $path]
   return 1
+}
+
+proc flow_hook {name} {
+  if {[flow_has_hook $name]} {
+    uplevel #0 [list source [file join $::env(FLOW_HOOKS) $name.tcl]]
+  }
 }
