@@ -351,50 +351,11 @@ BUFx12f, with a BUFx16f at the root) and all 2,401 clock gates are SLVT cells,
 and every net above the leaves is routed at double width and double spacing on
 M4 to M7. Gated and free branches are balanced together, so ``regs_clk``, which
 leaves the divider's gate in the east strip and reaches the table window in the
-west zone, arrives with ``core_clk``.
-
-The macros' clock pins are taken off the clock before the tree is built and hung
-on it afterwards, each macro through a BUFx12f of its own at mid-height beside
-it, on a tree net within 100 um that feeds no other macro. Six register file pins
-on one leaf buffer (160 fF) came 150 to 290 ps late and broke hold (route-2). A
-macro holds its inputs 50 ps after its clock and the constraints add 8 ps of hold
-uncertainty, so at FF its clock must lead the writing register whose data arrives
-first by 58 ps less that register's clock-to-Q. The net is chosen on fast-corner
-arrivals for a clock 5 ps earlier still (the hold repair's margin), with the
-buffer and its wire priced at their measured FF delay: 30 ps on the sequence
-table, 34 ps on a staging macro, 41 ps on a register file and 47 ps on a
-descriptor table. A late miss counts twice, because an early clock costs only
-setup into the macro, and the read paths gain from it.
-
-``reports/cts_macro_lead.rpt`` gives each macro clock pin's lead over its
-earliest writer at both corners and the lead that FF hold needs, and the tree
-stage fails when a lead falls more than 5 ps short (``flow/clock_report.tcl``
-writes and checks the same for any stage's database). A macro within 5 ps of its
-need takes at most one hold buffer on its earliest inputs.
-
-.. list-table:: Macro clock lead over the earliest writer in run clock-2 (ps)
-   :header-rows: 1
-
-   * - Figure
-     - Tree stage
-     - Global route
-   * - Lead at FF
-     - 26.2 to 40.4
-     - 20.8 to 66.5
-   * - Lead at SS
-     - 48.4 to 75.2
-     - 46.5 to 105.0
-   * - Lead that FF hold needs
-     - 18.1 to 24.9
-     - 16.1 to 21.3
-   * - Worst setup slack at SS into a macro, of a read path
-     - 110.3, 400.9
-     - 95.5, 343.5
-
-The tree stage inserts 4,065 hold buffers, against 10,997 when the lead was set
-at SS against the mean writer (route-8). Global route came out 17.6 ps worse in
-setup than route-8's, away from the macros, and the rule has not been taken
-through detailed routing.
+west zone, arrives with ``core_clk``. Each macro's clock pin has a buffer of its
+own beside it, hung on the tree net whose arrival is nearest 50 ps ahead of the
+mean register, which gives the macros their 50 ps of hold at FF. Six register
+file pins on one leaf buffer (160 fF) came 150 to 290 ps late and broke hold
+(route-2).
 
 A lockup latch takes ``core_clk`` ungated, also where the register that sends
 to it is behind a clock gate. Every gate is open while ``scan_en`` is 1, and in

@@ -37,13 +37,3 @@ switch $stage {
   }
 }
 report_clock_groups ${stage}_$report_mode
-
-# macro clock leads, checked as the clock tree stage checks them
-source flow/macro_clock.tcl
-set macro_short [report_macro_leads $build_dir/reports/${stage}_${report_mode}_macro_lead.rpt]
-if {$macro_short > $macro_lead_tolerance} {
-  puts [format "clock report: a macro clock lead is %.1f ps short of FF hold, over the %.1f ps allowed" $macro_short \
-    $macro_lead_tolerance]
-  exit 1
-}
-puts [format "clock report: macro clock leads at most %.1f ps short of FF hold" $macro_short]

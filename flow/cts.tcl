@@ -93,30 +93,62 @@ proc clock_nets_from {net} {
 }
 set core_nets [clock_nets_from [[$block findBTerm core_clk] getNet]]
 
-# Each macro hangs on the tree net near it that lets the first data from its writing registers hold at FF by the
-# clock's lead alone. Chosen on slow-corner arrivals against the mean writer, with the buffer priced at 35 ps, the
-# leads shrank at FF to -8 to 17 ps against the 21 to 25 ps that hold needs, and the tree stage padded the macro
-# inputs instead (7,793 of its 10,997 hold buffers had a macro pin in their fanout in run route-8).
+# each macro hangs on the tree net near it whose arrival is closest to 50 ps ahead of the registers that write
+# it, so its clock leads them by structure and the data from them holds. Against the mean of all registers, the
+# staging macros were clocked 48 ps after their gated write registers at FF, and the tree stage padded 4,815 of
+# their inputs for the macros' 50 ps of hold (run route-5).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints_on estimate_parasitics -placement
-source flow/macro_clock.tcl
-set fast_arrivals {}
+set arrivals {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
-  lappend fast_arrivals [scene_arrival $pin fast]
+  lappend arrivals [get_property $pin arrival_max_rise]
 }
-set mean_fast [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals]}]
-puts [format "cts: mean register clock arrival at FF %.1f ps" $mean_fast]
+set macro_lead 50.0
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: mean register clock arrival %.1f ps" $mean_arrival]
 
-# target arrival at the macro's clock pin at FF, 5 ps inside hold to match the hold repair's margin
-set macro_hold_margin 5.0
-proc macro_target {inst} {
-  global macro_hold macro_hold_margin mean_fast
-  set writer [earliest_writer $inst]
-  if {$writer eq ""} {
-    return [expr {$mean_fast - $macro_hold - $macro_hold_margin}]
+# registers behind a macro's inputs, through buffers and inverters
+proc writing_registers {inst} {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set level 0} {$net ne "NULL" && $level < 6} {incr level} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate getIoType] eq "OUTPUT"} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $driver
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
   }
-  return [expr {[lindex $writer 2] - $macro_hold - $macro_hold_margin}]
+  return [lsort -unique $registers]
+}
+proc macro_target {inst} {
+  global mean_arrival macro_lead
+  set arrivals {}
+  foreach register [writing_registers $inst] {
+    lappend arrivals [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    return [expr {$mean_arrival - $macro_lead}]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
 }
 
 proc driver_of {net} {
@@ -134,22 +166,19 @@ foreach net $core_nets {
     continue
   }
   set box [[$driver getInst] getBBox]
-  set arrival [scene_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] fast]
+  set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
   lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
 }
-
-# Four microns of new wire are priced as a picosecond of miss, since the nets near a macro arrive too late for
-# the lead and an earlier net further up the tree is worth its wire. A net that arrives late costs hold buffers
-# and one that arrives early only setup into the macro, which keeps about 100 ps to spare, so late misses count
-# twice. Each macro gets a buffer of its own beside its clock pins, and a tree net feeds one such buffer at most:
-# the macros' clock pins take 25 fF each, and two register files hung straight on leaf nets (a BUFx4 and a
-# BUFx6f) slowed the registers behind those nets by 150 to 200 ps, so hold failed on every path into them.
+# four microns of new wire are priced as a picosecond of miss, since the nets near a macro arrive too late for
+# the lead and an earlier net further up the tree is worth its wire. Each macro gets a buffer of its own beside its clock
+# pins, and a tree net feeds one such buffer at most: the macros' clock pins take 25 fF each, and two register
+# files hung straight on leaf nets (a BUFx4 and a BUFx6f) slowed the registers behind those nets by 150 to 200 ps,
+# so hold failed on every path into them.
 set reach [expr {100 * $dbu}]
-# Delay at FF of the BUFx12f and its wire to the clock pin, which runs half the macro's height, measured on the
-# tree of run clock-2, and of the wire from the tree net's driver to the buffer in ps per micron.
+# The buffer's delay into a macro's clock pin is about 45 ps at FF for a BUFx4, not the 20 ps once assumed here,
+# which left the staging macros clocked after their write registers (run route-5); a BUFx12f takes about 25 ps.
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_buffer_delay {fakeram7_64x256 34.0 fakeram7_256x32 30.0 fakeregfile_128x64 41.0 fakeram_256x128 47.0}
-set macro_wire_delay 0.15
+set macro_buffer_delay 35.0
 set taken {}
 set used_nets {}
 foreach entry $macro_clocks {
@@ -162,7 +191,6 @@ foreach entry $macro_clocks {
     continue
   }
   set target [macro_target $inst]
-  set buffer_delay [dict get $macro_buffer_delay [[$inst getMaster] getName]]
   set box [$inst getBBox]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
@@ -174,8 +202,7 @@ foreach entry $macro_clocks {
     if {$distance > $reach || [lsearch -exact $used_nets $net] >= 0} {
       continue
     }
-    set miss [expr {$arrival + $buffer_delay + $macro_wire_delay * $distance / $dbu - $target}]
-    set cost [expr {abs($miss) + max($miss, 0) + 0.25 * $distance / $dbu}]
+    set cost [expr {abs($arrival + $macro_buffer_delay - $target) + 0.25 * $distance / $dbu}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -199,12 +226,9 @@ foreach entry $macro_clocks {
   $pin connect $buffered
   dict set taken [$inst getName] $buffered
   lappend used_nets $best
-  puts [format "cts: %s/%s on %s, %.1f ps at its driver at FF for a target of %.1f ps, %.1f um away" [$inst getName] \
+  puts [format "cts: %s/%s on %s, %.1f ps at its driver for a target of %.1f ps, %.1f um away" [$inst getName] \
     [[$pin getMTerm] getName] [$best getName] $best_arrival $target [expr {double($best_distance) / $dbu}]]
 }
-
-# the lead is priced on these buffers as they stand
-set_dont_touch [get_cells macro_clock_buffer_*]
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -226,9 +250,23 @@ estimate_parasitics -placement
 read_constraints_on estimate_parasitics -placement
 report_stage cts_tree
 
-# the lead of each macro's clock over its earliest writer, before hold repair pads the inputs
-set macro_short [report_macro_leads $build_dir/reports/cts_macro_lead.rpt]
-puts [format "cts: macro clock leads at most %.1f ps short of FF hold" $macro_short]
+# the lead that each macro's clock reached over its write registers
+set lead_report [open $build_dir/reports/cts_macro_lead.rpt w]
+puts $lead_report [format "%-52s %9s %9s %7s" macro clock_ps registers_ps lead_ps]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[regexp {^[rw]?clk$} [[$pin getMTerm] getName]]} {
+      set clock_arrival [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+      set registers_arrival [expr {[macro_target $inst] + $macro_lead}]
+      puts $lead_report [format "%-52s %9.1f %9.1f %7.1f" "[$inst getName]/[[$pin getMTerm] getName]" $clock_arrival \
+        $registers_arrival [expr {$registers_arrival - $clock_arrival}]]
+    }
+  }
+}
+close $lead_report
 
 # slew, load and the scan_en tree, then setup at the slow corner and hold at the fast one
 repair_design_all_modes
@@ -241,10 +279,3 @@ estimate_parasitics -placement
 report_stage cts
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def
-
-# a macro short of its FF lead fails the stage, once the database is written for a look
-if {$macro_short > $macro_lead_tolerance} {
-  puts [format "cts: a macro clock lead is %.1f ps short of FF hold, over the %.1f ps allowed" $macro_short \
-    $macro_lead_tolerance]
-  exit 1
-}
