@@ -45,6 +45,8 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+# the hold buffers and the setup repair's sizing left 102 pins over the slew limit on run route-9
+repair_design_all_modes -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
