@@ -258,13 +258,28 @@ against the requirements and the plan alone, apart from the work on them.
        is the lead plus the writer's clock-to-Q (35 to 48 ps) less the
        macros' 50 ps and 8 ps of uncertainty, so about -5.5 ps at the mean
        lead and -14.7 ps at the least, and the inputs are padded instead:
-       9,605 to 12,113 hold buffers after the tree stage in route-7.
+       9,605 to 12,113 hold buffers after the tree stage in route-7. On
+       route-8's tree every macro led its earliest writer by -7.7 to 17.0 ps
+       at FF against a need of 21.1 to 24.9 ps, and 7,793 of the tree
+       stage's 10,997 hold buffers had a macro pin in their fanout.
      - medium
-     - Open. The proposed fix sets the target at the fast corner from the
-       earliest writing register, with the buffer priced at its FF delay,
-       and checks setup into the macro at SS with the larger lead.
-     - not yet: ``reports/cts_macro_lead.rpt`` at both corners, failing
-       below the required FF lead; sign-off hold at FF on macro inputs
+     - Open. Tried in run clock-2 and not kept in the flow. The target was set at
+       FF, 58 ps plus the hold repair's 5 ps before the first data launch
+       among the writing registers, with each macro's buffer priced at its
+       measured FF delay (30 to 47 ps). In run clock-2 the leads at FF were
+       26.2 to 40.4 ps against needs of 18.1 to 24.9 ps (48.4 to 75.2 ps at
+       SS), still 20.8 ps or more at global route, and the tree stage
+       inserted 4,065 hold buffers. Setup into the macros keeps 95 ps and
+       their read paths 343 ps at SS. Global route came out 17.6 ps worse in
+       setup (-95.5 ps on 447 ends) with 3,095 hold buffers of its own, at
+       paths away from the macros. Carried through detailed routing and the
+       ECO in run route-9 (layout h3), it ended at -70.7 ps on 252 ends
+       against setup met without it, so the flow keeps the slow-corner rule
+       and pads the macro inputs (13,066 hold buffers on route-9's h6).
+     - runs clock-2 and route-9; the check of the lead against its FF need
+       is on the clock-2 commits only, since every macro of the present rule
+       falls short of it. Hold at FF on macro inputs is met by hold buffers
+       in the flow
 
 Review of the later changes
 ---------------------------

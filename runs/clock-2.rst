@@ -177,3 +177,7 @@ much of this comes from the change and how much from the router's spread between
 
 Not run: detailed routing, since global route was not better, and so the ECO, finish, extraction and sign-off.
 Sign-off hold at FF on the macro inputs is therefore unchecked, and the leads were read in the func mode only.
+
+Carried through detailed routing and the ECO on the placement of run route-9 (layout h3), the rule ended at
+-70.7 ps on 252 ends where the same flow without it met setup, so it was taken out of the flow again; review row
+V2 stays open. Its commits (57396a3 to f510eb1) remain in the history.

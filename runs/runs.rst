@@ -248,3 +248,23 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 71,320
      - :doc:`scan-2`
+   * - clock-2
+     - ea370bc (RTL), 2971764 (flow)
+     - global route, from route-8's placement
+     - +1.3 (clock tree); -95.5 (global route)
+     - -8,246 (global route)
+     - +2.6 (global route)
+     - 0
+     - not run
+     - 71,320
+     - :doc:`clock-2`
+   * - route-9
+     - ea370bc (RTL), 52a437d (flow)
+     - GDS (h6)
+     - 0 (flow)
+     - 0 (flow)
+     - +4.6 (flow)
+     - 0
+     - 0 router markers
+     - 71,320
+     - :doc:`route-9`
