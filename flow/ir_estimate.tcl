@@ -5,7 +5,13 @@ set_thread_count $threads
 foreach lib $typical_libs {
   read_liberty $lib
 }
-read_db $build_dir/placed.odb
+# the placed database by default; FLOW_IR_STAGE names another, such as final, whose clock tree then draws too
+if {[info exists ::env(FLOW_IR_STAGE)] && $::env(FLOW_IR_STAGE) ne ""} {
+  set ir_stage $::env(FLOW_IR_STAGE)
+} else {
+  set ir_stage placed
+}
+read_db $build_dir/$ir_stage.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

@@ -4,7 +4,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/placed.def
+if {[info exists ::env(FLOW_IR_STAGE)] && $::env(FLOW_IR_STAGE) ne ""} {
+  set ir_stage $::env(FLOW_IR_STAGE)
+} else {
+  set ir_stage placed
+}
+read_def $build_dir/$ir_stage.def
 set block [ord::get_db_block]
 set report [open $build_dir/reports/ir.rpt w]
 
