@@ -48,40 +48,58 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 
-# a rail whose last M5 or M7 strap stops more than a quarter pitch short of the core's edge gets one more strap
-# there, since the east strip and the west edge would otherwise hang on the other rail's strap and the cell rails
-proc edge_straps {layer width pitch offset} {
+# A rail whose last M5 strap stops more than a quarter pitch short of a row end gets one more strap there. At the
+# core's edges and at every macro the rows would otherwise hang on the 0.018 um rails up to 5 um from the nearest
+# via stack, and the tree puts its strongest buffers at those ends of the bank channels (run grid-2). M7 gets the
+# same at the core's edges.
+proc end_straps {layer width pitch offset ends} {
   global core_width edge_inset
   set straps {}
   for {set centre $offset} {$centre < $core_width} {set centre [expr {$centre + $pitch / 2}]} {
     lappend straps $centre [expr {[llength $straps] % 4 ? "VSS" : "VDD"}]
   }
-  foreach edge [list 0.0 $core_width] {
-    set inward [expr {$edge == 0.0 ? 1 : -1}]
-    set position [expr {$edge + $inward * ($edge_inset + $width / 2)}]
+  foreach {edge inward} $ends {
     foreach net {VDD VSS} {
       set nearest $core_width
-      set blocked 0
       foreach {centre owner} $straps {
-        if {$owner eq $net} {
+        if {$owner eq $net && ($centre - $edge) * $inward > -$width / 2} {
           set nearest [expr {min($nearest, abs($centre - $edge))}]
         }
-        if {abs($centre - $position) < $width + $edge_inset} {
-          set blocked 1
+      }
+      if {$nearest <= $pitch / 4} {
+        continue
+      }
+      set position [expr {$edge + $inward * ($edge_inset + $width / 2)}]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach {centre owner} $straps {
+          if {abs($centre - $position) < $width + $edge_inset - 1e-6} {
+            set position [expr {$centre + $inward * ($width + $edge_inset)}]
+            set moved 1
+          }
         }
       }
-      if {$nearest > $pitch / 4 && !$blocked} {
-        add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch $pitch -offset $position \
-          -number_of_straps 1
-        lappend straps $position $net
-        puts [format "pdn: %s strap of %s added %.2f um from the core's edge" $layer $net [expr {abs($position - $edge)}]]
+      if {abs($position - $edge) >= $nearest} {
+        continue
       }
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch $pitch -offset $position \
+        -number_of_straps 1
+      lappend straps $position $net
+      puts [format "pdn: %s strap of %s added %.2f um from the row end at x %.3f um" $layer $net \
+        [expr {abs($position - $edge)}] [expr {$edge + $::core_lx}]]
     }
   }
 }
 set core_width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
-edge_straps M5 $m5_width $m5_pitch $m5_offset
-edge_straps M7 $m7_width $m7_pitch $m7_offset
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_ends [expr {double([$box xMin]) / $dbu - $core_lx}] 1
+  dict set row_ends [expr {double([$box xMax]) / $dbu - $core_lx}] -1
+}
+end_straps M5 $m5_width $m5_pitch $m5_offset $row_ends
+end_straps M7 $m7_width $m7_pitch $m7_offset [list 0.0 1 $core_width -1]
 
 # M8 and M9 over the whole core, VDD and VSS alternating about 1 um apart, as wide as the deck allows. The M9 pitch
 # divides the bump pitch and the straps stand a quarter pitch off the bump centres, so every pad covers three straps
