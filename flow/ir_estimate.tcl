@@ -12,6 +12,9 @@ if {[info exists ::env(FLOW_IR_STAGE)] && $::env(FLOW_IR_STAGE) ne ""} {
   set ir_stage placed
 }
 read_db $build_dir/$ir_stage.odb
+if {![file exists $build_dir/$ir_stage.def]} {
+  write_def $build_dir/$ir_stage.def
+}
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
