@@ -17,7 +17,15 @@ if {![file exists $build_dir/$ir_stage.def]} {
 }
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# Routed stages take extracted wires. On the final layout of route-8 the placement estimate drew 290.6 mW against
+# sign-off's 300.3 mW, 3.9 mW of it in the clock tree, and read VSS 2.44% where sign-off read 2.67%. With extracted
+# wires it drew 300.9 mW and read 2.76% (run grid-2).
+if {$ir_stage in {route eco final}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set report [open $build_dir/reports/ir_power_inputs.rpt w]
 
