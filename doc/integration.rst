@@ -227,10 +227,12 @@ abstract. Each copy must be placed where the chip's bumps fall on the points bel
      - 29.691, 129.691, 229.691, 329.691, 429.691
 
 The limit for the block's static drop, from its bumps to its cells, is 2.4% per rail at the workload's power (3% at
-1.25 times the peak). On the route-8 layout sign-off's ir check read VDD within the limit and 2.67% on VSS, at a
-clock buffer in the channel of bank pair 2 (run signoff-3). These figures are estimates, since the macro power is
-the figure set for the analysis and not the kit's. The drop in the chip's grid above the bumps comes on top of the
-block's share, so the block does not yet leave the top any of it.
+1.25 times the peak). On the route-8 layout sign-off's ir check read 2.36% on VDD and 2.67% on VSS, the second at a
+clock buffer in the channel of bank pair 2 (run signoff-3). With a strap of each rail at every row end, a layout
+built afresh read 2.26% on VDD and 2.29% on VSS, both at the completion register files, and 1.94% or less elsewhere
+(run grid-2). These figures are estimates, since the macro power is the figure set for the analysis and not the
+kit's. The drop in the chip's grid above the bumps comes on top of the block's share, so the block leaves the top
+about 0.1% of the supply at the register files.
 
 Views
 -----

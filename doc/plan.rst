@@ -699,6 +699,10 @@ Grid
    * - M7
      - 0.544 um, 10.8 um pitch per rail
      - core
+   * - M5
+     - one more strap of a rail, 0.12 um
+     - at each row end whose nearest strap of that rail is more than 1.35 um
+       away, at the core's edges and at every macro
    * - M5, M6, M7
      - same widths, 2.7 um pitch per rail
      - over each completion register file, in place of the core straps
@@ -709,11 +713,18 @@ Grid
      - 2 um, VDD and VSS alternating 1.125 um apart, 6.25 um pitch per rail
      - whole core
 
-Where a rail's last M5 or M7 strap stops more than a quarter pitch short of a
-core edge, one more strap is added there. The macros' supply pins are on M4,
-under the M5 straps. M8 and M9 carry power only, and 2 um is the widest wire
-that the deck allows on them, so a rail covers a third of each layer. Its
-sheet resistance across M8 (along the length) is 1.2 ohm a square and across
+Where a rail's last M5 strap stops more than a quarter pitch (1.35 um) short
+of the end of a row, one more strap of that rail is placed 0.36 um inside the
+row end, or beside the other rail's strap where that spot is taken. This
+holds at the core's edges and at every macro, 30 straps on the present
+floorplan, and M7 gets the same at the core's edges only. Without these
+straps a cell rail (0.018 um on M1 and on M2, about 28 ohm/um together) could
+run 5 um from a row end beside a macro to the nearest via stack of its rail,
+and the clock tree puts its strongest buffers at the ends of the bank
+channels (run grid-2). The macros' supply pins are on M4, under the M5
+straps. M8 and M9 carry power only, and 2 um is the widest wire that the deck
+allows on them, so a rail covers a third of each layer. Its sheet resistance
+across M8 (along the length) is 1.2 ohm a square and across
 M9 (across the height) 1.25 ohm a square, from 0.401 ohm a square of metal.
 
 The block lies under 10 columns and 3 rows of the chip's bumps at a 50 um
@@ -756,46 +767,64 @@ and moving the columns east or west made one rail worse.
 
    * - Layer
      - whole die, first grid
+     - whole die, grid of grid-1
      - whole die, present grid
      - over the register files, first grid
+     - over the register files, grid of grid-1
      - over the register files, present grid
    * - M5
      - 6.47%
      - 6.57%
+     - 7.51%
      - 7.4%
      - 12.3%
+     - 13.2%
    * - M6
      - 13.80%
      - 13.77%
+     - 13.83%
      - 14.7%
+     - 15.1%
      - 15.1%
    * - M7
      - 11.19%
      - 11.73%
+     - 11.88%
      - 11.3%
      - 35.4%
+     - 35.8%
 
-M2 to M4 lose nothing to the change. The register file box is x = 77.3 to
-127.2 um, y = 109.6 to 143.2 um, channels included. The global route of the
-present grid ends with no overflow, as that of the first grid does
-(run grid-1).
+The first two grids are those of run grid-1 and the present one that of run
+grid-2, each on the placement of its run. M2 to M4 lose nothing to either
+change. The register file box is x = 77.3 to 127.2 um, y = 109.6 to 143.2 um,
+channels included. The global route of the grid of grid-1 ended with no
+overflow, as that of the first grid did (run grid-1).
 
 Estimate
 ~~~~~~~~
 
-``make ir-estimate`` estimates the drop after placement in two steps. The
-router's timer gives the power of every instance at the typical corner, with
-the workload activity of the last whole sign-off run
-(``build/signoff/fanon_wme/activity/activity.tcl``, or the file named by
-``FLOW_ACTIVITY``) on every pin that it names. Clock gates would pass the full
-clock rate to their registers under ideal clocks, so their clock arcs are cut
-for this step and the registers behind them take the gated rate of the
-workload. OpenROAD's solver, which sign-off runs, then takes that power with
-the macro figures added, the kit's sheet and cut resistances and sign-off's
-feed points, and writes the worst pin of each rail, the pin voltages and a
-drop map of each layer (``reports/ir.rpt``, ``ir_VDD.csv``, ``ir_VDD_M5.csv``
-and so on, ``ir_map.png``). The placed layout has no clock tree, which draws
-28 mW in the final one, so the estimate reads a few percent low.
+``make ir-estimate`` estimates the drop after placement in two steps, or on
+the database of a later stage named by ``FLOW_IR_STAGE`` (``final``, say),
+whose clock tree then draws too. The router's timer gives the power of every
+instance at the typical corner, with the workload activity of the last whole
+sign-off run (``build/signoff/fanon_wme/activity/activity.tcl``, or the file
+named by ``FLOW_ACTIVITY``) on every pin that it names, on extracted wires at
+the routed stages and on estimated ones before. Clock gates would pass the
+full clock rate to their registers under ideal clocks, so their clock arcs
+are cut for this step and the registers behind them take the gated rate of
+the workload. OpenROAD's solver, which sign-off runs, then takes that power
+with the macro figures added, the kit's sheet and cut resistances and
+sign-off's feed points, and writes the worst pin of each rail, the pin
+voltages and a drop map of each layer (``reports/ir.rpt``, ``ir_VDD.csv``,
+``ir_VDD_M5.csv`` and so on, ``ir_map.png``). The last step prints the worst
+pin of each rail with the drop reached on each layer in its 2 um square, and
+fails when a rail is over 2.4% or a voltage file is missing or empty.
+
+The placed layout has no clock tree, which draws 26 to 28 mW in the final
+one, so the estimate at placement reads a few percent low. On route-8's
+final layout the estimate read 2.37% and 2.76% against sign-off's 2.36% and
+2.67%, and with sign-off's power table (``FLOW_POWER_TABLE``) it read what
+sign-off read, at the same pins (run grid-2).
 
 .. list-table:: Static drop at the workload, against the limit of 2.4%
    :header-rows: 1
@@ -820,27 +849,62 @@ and so on, ``ir_map.png``). The placed layout has no clock tree, which draws
      - 3.94%
      - 4.64%
      - grid-1
-   * - fresh placement, present grid, estimate
+   * - fresh placement, grid of grid-1, estimate
      - 274.7 mW
      - 2.34%
      - 2.15%
      - grid-1
-   * - the same layout finished, present grid, estimate
+   * - the same layout finished, grid of grid-1, estimate
      - 299.6 mW
      - 2.37%
      - 2.36%
      - grid-1
-   * - the same layout finished, present grid, sign-off's ir check alone
+   * - the same layout finished, grid of grid-1, sign-off's ir check alone
      - 301 mW
      - 2.36%
      - 2.39%
      - grid-1
+   * - route-8 finished (f17), grid of grid-1, sign-off
+     - 300 mW
+     - 2.36%
+     - 2.67%
+     - signoff-3
+   * - the same, estimate with sign-off's power
+     - 300.3 mW
+     - 2.36%
+     - 2.67%
+     - grid-2
+   * - the same, estimate with extracted wires
+     - 300.9 mW
+     - 2.37%
+     - 2.76%
+     - grid-2
+   * - route-8's placement with the row-end straps, estimate with sign-off's power
+     - 300.3 mW
+     - 2.25%
+     - 2.29%
+     - grid-2
+   * - fresh layout, present grid, global route, estimate
+     - 295.0 mW
+     - 2.24%
+     - 2.22%
+     - grid-2
+   * - the same layout finished, estimate with extracted wires
+     - 305.3 mW
+     - 2.26%
+     - 2.29%
+     - grid-2
+   * - the same layout finished, sign-off's ir check alone
+     - 304 mW
+     - 2.26%
+     - 2.29%
+     - grid-2
 
-The worst points are a register file and the clock buffer of another,
-between x = 89 and 123 um at the north edge, and the drop is 1.5% or less
-everywhere else. VSS meets the limit by 0.01% only. The estimate at
-placement reads low on VSS because the register files' clock buffers, which
-stand beside them, come with the clock tree.
+The worst points of both rails are now at the register files: a file's M4
+pins on VDD and the BUFx12f clock buffer between files 2 and 3 on VSS. About
+13 mV of the 16 mV there arrive through M8 from the bumps, which no strap
+below M8 can shorten, so the aim of 2.0% is not reached. Away from the
+register files sign-off reads 1.94% or less (run grid-2).
 
 Timing budget
 -------------
