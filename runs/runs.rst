@@ -218,6 +218,16 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 0
      - 71,320
      - :doc:`signoff-3`
+   * - grid-2
+     - ea370bc (RTL), ff9d3eb (flow)
+     - finish, ECO on routed wires; sign-off's ir check alone
+     - -105.3 (global route); -58.8 (after the ECO)
+     - -1,120 (after the ECO)
+     - +9.9 (after the ECO)
+     - 7,323
+     - 0
+     - 71,320
+     - :doc:`grid-2`
    * - views-1
      - route-8 layout (da3a7ec), hand-off views, view comparison, BIST
      - views, read-backs
