@@ -5,10 +5,27 @@ set_thread_count $threads
 foreach lib $typical_libs {
   read_liberty $lib
 }
-read_db $build_dir/placed.odb
+# the placed database by default; FLOW_IR_STAGE names another, such as final, whose clock tree then draws too
+if {[info exists ::env(FLOW_IR_STAGE)] && $::env(FLOW_IR_STAGE) ne ""} {
+  set ir_stage $::env(FLOW_IR_STAGE)
+} else {
+  set ir_stage placed
+}
+read_db $build_dir/$ir_stage.odb
+if {![file exists $build_dir/$ir_stage.def]} {
+  write_def $build_dir/$ir_stage.def
+}
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# Routed stages take extracted wires. On the final layout of route-8 the placement estimate drew 290.6 mW against
+# sign-off's 300.3 mW, 3.9 mW of it in the clock tree, and read VSS 2.44% where sign-off read 2.67%. With extracted
+# wires it drew 300.9 mW and read 2.76% (run grid-2).
+if {$ir_stage in {route eco final}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set report [open $build_dir/reports/ir_power_inputs.rpt w]
 
