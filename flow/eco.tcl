@@ -41,6 +41,12 @@ set drc_report $build_dir/reports/eco_drc.rpt
 # loses. On the route-8 layout it met setup with 19 hold buffers, where the plain steps alone added 1,874 and left
 # -26.8 ps (run route-9).
 set eco_limits_only [flow_has_hook eco_repair]
+
+# The ECO routes a few hundred nets at most, so the global route's 15% of free horizontal tracks, which the first
+# detailed route needs, only forces detours on them here.
+foreach layer {M2 M4 M6} {
+  set_global_routing_layer_adjustment $layer $eco_layer_adjustment
+}
 source flow/eco_steps.tcl
 if {$eco_limits_only} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

@@ -74,6 +74,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 # share of each horizontal routing layer that global routing leaves free
 set horizontal_layer_adjustment 0.15
+set eco_layer_adjustment 0.06
 
 # floorplan
 set target_utilization 0.57
