@@ -48,10 +48,24 @@ foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer $eco_layer_adjustment
 }
 source flow/eco_steps.tcl
+# A pin of the test signals' nets that the hook's rounds leave over the limit (one, 8.6 ps over, on route-9's h8)
+# sends the plain steps and the hook round once more.
 if {$eco_limits_only} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  flow_hook eco_repair
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    flow_hook eco_repair
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    free_test_signals
+    set over [sta::max_slew_violation_count]
+    hold_test_signals
+    if {$over == 0 || $pass == 2} {
+      break
+    }
+    puts "eco: $over pins over the slew limit with the test signals free after the hook"
+    source flow/eco_steps.tcl
+  }
   detailed_route -check_only -output_drc $drc_report
   set markers [router_markers $drc_report]
   puts "eco: $markers router markers after the hook"

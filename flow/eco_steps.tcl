@@ -10,7 +10,7 @@ foreach net [$block getNets] {
 # rerouted wires left 401 pins over the limit at sign-off (run signoff-2)
 global_route -start_incremental
 if {$eco_limits_only} {
-  repair_design_all_modes -slew_margin 20 -cap_margin 10
+  repair_design_all_modes -slew_margin 30 -cap_margin 10
 } else {
   repair_design_all_modes -slew_margin 15 -cap_margin 10
   repair_timing -setup -max_passes 5

@@ -101,6 +101,30 @@ Layouts
      - 0 / +4.6
      - 13,066
      - 0
+   * - h7
+     - whole flow with the row-end straps of run grid-2
+     - -93.8 on 683 ends / -26.6 on 408 ends
+     - -65.3 on 145 ends / +5.1
+     - 15,412
+     - 1
+   * - h8
+     - h7's route; the hook routes for any gain, the ECO keeps 6% of tracks free
+     - as h7
+     - 0 / +5.5
+     - 15,412
+     - 1 (8.6 ps over)
+   * - h9
+     - h7's route; one more plain and hook pass where a pin stays over
+     - as h7
+     - 0 / +5.5
+     - 15,412
+     - 1 (6.9 ps over)
+   * - h10
+     - h9 with 30% of slew in hand in the plain steps
+     - as h7
+     - 0 / +5.2
+     - 15,414
+     - 0
 
 With the test signals free for the whole repair (g2), the hook reads paths through the test logic that no mode
 times (-1,458 ps), finds the clock out of reach and leaves the real misses alone. A repair of limits after the hook
@@ -116,8 +140,21 @@ stage's hold buffers from 10,729 to 3,731, but global route ended 95 ps worse in
 171 markers for the ECO, and the hook stopped at -70.7 ps since the miss was too far for new wires to pay. The rule
 is therefore not in the flow, and review row V2 stays open.
 
-h6 is the layout of this run: the flow reports setup 0, hold +4.6 ps, no pin over the slew limit with the test
-signals free, the worst clock pin slew 50.4 ps at SS (84.1 ps on f17), 0 router markers, and 13,066 hold buffers,
-none of them added after global route. The whole flow from the floorplan takes 11 minutes at eight threads.
+The row-end straps of run grid-2 changed the placement from the power grid on. On h7 the hook stopped after one
+round at -65.3 ps, since setup was too far from its target for new wires to pay, and it priced the global route's
+15% of free horizontal tracks at 19.6 ps of slack within its reach. With rounds for any gain and 6% of the tracks
+kept free in the ECO (h8, both changes together) it ended at setup 0 and hold +5.5 ps. One pin of a buffer chain on
+a test signal's net stayed over the slew limit by 8.6 ps, and a second pass of the plain steps at 20% of margin moved
+the miss to the next buffer of the chain (h9), so the plain steps keep 30% in hand.
+
+h6 was the layout of this run before the grid changed: the flow reported setup 0, hold +4.6 ps, no pin over the
+slew limit with the test signals free, the worst clock pin slew 50.4 ps at SS (84.1 ps on f17), 0 router markers
+and 13,066 hold buffers, none of them added after global route.
+
+h10 is the layout of this run and of the flow at its commit: setup 0, hold +5.2 ps, no pin over the slew limit with
+the test signals free, the worst clock pin slew 65.5 ps at SS, 0 router markers, and 15,414 hold buffers, two of
+them added by the ECO. The drop estimate on its final database (``make ir-estimate`` with ``FLOW_IR_STAGE=final``
+on h8, the same placement and tree) reads 2.28% on VDD at a register file and 2.31% on VSS at a clock buffer. The
+whole flow from the floorplan takes 11 to 15 minutes at eight threads.
 
 Not run on these layouts: sign-off, except the slack and electrical checks named in run signoff-4.
