@@ -278,3 +278,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 0 router markers
      - 71,320
      - :doc:`route-9`
+   * - signoff-4
+     - 529526f (f17), 93b4e32 (g1), 41cd7be (h5)
+     - sign-off's clocks (f17), slack and electrical (g1, h5)
+     - 0 (g1, h5)
+     - 0 (g1, h5)
+     - -1.9 (g1), -0.3 (h5)
+     - 0
+     - not run
+     - 71,320
+     - :doc:`signoff-4`
