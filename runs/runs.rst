@@ -288,3 +288,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not run
      - 71,320
      - :doc:`signoff-4`
+   * - views-2
+     - route-9 layout (f57fe72), hand-off views, view comparison
+     - views, read-backs
+     - +5.9 (flat, fabric inputs)
+     - not recorded
+     - +3.7 (flat, scan inputs, FF)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`views-2`
