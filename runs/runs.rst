@@ -298,3 +298,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 0
      - 71,320
      - :doc:`views-2`
+   * - bist-2
+     - route-9 final netlist (f57fe72)
+     - March C- through the TAP and the scan shift, zero-delay
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 71,320
+     - :doc:`bist-2`
