@@ -7,12 +7,11 @@ complex to its north and the RDMA transport to its south, under its own part of 
 ports and registers are specified in the implementation plan (``plan.rst``) and the interface specification
 (``interface.rst``).
 
-The figures of this document come from runs named beside them. Figures marked *views of route-4* were made by
-``make views``, ``make compare-views``, ``make scan-sim`` and ``make bist-record`` on the final database of run
-route-4 (RTL of commit c7d75f9, flow of commit b3606e1). The same targets ran on the layout of route-8 (registered
-ports, the present clock tree and grid), whose port slacks through the views and in flat timing are in run views-1
-and its BIST record in run bist-1; the tables marked route-4 below have not yet been made again from it. Sign-off
-has passed neither layout (see Limits), so every figure here will be made again from the layout that it passes.
+The figures of this document come from runs named beside them. The views, their clock arrivals and their
+comparison with flat timing are those of run views-2, which ran ``make views`` and ``make compare-views`` on the
+final layout of route-9 (RTL of commit ea370bc with the registered ports, flow of commit f57fe72). The BIST record
+and the shift simulation of its final netlist are run bist-2. Sign-off has not passed this layout (see Limits), so
+every figure here will be made again from the layout that it passes.
 
 Outline and layers
 ------------------
@@ -30,7 +29,7 @@ period that lies outside the block, counted from the mean clock arrival at the b
 latency), with a minimum delay of 0. The block was timed with a BUFx2_ASAP7_75t_R driving each input and 5 fF on each
 output (``constraints/boundary.tcl``).
 
-.. list-table:: Pins by edge (views of route-4)
+.. list-table:: Pins by edge (run views-2)
    :header-rows: 1
 
    * - Edge
@@ -142,27 +141,27 @@ top must therefore clock the neighbour's registers this long after the edge at t
 difference out of the neighbour's share. The figures are those of the func constraints on the extracted
 wires, midway between early and late, and they move with every layout.
 
-.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (views of route-4)
+.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (run views-2)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``core_clk``
-     - 507.2
-     - 316.2
+     - 437.7
+     - 298.0
    * - ``regs_clk``
-     - 536.9
-     - 333.1
+     - 437.9
+     - 303.0
    * - ``tck``
-     - 176.5
-     - 100.1
+     - 87.7
+     - 53.6
 
 Sign-off times each budget from one reference register near the mean. Its early and late arrivals, which flat
-timing takes for hold and setup, are 468.5 and 546.0 ps for ``core_clk`` at the slow corner and 293.7 and 338.8 ps
-at the fast one (views of route-4). The timing views carry the insertion delay of the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` (450.0 and 568.0 ps at the slow corner, 283.4 and
-365.0 ps at the fast one, for a sharp input edge), from its earliest to its latest sink.
+timing takes for hold and setup, are 405.3 and 470.1 ps for ``core_clk`` at the slow corner and 276.3 and 319.9 ps
+at the fast one (run views-2). The timing views carry the insertion delay of the tree as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``core_clk`` (375.4 and 474.0 ps at the slow corner, 259.9 and 328.7 ps at the fast
+one, for a sharp rising input edge), from its earliest to its latest sink.
 
 Resets
 ------
@@ -304,7 +303,7 @@ shows when the top does the following:
 - times the ``csr_*`` ports, whose arcs are related to ``core_clk``, with a two-cycle setup and the hold at the
   launching edge, since ``regs_clk`` rises with every second ``core_clk`` edge.
 
-.. list-table:: Worst slack of each port group, flat and through the timing view, ps (views of route-4)
+.. list-table:: Worst slack of each port group, flat and through the timing view, ps (run views-2)
    :header-rows: 1
 
    * - Group
@@ -313,97 +312,95 @@ shows when the top does the following:
      - Setup, fast
      - Hold, fast
    * - device inputs
-     - -56.7 / -56.9
-     - 30.2 / 30.2
-     - 123.6 / 123.2
-     - 11.2 / 11.0
+     - 6.2 / 6.1
+     - 68.4 / 60.8
+     - 169.6 / 169.4
+     - 18.5 / 15.8
    * - device outputs
-     - 101.3 / 100.3
-     - 160.2 / 155.1
-     - 214.4 / 213.6
-     - 83.5 / 81.1
+     - 119.8 / 118.9
+     - 140.8 / 140.9
+     - 216.8 / 216.1
+     - 63.0 / 63.0
    * - fabric inputs
-     - -7.9 / -9.1
-     - 51.0 / 43.6
-     - 131.8 / 131.4
-     - 30.1 / 26.2
+     - 5.9 / 5.9
+     - 68.6 / 62.4
+     - 132.9 / 133.1
+     - 25.8 / 23.1
    * - fabric outputs
-     - -7.5 / -8.1
-     - 96.0 / 95.7
-     - 122.4 / 121.9
-     - 42.1 / 42.0
+     - 56.4 / 55.7
+     - 107.7 / 107.4
+     - 161.3 / 160.8
+     - 46.3 / 46.3
    * - mirror stream inputs
-     - 0.4 / -0.3
-     - 55.1 / 47.3
-     - 155.9 / 155.9
-     - 19.1 / 14.9
+     - 12.3 / 12.2
+     - 58.3 / 52.5
+     - 156.8 / 156.8
+     - 25.7 / 22.3
    * - mirror stream outputs
-     - -53.3 / -53.5
-     - 94.1 / 93.8
-     - 147.3 / 146.9
-     - 39.4 / 39.4
+     - 59.7 / 59.1
+     - 113.3 / 113.1
+     - 209.8 / 209.2
+     - 50.6 / 50.5
    * - acknowledgment inputs
-     - 45.9 / 45.8
-     - 74.1 / 74.3
-     - 219.9 / 220.0
-     - 28.4 / 28.4
+     - 59.7 / 59.9
+     - 48.7 / 48.4
+     - 220.9 / 220.9
+     - 6.4 / 6.2
    * - register inputs
-     - 128.5 / 89.7
-     - 112.4 / 74.1
-     - 356.8 / 334.3
-     - 42.8 / 20.0
+     - 254.1 / 221.9
+     - 96.9 / 64.8
+     - 431.9 / 410.1
+     - 31.1 / 9.3
    * - register outputs
-     - 302.2 / 301.9
-     - 105.5 / 104.8
-     - 466.1 / 465.5
-     - 43.2 / 43.1
+     - 341.4 / 340.8
+     - 113.9 / 113.9
+     - 483.1 / 482.6
+     - 50.7 / 50.7
    * - ``regs_phase``
-     - -14.2 / -14.2
-     - 154.8 / 154.8
-     - 204.4 / 204.5
-     - 52.7 / 52.6
+     - 93.1 / 93.1
+     - 107.2 / 107.2
+     - 234.1 / 234.2
+     - 33.3 / 33.2
    * - TAP inputs
-     - 11560.0 / 11553.7
-     - 68.0 / 64.5
-     - 11780.3 / 11777.4
-     - 24.3 / 23.0
+     - 11564.7 / 11551.1
+     - 50.8 / 48.9
+     - 11777.8 / 11772.2
+     - 15.4 / 15.2
    * - TAP outputs
-     - 1827.9 / 1827.6
-     - 10122.0 / 10122.0
-     - 1916.4 / 1915.9
-     - 10048.5 / 10048.7
+     - 1835.7 / 1835.2
+     - 10112.4 / 10112.5
+     - 1916.8 / 1916.3
+     - 10047.5 / 10047.7
    * - scan inputs
-     - -13.0 / -13.1
-     - 117.3 / 117.3
-     - 200.1 / 200.1
-     - 26.7 / 26.7
+     - 68.4 / 68.5
+     - 31.2 / 31.2
+     - 220.4 / 220.5
+     - 3.7 / 3.5
    * - scan outputs
-     - 151.9 / 150.9
-     - 126.4 / 126.1
-     - 273.8 / 273.2
-     - 55.2 / 55.1
+     - 136.8 / 136.1
+     - 136.4 / 136.6
+     - 270.5 / 269.9
+     - 66.8 / 66.8
 
-Each cell gives flat timing first. No port reads hold better through a view than flat. Hold agrees within 1 ps at
-1,593 of the 2,265 ports with a hold check at the slow corner and at 2,174 at the fast one, and where it differs the
-view reads it worse. Setup agrees within 1 ps at 2,187 of 2,267 ports at the slow corner and 2,194 at the fast one.
-It reads better through the view at ``dev_bvalid`` by 4.9 ps at both corners, at ``dev_awready`` by 2.3 ps (slow)
-and 3.2 ps (fast), and at ``dev_wready`` and ``mem_bready`` by 1.3 and 1.4 ps at the fast corner, so the top must
-keep 5 ps of setup at those outputs that the views do not show. The register inputs read 22 to 39 ps worse through
-the view, because flat timing removes the pessimism of the clock path that the reference register shares with the
-capturing one. The resets are bounded flat by a maximum delay that ignores the clock's latency, which a view cannot
-hold, and ``scan_en`` is held at 0 in ``func``.
+Each cell gives flat timing first. Every port meets setup and hold flat at both corners, and no port reads better
+through a view than flat by more than 0.32 ps, within the comparison's 1 ps tolerance. Of the 2,264 ports that both
+sides time, setup agrees within 1 ps at 2,184 at the slow corner and 2,198 at the fast one, and hold at 2,193 and
+2,194. The register inputs read 22 to 40 ps worse through the view, because flat timing removes the pessimism of
+the clock path that the reference register shares with the capturing one. The ready inputs ``dev_bready``,
+``mem_awready``, ``mem_wready`` and ``mir_ready`` and the TAP's ``tap_tms`` read 3 to 8 ps worse in hold through
+the view. The resets are bounded flat by a maximum delay that ignores the clock's latency, which a view cannot
+hold, ``scan_en`` is held at 0 in ``func``, and ``csr_bresp`` and ``csr_rresp`` are tied to 0.
 
 Scan
 ----
 
-The block has 16 scan chains of 2,825 to 2,829 flops, 45,218 in all. Each chain starts on a ``core_clk`` register
+The block has 16 scan chains of 2,832 to 2,836 flops, 45,317 in all. Each chain starts on a ``core_clk`` register
 and ends on a ``regs_clk`` register in the east strip, with one lockup latch (DLLx1, on the launching register's
 clock) where it passes from ``core_clk`` to ``regs_clk``. Every scan flop drives its successor from QN, so the bit
-inverts at every cell. ``scan_out[0]`` and ``scan_out[15]`` give the scan-in bit inverted and the others give it true
-(views of route-4). The TAP registers are not scanned.
+inverts at every cell. ``scan_out[7]``, the end of the one chain of 2,833 flops, gives the scan-in bit inverted and
+the others give it true (run views-2). The TAP registers are not scanned.
 
-The registers behind the twelve valid and ready outputs are plain flops that no chain passes, as the flow builds
-the block from run scan-2 on (16 chains of 2,832 to 2,836 flops, 45,317 in all).
+The registers behind the twelve valid and ready outputs are plain flops that no chain passes.
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +426,12 @@ after ``test_setup`` (``regs_clk`` follows it in shift) through every shift cycl
 Until that edge each keeps the value it had when ``core_clk`` stopped, so the device, fabric, mirror and register
 sides must not act on these outputs between the start of ``test_setup`` and the first shift edge.
 
-Note that the layouts and views of route-4 and route-8 were built before this change. In them these registers are
-scan flops on the chains, and the twelve outputs carry chain data in shift and the last shifted bit in the launch
-cycle. The shift simulation of the route-8 final netlist showed each of them at 1 in 86 to 1,159 of 2,963 shift
-cycles and seven of them at 1 in the launch cycle (run scan-2). A top built on those views must hold the loads of
-these outputs inactive for the whole test, because a fabric that sees ``mem_awvalid`` with ``mem_awready`` high
-takes a write of scan data.
+The route-9 views are the first built this way (review row V1, run scan-2). In the earlier views, those of route-4
+and route-8, these registers are scan flops on the chains, and the twelve outputs carry chain data in shift and the
+last shifted bit in the launch cycle. The shift simulation of the route-8 final netlist showed each of them at 1 in
+86 to 1,159 of 2,963 shift cycles and seven of them at 1 in the launch cycle (run scan-2). A top built on those
+older views must hold the loads of these outputs inactive for the whole test, because a fabric that sees
+``mem_awvalid`` with ``mem_awready`` high takes a write of scan data.
 
 ``fanon_wme.stil`` (IEEE 1450) holds the chains as the final database connects them, traced from each ``scan_out``
 back to its ``scan_in`` through buffers and inverters:
@@ -451,12 +448,11 @@ back to its ``scan_in`` through buffers and inverters:
   which the pattern drives.
 
 ``make scan-sim`` shifts a random pattern through every chain of the final netlist by the STIL file's own
-``test_setup``, timing, lengths and polarities. On the route-4 netlist all 16 chains passed over 2,957 shift cycles
-without delays (views of route-4). The simulation shows that the chains connect as defined, and the shift mode's
-timing is sign-off's. It also requires the twelve valid and ready outputs to read 0 in every shift cycle after the
-first and in the launch cycle, which the stitched netlist of run scan-2 met. Runs before scan-2, the route-4 one
-included, held ``tap_trst_n`` low from the start and left the TAP unknown in simulation, so ``test_mode`` was not
-set in them. No ATPG run has read the file.
+``test_setup``, timing, lengths and polarities. It also requires the twelve valid and ready outputs to read 0 in
+every shift cycle after the first and in the launch cycle. On the route-9 final netlist, with the hand-off STIL,
+all 16 chains passed over 2,964 shift cycles without delays, and the twelve outputs read 0, never 1 or unknown, in
+all 2,963 shift cycles after the first and in the launch cycle (run bist-2). The simulation shows that the chains
+connect as defined, and the shift mode's timing is sign-off's. No ATPG run has read the file.
 
 Memory BIST
 -----------
@@ -470,7 +466,7 @@ Memory BIST
    the order of ``interface.rst``.
 4. BIST_CTRL = 0 lowers the request, and ACK falls.
 
-.. list-table:: BIST on the final netlist of route-4, without delays (``make bist-record``)
+.. list-table:: BIST on the final netlist of route-9, without delays (``make bist-record``, run bist-2)
    :header-rows: 1
 
    * - Figure
@@ -479,12 +475,12 @@ Memory BIST
      - 2,560 ``core_clk`` cycles
    * - request (Update-DR of BIST_CTRL) to the first macro enable
      - 6 ``core_clk`` cycles
-   * - request to the status read that saw DONE
-     - 3,265 ``core_clk`` cycles, bounded by the TAP's reads
+   * - request to the Capture-DR of the status read that saw DONE
+     - 3,264 ``core_clk`` cycles, bounded by the TAP's reads
    * - fault-free macros
-     - all 23 pass
+     - all 23 pass (FAIL 0x000000)
    * - a stuck cell in every macro's model
-     - all 23 fail
+     - all 23 fail (FAIL 0x7fffff)
 
 A 256-word macro is enabled for 2,560 cycles, a 128-word register file for 1,280 and a 64-word staging macro for
 640. The run is a zero-delay simulation, so it shows the BIST's function on the final netlist and not its timing
@@ -501,30 +497,32 @@ Limits that stand
      - Figure
      - Run
    * - setup at the slow corner
-     - -87.0 ps flat on the extracted wires of the views, worst at ``u_mbist.unit_idle[1]`` from the descriptor
-       table's busy flag, then the staging write data registers (-60.7 ps), the device inputs (-56.7 ps) and
-       ``mir_data[229]`` (-53.3 ps); -110.8 ps on 139 ends by the flow's own report; -19.9 ps on 22 ends for the
-       route-3 layout
-     - views of route-4; route-4; signoff-2
+     - 0.0 ps flat on the extracted wires of the views and 0 by the flow's own report, with no margin; met by
+       sign-off's slack check on two earlier layouts of the same run
+     - views-2; route-9; signoff-4
    * - hold
-     - +18.6 ps flat at the slow corner and +1.9 ps at the fast one, both on scan inputs of flops in ``func``; met in
-       every mode and corner for route-3
-     - views of route-4; signoff-2
+     - +29.0 ps flat at the slow corner and +3.7 ps at the fast one, +5.2 ps by the flow's own report; -0.3 ps at
+       the fast corner on one end at sign-off on an earlier layout of the run (h5), 4.5 ps worse than its flow read
+     - views-2; route-9; signoff-4
    * - routing
-     - 93 router markers and 2 wiring faults, which the views' extraction kept
-     - route-4
+     - 0 router markers
+     - route-9
    * - static drop
-     - 4.10% VDD, 4.72% VSS against 2.4% (estimate)
-     - signoff-2
+     - 2.28% VDD and 2.31% VSS against 2.4%, estimated on the final database of a layout with the same placement
+       and tree; 2.26% and 2.29% at sign-off on the layout of run grid-2
+     - route-9; grid-2
    * - port register arrivals
-     - 15 of 3,699 more than 34 ps from the mean, worst 64.8 ps at the slow corner
-     - signoff-2
+     - every port register within sign-off's bound at SS, TT and FF on the route-8 layout, and 12 clock pins over
+       the 60 ps slew limit at TT (worst 66.3 ps); not measured by sign-off on route-9, whose worst clock pin slew
+       in the flow is 65.5 ps at SS
+     - signoff-4; route-9
    * - timing views against flat timing
-     - setup up to 4.9 ps better through the view at device outputs
-     - views of route-4
+     - no port better through the view by more than 0.32 ps; register inputs up to 40 ps worse
+     - views-2
    * - macro timing
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Sign-off has not run on the route-4 layout. Its timing, drop, DRC, LVS and equivalence figures are not measured,
-and the views will be written again from the layout that passes.
+Sign-off has not passed the route-9 layout. Its slack and electrical checks ran on two earlier layouts of the run
+(signoff-4), and no whole sign-off result on this layout is recorded, so its sign-off timing, drop, DRC, LVS and
+equivalence figures are not measured. The views will be written again from the layout that passes.
