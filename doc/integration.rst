@@ -226,12 +226,12 @@ abstract. Each copy must be placed where the chip's bumps fall on the points bel
      - 29.691, 129.691, 229.691, 329.691, 429.691
 
 The limit for the block's static drop, from its bumps to its cells, is 2.4% per rail at the workload's power (3% at
-1.25 times the peak). On the route-8 layout sign-off's ir check read 2.36% on VDD and 2.67% on VSS, the second at a
-clock buffer in the channel of bank pair 2 (run signoff-3). With a strap of each rail at every row end, a layout
-built afresh read 2.26% on VDD and 2.29% on VSS, both at the completion register files, and 1.94% or less elsewhere
-(run grid-2). These figures are estimates, since the macro power is the figure set for the analysis and not the
-kit's. The drop in the chip's grid above the bumps comes on top of the block's share, so the block leaves the top
-about 0.1% of the supply at the register files.
+1.25 times the peak). On the route-9 layout sign-off read 2.27% on VDD, at a completion register file, and 2.33% on
+VSS (run signoff-5), with a strap of each rail at every row end (run grid-2); before those straps the route-8 layout
+read 2.67% on VSS at a clock buffer in the channel of bank pair 2 (run signoff-3). These figures are estimates,
+since the macro power is the figure set for the analysis and not the kit's. The drop in the chip's grid above the
+bumps comes on top of the block's share, so the block leaves the top about 0.1% of the supply at the register
+files.
 
 Views
 -----
@@ -497,25 +497,21 @@ Limits that stand
      - Figure
      - Run
    * - setup at the slow corner
-     - 0.0 ps flat on the extracted wires of the views and 0 by the flow's own report, with no margin; met by
-       sign-off's slack check on two earlier layouts of the same run
-     - views-2; route-9; signoff-4
+     - 0 ps at sign-off in every mode, with no failing end; 0.0 ps flat on the extracted wires of the views
+     - signoff-5; views-2
    * - hold
-     - +29.0 ps flat at the slow corner and +3.7 ps at the fast one, +5.2 ps by the flow's own report; -0.3 ps at
-       the fast corner on one end at sign-off on an earlier layout of the run (h5), 4.5 ps worse than its flow read
-     - views-2; route-9; signoff-4
-   * - routing
-     - 0 router markers
-     - route-9
+     - +4.9 ps at sign-off over every mode and corner; +3.7 ps flat at the fast corner on the views' wires
+     - signoff-5; views-2
+   * - routing, DRC, LVS
+     - 0 router markers; DRC passed on the 153 of 765 windows that sign-off drew, LVS passed
+     - route-9; signoff-5
    * - static drop
-     - 2.28% VDD and 2.31% VSS against 2.4%, estimated on the final database of a layout with the same placement
-       and tree; 2.26% and 2.29% at sign-off on the layout of run grid-2
-     - route-9; grid-2
+     - 2.27% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
+     - signoff-5
    * - port register arrivals
-     - every port register within sign-off's bound at SS, TT and FF on the route-8 layout, and 12 clock pins over
-       the 60 ps slew limit at TT (worst 66.3 ps); not measured by sign-off on route-9, whose worst clock pin slew
-       in the flow is 65.5 ps at SS
-     - signoff-4; route-9
+     - every port register within sign-off's bound at SS, TT and FF (28.3 ps at most against 34 ps at SS); one
+       clock pin over the 60 ps slew limit at TT (63.6 ps at ``u_hdr_build.u_out_slice.out_data[651]``)
+     - signoff-5
    * - timing views against flat timing
      - no port better through the view by more than 0.32 ps; register inputs up to 40 ps worse
      - views-2
@@ -523,6 +519,6 @@ Limits that stand
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Sign-off has not passed the route-9 layout. Its slack and electrical checks ran on two earlier layouts of the run
-(signoff-4), and no whole sign-off result on this layout is recorded, so its sign-off timing, drop, DRC, LVS and
-equivalence figures are not measured. The views will be written again from the layout that passes.
+Sign-off has not passed the route-9 layout. Its whole run (signoff-5) passed 27 checks and failed on the one clock
+pin above and on its record of figures, which still held those of an earlier layout. The views of this document
+come from the same layout and will be written again from the one that passes.

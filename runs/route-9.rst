@@ -157,4 +157,10 @@ them added by the ECO. The drop estimate on its final database (``make ir-estima
 on h8, the same placement and tree) reads 2.28% on VDD at a register file and 2.31% on VSS at a clock buffer. The
 whole flow from the floorplan takes 11 to 15 minutes at eight threads.
 
-Not run on these layouts: sign-off, except the slack and electrical checks named in run signoff-4.
+After sign-off found one clock pin over the slew limit at TT on h10 (run signoff-5), the router's repair of a
+routed tree, asked for 50 ps at SS ahead of the hook, changed 2,977 clock cells and connections and took the round
+back, since hold worsened (-9.7 to -16.6 ps in its own reading) and the slew stayed at 65.7 ps (h11). No change was
+kept.
+
+Sign-off ran its slack and electrical checks on g1 and h5 (run signoff-4) and the whole run on h10 rebuilt from a
+clean clone (run signoff-5).

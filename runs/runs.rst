@@ -308,3 +308,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - 0
      - 71,320
      - :doc:`bist-2`
+   * - signoff-5
+     - f57fe72
+     - whole sign-off from a clean clone (route-9, h10)
+     - 0
+     - 0
+     - +4.9
+     - 0
+     - DRC and LVS pass
+     - 71,320
+     - :doc:`signoff-5`
