@@ -3,7 +3,8 @@ Run table
 
 One row per run that decided something. Slack in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 20 ps of setup uncertainty; hold at the fast corner. Placement figures use estimated wires and ideal clocks.
-``signoff.csv`` holds the figures of run signoff-2, as ``signoff run --record`` wrote them.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote: those of the size, placement, routing and
+slack checks from run signoff-6 (route-9), the rest from run signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +319,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - DRC and LVS pass
      - 71,320
      - :doc:`signoff-5`
+   * - signoff-6
+     - f57fe72
+     - size, placement, routing and slack with ``--record``
+     - 0
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - 71,320
+     - :doc:`signoff-6`

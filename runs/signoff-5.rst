@@ -60,11 +60,11 @@ run views-2 were built beside it from a copy of the build, and memory in use on 
      - 30 of 30, 20 of 20
 
 The one clock pin over the limit belongs to a port register of the header builder's output slice. Placement pulled
-it 28 um towards its port buffer, away from the other 14 registers of its clock gate, whose net is driven by a
-BUFx16f whose net takes 123 um of wire for sinks that lie within 35 um of each other, so its route detours; the far
-register stands in the crowded port band along the south edge. The flow's own report put the same pin at 65.5 ps at
-SS, and sign-off read 63.6 ps at TT. The router's repair of a routed tree, asked for 50 ps at SS, took its round
-back because hold worsened, so no change was kept. The row in ``signoff/pending`` carries the item.
+it 28 um towards its port buffer, away from the other 14 registers of its clock gate. Their net, driven by a
+BUFx16f, takes 123 um of wire for sinks that lie within 35 um of each other, so its route detours; the far register
+stands in the crowded port band along the south edge. The flow's own report put the same pin at 65.5 ps at SS, and
+sign-off read 63.6 ps at TT. The router's repair of a routed tree, asked for 50 ps at SS, took its round back
+because hold worsened, so no change was kept. The row in ``signoff/pending`` carries the item.
 
 The record check compares the run's figures with ``runs/signoff.csv``, which held those of signoff-2. The
 registered ports, the clock tree, the row-end straps and the closed setup moved three of them by more than 2%, so
