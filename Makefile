@@ -13,7 +13,7 @@ include scripts/checks.mk
 # a workload activity file for the drop estimate, by default the one of the last whole sign-off run
 FLOW_ACTIVITY ?= $(wildcard build/signoff/fanon_wme/activity/activity.tcl)
 
-.PHONY: all test ci flow-ci equiv-last layout-picture ir-estimate function synth floorplan place cts route detail eco finish gds views signoff early \
+.PHONY: all test ci flow-ci equiv-last layout-picture ir-estimate function synth floorplan place cts route detail eco finish gds views signoff release early \
         check-floorplan check-scan check-slvt check-xprop check-ports check-cases scan-sim check-pending lint clean FORCE
 
 all: views
@@ -35,7 +35,7 @@ STAGE_INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON)
 STAGE_INPUTS_cts := flow/cts.tcl $(FLOW_COMMON)
 STAGE_INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 STAGE_INPUTS_droute := flow/droute.tcl $(FLOW_COMMON)
-STAGE_INPUTS_eco := flow/eco.tcl flow/eco_steps.tcl $(FLOW_HOOK_FILES) $(FLOW_COMMON)
+STAGE_INPUTS_eco := flow/eco.tcl flow/eco_steps.tcl flow/clock_sinks.tcl $(FLOW_HOOK_FILES) $(FLOW_COMMON)
 STAGE_INPUTS_finish := flow/finish.tcl $(FLOW_COMMON)
 STAGE_INPUTS_gds := scripts/stream_gds.py
 
@@ -131,8 +131,12 @@ early: $(FLOW_BUILD)/placed.odb
 
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(FLOW_BUILD)/fanon_wme.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-sources check-scan scan-sim check-slvt check-xprop
+
+# the whole sign-off under the release bars, where no item may stay open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # the test that continuous integration runs
 # the scan checks read the stitched netlist, which every flow run reaches, rather than the final one

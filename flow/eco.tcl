@@ -11,6 +11,7 @@ set_thread_count $threads
 source flow/corners.tcl
 source flow/report.tcl
 source flow/repair.tcl
+source flow/clock_sinks.tcl
 
 read_db $routed
 set ::clock_tree_built 1

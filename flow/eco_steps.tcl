@@ -9,6 +9,8 @@ foreach net [$block getNets] {
 # slew is repaired again after the timing repair, with a margin, because the buffers of that repair and the
 # rerouted wires left 401 pins over the limit at sign-off (run signoff-2)
 global_route -start_incremental
+# registers over the clock slew aim move to an equivalent clock net beside them (flow/clock_sinks.tcl)
+move_slow_clock_sinks $clock_pin_slew_aim $clock_sink_reach $build_dir/reports/eco_clock_sinks.rpt
 if {$eco_limits_only} {
   repair_design_all_modes -slew_margin 30 -cap_margin 10
 } else {

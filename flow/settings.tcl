@@ -169,6 +169,11 @@ set place_overflow 0.10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_vt SL
+# Sign-off limits clock-pin slew to 60 ps at TT; the flow reads its slow corner, where wire-bound slews read about 3%
+# more (65.5 ps in the flow for 63.6 ps at sign-off, run signoff-5). The ECO moves a register over the aim to an
+# equivalent clock net with a pin within the reach.
+set clock_pin_slew_aim 55.0
+set clock_sink_reach 5.0
 # port registers by edge and clock, each held near its own mean and the clock's
 set clock_port_groups {
   north core_clk {dev_*}
