@@ -329,3 +329,13 @@ slack checks from run signoff-6 (route-9), the rest from run signoff-2.
      - not run
      - 71,320
      - :doc:`signoff-6`
+   * - clock-3
+     - 44a1666
+     - ECO and finish on route-9's routed database
+     - 0 (flow)
+     - 0 (flow)
+     - +5.2 (flow)
+     - 0
+     - 0 router markers
+     - 71,320
+     - :doc:`clock-3`

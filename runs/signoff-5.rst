@@ -59,8 +59,10 @@ run views-2 were built beside it from a copy of the build, and memory in use on 
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
 
-The one clock pin over the limit belongs to a port register of the header builder's output slice. Placement pulled
-it 28 um towards its port buffer, away from the other 14 registers of its clock gate. Their net, driven by a
+The one clock pin over the limit belongs to a port register of the header builder's output slice. The setup repair
+of the clock tree stage, which places cells again after the tree is built, moved it 25 um towards its port buffer,
+away from the other 14 registers of its clock gate (this sentence first said that placement pulled it; the
+databases of the build show the move in the tree stage, run clock-3). Their net, driven by a
 BUFx16f, takes 123 um of wire for sinks that lie within 35 um of each other, so its route detours; the far register
 stands in the crowded port band along the south edge. The flow's own report put the same pin at 65.5 ps at SS, and
 sign-off read 63.6 ps at TT. The router's repair of a routed tree, asked for 50 ps at SS, took its round back
