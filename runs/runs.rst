@@ -339,3 +339,23 @@ slack checks from run signoff-6 (route-9), the rest from run signoff-2.
      - 0 router markers
      - 71,320
      - :doc:`clock-3`
+   * - views-3
+     - 44a1666 layout (views from 2f2dbd8)
+     - release layout, hand-off views, view comparison
+     - 0.00 (flat, views' wires)
+     - 0
+     - +4.88 (flat, FF)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`views-3`
+   * - bist-3
+     - 44a1666 final netlist
+     - March C- through the TAP and the scan shift, zero-delay
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 71,320
+     - :doc:`bist-3`
