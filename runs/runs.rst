@@ -359,3 +359,13 @@ slack checks from run signoff-6 (route-9), the rest from run signoff-2.
      - 0
      - 71,320
      - :doc:`bist-3`
+   * - signoff-7
+     - 44a1666
+     - release 1.0: ``make release`` from a clean clone, SIGNOFF PASS under the release bars
+     - 0
+     - 0
+     - +5.0
+     - 0
+     - DRC and LVS pass
+     - 71,320
+     - :doc:`signoff-7`
