@@ -7,11 +7,11 @@ complex to its north and the RDMA transport to its south, under its own part of 
 ports and registers are specified in the implementation plan (``plan.rst``) and the interface specification
 (``interface.rst``).
 
-The figures of this document come from runs named beside them. The views, their clock arrivals and their
-comparison with flat timing are those of run views-2, which ran ``make views`` and ``make compare-views`` on the
-final layout of route-9 (RTL of commit ea370bc with the registered ports, flow of commit f57fe72). The BIST record
-and the shift simulation of its final netlist are run bist-2. Sign-off has not passed this layout (see Limits), so
-every figure here will be made again from the layout that it passes.
+The figures of this document come from runs named beside them. They describe release 1.0, the layout that the
+flow of commit 44a1666 builds (RTL of commit ea370bc with the registered ports), which passed the whole sign-off
+under the release bars (run signoff-7). The views and their comparison with flat timing are those of run
+views-3, which ran ``make views`` and ``make compare-views`` on that layout. The BIST record and the shift
+simulation of its final netlist are run bist-3.
 
 Outline and layers
 ------------------
@@ -29,7 +29,7 @@ period that lies outside the block, counted from the mean clock arrival at the b
 latency), with a minimum delay of 0. The block was timed with a BUFx2_ASAP7_75t_R driving each input and 5 fF on each
 output (``constraints/boundary.tcl``).
 
-.. list-table:: Pins by edge (run views-2)
+.. list-table:: Pins by edge (run views-3)
    :header-rows: 1
 
    * - Edge
@@ -141,26 +141,26 @@ top must therefore clock the neighbour's registers this long after the edge at t
 difference out of the neighbour's share. The figures are those of the func constraints on the extracted
 wires, midway between early and late, and they move with every layout.
 
-.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (run views-2)
+.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (the flow's final clock report of the build of run signoff-7)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``core_clk``
-     - 437.7
-     - 298.0
+     - 437.5
+     - 297.9
    * - ``regs_clk``
-     - 437.9
+     - 438.1
      - 303.0
    * - ``tck``
      - 87.7
-     - 53.6
+     - 53.7
 
 Sign-off times each budget from one reference register near the mean. Its early and late arrivals, which flat
-timing takes for hold and setup, are 405.3 and 470.1 ps for ``core_clk`` at the slow corner and 276.3 and 319.9 ps
-at the fast one (run views-2). The timing views carry the insertion delay of the tree as ``min_clock_tree_path``
-and ``max_clock_tree_path`` on ``core_clk`` (375.4 and 474.0 ps at the slow corner, 259.9 and 328.7 ps at the fast
+timing takes for hold and setup, are 405.6 and 469.3 ps for ``core_clk`` at the slow corner and 277.2 and 318.4 ps
+at the fast one (run views-3). The timing views carry the insertion delay of the tree as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``core_clk`` (375.2 and 474.0 ps at the slow corner, 259.8 and 328.5 ps at the fast
 one, for a sharp rising input edge), from its earliest to its latest sink.
 
 Resets
@@ -226,8 +226,8 @@ abstract. Each copy must be placed where the chip's bumps fall on the points bel
      - 29.691, 129.691, 229.691, 329.691, 429.691
 
 The limit for the block's static drop, from its bumps to its cells, is 2.4% per rail at the workload's power (3% at
-1.25 times the peak). On the route-9 layout sign-off read 2.27% on VDD, at a completion register file, and 2.33% on
-VSS (run signoff-5), with a strap of each rail at every row end (run grid-2); before those straps the route-8 layout
+1.25 times the peak). On the release layout sign-off read 2.27% on VDD, at a completion register file, and 2.33%
+on VSS (run signoff-7), with a strap of each rail at every row end (run grid-2); before those straps the route-8 layout
 read 2.67% on VSS at a clock buffer in the channel of bank pair 2 (run signoff-3). These figures are estimates,
 since the macro power is the figure set for the analysis and not the kit's. The drop in the chip's grid above the
 bumps comes on top of the block's share, so the block leaves the top about 0.1% of the supply at the register
@@ -303,7 +303,7 @@ shows when the top does the following:
 - times the ``csr_*`` ports, whose arcs are related to ``core_clk``, with a two-cycle setup and the hold at the
   launching edge, since ``regs_clk`` rises with every second ``core_clk`` edge.
 
-.. list-table:: Worst slack of each port group, flat and through the timing view, ps (run views-2)
+.. list-table:: Worst slack of each port group, flat and through the timing view, ps (run views-3)
    :header-rows: 1
 
    * - Group
@@ -312,55 +312,55 @@ shows when the top does the following:
      - Setup, fast
      - Hold, fast
    * - device inputs
-     - 6.2 / 6.1
-     - 68.4 / 60.8
-     - 169.6 / 169.4
-     - 18.5 / 15.8
+     - 6.4 / 6.4
+     - 69.0 / 61.3
+     - 170.8 / 170.6
+     - 19.7 / 17.0
    * - device outputs
-     - 119.8 / 118.9
-     - 140.8 / 140.9
-     - 216.8 / 216.1
-     - 63.0 / 63.0
+     - 117.7 / 116.7
+     - 140.2 / 140.3
+     - 216.7 / 216.0
+     - 61.8 / 61.8
    * - fabric inputs
-     - 5.9 / 5.9
-     - 68.6 / 62.4
-     - 132.9 / 133.1
-     - 25.8 / 23.1
+     - 6.6 / 6.6
+     - 69.7 / 63.6
+     - 139.1 / 139.2
+     - 27.4 / 24.8
    * - fabric outputs
-     - 56.4 / 55.7
-     - 107.7 / 107.4
-     - 161.3 / 160.8
-     - 46.3 / 46.3
+     - 56.0 / 55.6
+     - 107.1 / 106.9
+     - 162.6 / 162.1
+     - 45.2 / 45.2
    * - mirror stream inputs
-     - 12.3 / 12.2
-     - 58.3 / 52.5
-     - 156.8 / 156.8
-     - 25.7 / 22.3
+     - 21.0 / 20.9
+     - 51.1 / 45.4
+     - 161.1 / 161.1
+     - 21.7 / 18.2
    * - mirror stream outputs
-     - 59.7 / 59.1
-     - 113.3 / 113.1
-     - 209.8 / 209.2
-     - 50.6 / 50.5
+     - 60.2 / 59.6
+     - 112.6 / 112.4
+     - 209.2 / 208.6
+     - 49.3 / 49.3
    * - acknowledgment inputs
-     - 59.7 / 59.9
-     - 48.7 / 48.4
-     - 220.9 / 220.9
-     - 6.4 / 6.2
+     - 60.3 / 60.5
+     - 49.3 / 49.0
+     - 222.4 / 222.5
+     - 7.5 / 7.3
    * - register inputs
-     - 254.1 / 221.9
-     - 96.9 / 64.8
-     - 431.9 / 410.1
-     - 31.1 / 9.3
+     - 255.9 / 223.7
+     - 97.5 / 65.4
+     - 432.4 / 410.6
+     - 30.6 / 8.8
    * - register outputs
-     - 341.4 / 340.8
-     - 113.9 / 113.9
-     - 483.1 / 482.6
-     - 50.7 / 50.7
+     - 339.6 / 339.0
+     - 113.2 / 113.2
+     - 482.5 / 482.0
+     - 51.2 / 51.1
    * - ``regs_phase``
-     - 93.1 / 93.1
-     - 107.2 / 107.2
-     - 234.1 / 234.2
-     - 33.3 / 33.2
+     - 93.8 / 93.8
+     - 107.8 / 107.8
+     - 235.3 / 235.4
+     - 34.5 / 34.3
    * - TAP inputs
      - 11564.7 / 11551.1
      - 50.8 / 48.9
@@ -372,20 +372,20 @@ shows when the top does the following:
      - 1916.8 / 1916.3
      - 10047.5 / 10047.7
    * - scan inputs
-     - 68.4 / 68.5
-     - 31.2 / 31.2
-     - 220.4 / 220.5
-     - 3.7 / 3.5
+     - 69.1 / 69.2
+     - 31.8 / 31.8
+     - 221.7 / 221.8
+     - 4.9 / 4.7
    * - scan outputs
-     - 136.8 / 136.1
-     - 136.4 / 136.6
-     - 270.5 / 269.9
-     - 66.8 / 66.8
+     - 135.3 / 134.6
+     - 136.6 / 136.7
+     - 268.5 / 267.9
+     - 66.4 / 66.4
 
 Each cell gives flat timing first. Every port meets setup and hold flat at both corners, and no port reads better
 through a view than flat by more than 0.32 ps, within the comparison's 1 ps tolerance. Of the 2,264 ports that both
-sides time, setup agrees within 1 ps at 2,184 at the slow corner and 2,198 at the fast one, and hold at 2,193 and
-2,194. The register inputs read 22 to 40 ps worse through the view, because flat timing removes the pessimism of
+sides time, setup agrees within 1 ps at 2,192 at the slow corner and 2,198 at the fast one, and hold at 2,194 at
+both. The register inputs read 22 to 40 ps worse through the view, because flat timing removes the pessimism of
 the clock path that the reference register shares with the capturing one. The ready inputs ``dev_bready``,
 ``mem_awready``, ``mem_wready`` and ``mir_ready`` and the TAP's ``tap_tms`` read 3 to 8 ps worse in hold through
 the view. The resets are bounded flat by a maximum delay that ignores the clock's latency, which a view cannot
@@ -398,7 +398,7 @@ The block has 16 scan chains of 2,832 to 2,836 flops, 45,317 in all. Each chain 
 and ends on a ``regs_clk`` register in the east strip, with one lockup latch (DLLx1, on the launching register's
 clock) where it passes from ``core_clk`` to ``regs_clk``. Every scan flop drives its successor from QN, so the bit
 inverts at every cell. ``scan_out[7]``, the end of the one chain of 2,833 flops, gives the scan-in bit inverted and
-the others give it true (run views-2). The TAP registers are not scanned.
+the others give it true (run views-3). The TAP registers are not scanned.
 
 The registers behind the twelve valid and ready outputs are plain flops that no chain passes.
 
@@ -449,9 +449,9 @@ back to its ``scan_in`` through buffers and inverters:
 
 ``make scan-sim`` shifts a random pattern through every chain of the final netlist by the STIL file's own
 ``test_setup``, timing, lengths and polarities. It also requires the twelve valid and ready outputs to read 0 in
-every shift cycle after the first and in the launch cycle. On the route-9 final netlist, with the hand-off STIL,
-all 16 chains passed over 2,964 shift cycles without delays, and the twelve outputs read 0, never 1 or unknown, in
-all 2,963 shift cycles after the first and in the launch cycle (run bist-2). The simulation shows that the chains
+every shift cycle after the first and in the launch cycle. On the final netlist of the release layout, with the
+hand-off STIL, all 16 chains passed over 2,964 shift cycles without delays, and the twelve outputs read 0, never 1
+or unknown, in all 2,963 shift cycles after the first and in the launch cycle (run bist-3). The simulation shows that the chains
 connect as defined, and the shift mode's timing is sign-off's. No ATPG run has read the file.
 
 Memory BIST
@@ -466,7 +466,7 @@ Memory BIST
    the order of ``interface.rst``.
 4. BIST_CTRL = 0 lowers the request, and ACK falls.
 
-.. list-table:: BIST on the final netlist of route-9, without delays (``make bist-record``, run bist-2)
+.. list-table:: BIST on the final netlist of the release layout, without delays (``make bist-record``, run bist-3)
    :header-rows: 1
 
    * - Figure
@@ -498,27 +498,26 @@ Limits that stand
      - Run
    * - setup at the slow corner
      - 0 ps at sign-off in every mode, with no failing end; 0.0 ps flat on the extracted wires of the views
-     - signoff-5; views-2
+     - signoff-7; views-3
    * - hold
-     - +4.9 ps at sign-off over every mode and corner; +3.7 ps flat at the fast corner on the views' wires
-     - signoff-5; views-2
+     - +5.0 ps at sign-off over every mode and corner; +4.9 ps flat at the fast corner on the views' wires
+     - signoff-7; views-3
    * - routing, DRC, LVS
      - 0 router markers; DRC passed on the 153 of 765 windows that sign-off drew, LVS passed
-     - route-9; signoff-5
+     - signoff-7
    * - static drop
      - 2.27% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
-     - signoff-5
+     - signoff-7
    * - port register arrivals
-     - every port register within sign-off's bound at SS, TT and FF (28.3 ps at most against 34 ps at SS); one
-       clock pin over the 60 ps slew limit at TT (63.6 ps at ``u_hdr_build.u_out_slice.out_data[651]``)
-     - signoff-5
+     - every port register within sign-off's bound at SS, TT and FF (20.0 ps at most against 34 ps at SS); clock-pin
+       slew at most 38.6 ps against 60 ps at TT
+     - signoff-7
    * - timing views against flat timing
      - no port better through the view by more than 0.32 ps; register inputs up to 40 ps worse
-     - views-2
+     - views-3
    * - macro timing
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Sign-off has not passed the route-9 layout. Its whole run (signoff-5) passed 27 checks and failed on the one clock
-pin above and on its record of figures, which still held those of an earlier layout. The views of this document
-come from the same layout and will be written again from the one that passes.
+Sign-off passed this layout under the release bars (run signoff-7, SIGNOFF PASS with 29 checks passed). The pass
+rests on the typical-only macro views and on DRC of the windows that the command drew, as the table says.
