@@ -89,5 +89,24 @@ Not run, and what the pass rests on
 - The macros' timing and power come from typical-only views (with the 10% derate of the constraints), and
   their pins are black boxes to the DRC deck. Every figure through a macro is an estimate.
 - The power and drop figures use activity from a simulation without cell delays, so glitch power is left out.
-- No separate ``make signoff`` without ``--release`` ran before this run. The release run makes every check of
-  ``make signoff`` and adds the release bars.
+- A plain ``make signoff`` (without ``--release``) ran after the release run, not before it, on the same build
+  (below).
+
+The plain run
+-------------
+
+After the release run, ``make signoff`` ran again in the same clone and build. It made no flow stage anew, since
+no input had changed. It ran ``signoff run signoff/fanon_wme.toml -j 4`` and then the own checks, in 7,088 s, with
+a clean-clone ``make test`` running beside it for its first 46 minutes. Its verdict and figures equal the release
+run's:
+
+.. code-block:: text
+
+   PASS  clocks       44 of 44 items passed, 6881 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fanon_wme: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   check_slvt: PASS SLVT share 12.21% against at most 32%
+   SCAN SHIFT PASS: 16 chains, 2964 shift cycles of 10.0 ns after test_setup, 12 valid and ready outputs at 0
+   XPROP PASS: 17 control outputs known from each reset's release, 400 core_clk cycles checked
+
+Setup 0, hold +5.0 ps, clock-pin slew 38.6 ps, port skew 20.0 ps, drop 2.33% and power 300.8 mW, as above.
