@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/analysis.mk
 
 # a workload activity file for the drop estimate, by default the one of the last whole sign-off run
 FLOW_ACTIVITY ?= $(wildcard build/signoff/fanon_wme/activity/activity.tcl)
