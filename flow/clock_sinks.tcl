@@ -72,10 +72,14 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a gate whose own registers end over the aim, with no equivalent net beside them, takes this size
+set rescue_gate_size ICGx4
+
 # Moves each register clock pin whose slew is over aim_ps to the equivalent net with a register or buffer pin
-# nearest to it, if that lies within reach_um; writes what it did to report and returns the nets that changed.
+# nearest to it, if that lies within reach_um, or else makes the clock gate that drives it stronger; writes what it
+# did to report and returns the nets that changed.
 proc move_slow_clock_sinks {aim_ps reach_um report} {
-  global macro_masters clock_source_of
+  global macro_masters clock_source_of rescue_gate_size
   array unset clock_source_of
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -133,8 +137,23 @@ proc move_slow_clock_sinks {aim_ps reach_um report} {
         }
       }
       if {$best eq "NULL"} {
-        puts $stream [format "%-64s %6.1f ps on %s: no equivalent net within %.1f um" $name $slew [$net getName] \
-          $reach_um]
+        set gate NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+          }
+        }
+        set stronger [expr {$gate eq "NULL" ? "" : [string map [list [lindex [split [[$gate getMaster] getName] _] 0] \
+          $rescue_gate_size] [[$gate getMaster] getName]]}]
+        if {$gate eq "NULL" || $stronger eq [[$gate getMaster] getName]} {
+          puts $stream [format "%-64s %6.1f ps on %s: no equivalent net within %.1f um" $name $slew [$net getName] \
+            $reach_um]
+          continue
+        }
+        replace_cell [get_cells [$gate getName]] $stronger
+        lappend changed $net
+        puts $stream [format "%-64s %6.1f ps on %s: no equivalent net within %.1f um, its gate %s made %s" $name $slew \
+          [$net getName] $reach_um [$gate getName] $stronger]
         continue
       }
       $pin disconnect

@@ -14,6 +14,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+unset_dont_use $hold_delay_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,13 +36,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates in the fastest threshold voltage, like the tree buffers
+# Clock gates are split where their registers lie far apart, and take the fastest threshold voltage, like the
+# tree buffers, at twice the drive, so that each gate drives its registers without a buffer level below it. On the
+# placement of release 1.0 the builder hung a buffer below 2,195 of the 2,415 gates, and two to four levels below
+# 219 gates whose registers lay up to 339 um apart; the whole tree was balanced to those branches (run clock-4).
 set gates [get_cells -filter "is_clock_gate == 1" *]
 foreach gate $gates {
   regsub {_[A-Z]+$} [get_property $gate ref_name] _$clock_gate_vt faster
   replace_cell $gate $faster
 }
-puts "cts: [llength $gates] clock gates in $clock_gate_vt"
+source flow/clock_gates.tcl
+split_clock_gates $clock_gate_span $clock_gate_keep
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+set gates [get_cells -filter "is_clock_gate == 1" *]
+foreach gate $gates {
+  regsub {^ICGx1_} [get_property $gate ref_name] ${clock_gate_size}_ stronger
+  replace_cell $gate $stronger
+}
+detailed_placement
+puts "cts: [llength $gates] clock gates, ${clock_gate_size} in $clock_gate_vt"
 
 # trees on core_clk, regs_clk below the divider's gate, and tck
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew 30 -apply_ndr none
@@ -93,62 +109,30 @@ proc clock_nets_from {net} {
 }
 set core_nets [clock_nets_from [[$block findBTerm core_clk] getNet]]
 
-# each macro hangs on the tree net near it whose arrival is closest to 50 ps ahead of the registers that write
-# it, so its clock leads them by structure and the data from them holds. Against the mean of all registers, the
-# staging macros were clocked 48 ps after their gated write registers at FF, and the tree stage padded 4,815 of
-# their inputs for the macros' 50 ps of hold (run route-5).
+# Each macro hangs on the tree net near it that lets the first data from its writing registers hold at FF by the
+# clock's lead alone. Chosen on slow-corner arrivals against the mean writer, with the buffer priced at 35 ps, the
+# leads shrank at FF to -8 to 17 ps against the 21 to 25 ps that hold needs, and the tree stage padded the macro
+# inputs instead (7,793 of its 10,997 hold buffers had a macro pin in their fanout in run route-8).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints_on estimate_parasitics -placement
-set arrivals {}
+source flow/macro_clock.tcl
+set fast_arrivals {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+  lappend fast_arrivals [scene_arrival $pin fast]
 }
-set macro_lead 50.0
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "cts: mean register clock arrival %.1f ps" $mean_arrival]
+set mean_fast [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals]}]
+puts [format "cts: mean register clock arrival at FF %.1f ps" $mean_fast]
 
-# registers behind a macro's inputs, through buffers and inverters
-proc writing_registers {inst} {
-  set registers {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    for {set level 0} {$net ne "NULL" && $level < 6} {incr level} {
-      set driver NULL
-      foreach candidate [$net getITerms] {
-        if {[$candidate getIoType] eq "OUTPUT"} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master [[$driver getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master]} {
-        lappend registers $driver
-        break
-      }
-      if {![regexp {^(BUF|INV|HB)} $master]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  return [lsort -unique $registers]
-}
+# target arrival at the macro's clock pin at FF, 5 ps inside hold to match the hold repair's margin
+set macro_hold_margin 5.0
 proc macro_target {inst} {
-  global mean_arrival macro_lead
-  set arrivals {}
-  foreach register [writing_registers $inst] {
-    lappend arrivals [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise]
+  global macro_hold macro_hold_margin mean_fast
+  set writer [earliest_writer $inst]
+  if {$writer eq ""} {
+    return [expr {$mean_fast - $macro_hold - $macro_hold_margin}]
   }
-  if {[llength $arrivals] == 0} {
-    return [expr {$mean_arrival - $macro_lead}]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+  return [expr {[lindex $writer 2] - $macro_hold - $macro_hold_margin}]
 }
 
 proc driver_of {net} {
@@ -166,19 +150,29 @@ foreach net $core_nets {
     continue
   }
   set box [[$driver getInst] getBBox]
-  set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  set arrival [scene_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] fast]
   lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
 }
-# four microns of new wire are priced as a picosecond of miss, since the nets near a macro arrive too late for
-# the lead and an earlier net further up the tree is worth its wire. Each macro gets a buffer of its own beside its clock
-# pins, and a tree net feeds one such buffer at most: the macros' clock pins take 25 fF each, and two register
-# files hung straight on leaf nets (a BUFx4 and a BUFx6f) slowed the registers behind those nets by 150 to 200 ps,
-# so hold failed on every path into them.
+
+# Four microns of new wire are priced as a picosecond of miss, since the nets near a macro arrive too late for
+# the lead and an earlier net further up the tree is worth its wire. A net that arrives late costs hold buffers
+# and one that arrives early only setup into the macro, which keeps about 100 ps to spare, so late misses count
+# twice. Each macro gets a buffer of its own beside its clock pins, and a tree net feeds one such buffer at most:
+# the macros' clock pins take 25 fF each, and two register files hung straight on leaf nets (a BUFx4 and a
+# BUFx6f) slowed the registers behind those nets by 150 to 200 ps, so hold failed on every path into them.
 set reach [expr {100 * $dbu}]
-# The buffer's delay into a macro's clock pin is about 45 ps at FF for a BUFx4, not the 20 ps once assumed here,
-# which left the staging macros clocked after their write registers (run route-5); a BUFx12f takes about 25 ps.
+# Delay at FF of the BUFx12f and its wire to the clock pin, which runs half the macro's height, measured on the
+# tree of run clock-2, and of the wire from the tree net's driver to the buffer in ps per micron.
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_buffer_delay 35.0
+set macro_buffer_delay {fakeram7_64x256 34.0 fakeram7_256x32 30.0 fakeregfile_128x64 41.0 fakeram_256x128 47.0}
+set macro_wire_delay 0.15
+# A BUFx6f beside the chosen net's driver takes the wire to the macro buffer, so that the trunk sees one small pin.
+# Hung straight on upper trunk nets after the tree was balanced, the macro buffers and their wires slowed the
+# registers below those nets by 20 to 50 ps: the staging read collection then missed setup by 27 ps after the ECO,
+# and a west port register sat 43 ps from the clock's mean (trial c2 of run clock-4).
+set macro_tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set macro_tap_delay 15.0
+set taps {}
 set taken {}
 set used_nets {}
 foreach entry $macro_clocks {
@@ -191,6 +185,7 @@ foreach entry $macro_clocks {
     continue
   }
   set target [macro_target $inst]
+  set buffer_delay [dict get $macro_buffer_delay [[$inst getMaster] getName]]
   set box [$inst getBBox]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
@@ -202,12 +197,15 @@ foreach entry $macro_clocks {
     if {$distance > $reach || [lsearch -exact $used_nets $net] >= 0} {
       continue
     }
-    set cost [expr {abs($arrival + $macro_buffer_delay - $target) + 0.25 * $distance / $dbu}]
+    set miss [expr {$arrival + $macro_tap_delay + $buffer_delay + $macro_wire_delay * $distance / $dbu - $target}]
+    set cost [expr {abs($miss) + max($miss, 0) + 0.25 * $distance / $dbu}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
       set best_arrival $arrival
       set best_distance $distance
+      set best_x $x
+      set best_y $y
     }
   }
   if {$best eq "NULL"} {
@@ -218,7 +216,15 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_[dict size $taken]"]
   set buffered [odb::dbNet_create $block "macro_clock_[dict size $taken]"]
   $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  set tap [odb::dbInst_create $block $macro_tap_master "macro_clock_tap_[dict size $taken]"]
+  set feed [odb::dbNet_create $block "macro_clock_feed_[dict size $taken]"]
+  $feed setSigType CLOCK
+  [$tap findITerm A] connect $best
+  [$tap findITerm Y] connect $feed
+  $tap setLocation $best_x $best_y
+  $tap setPlacementStatus PLACED
+  dict set taps [$inst getName] $tap
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $buffered
   set outward [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
   $buffer setLocation [expr {$pin_x + $outward * round(($macro_halo + 1.0) * $dbu)}] $pin_y
@@ -226,13 +232,81 @@ foreach entry $macro_clocks {
   $pin connect $buffered
   dict set taken [$inst getName] $buffered
   lappend used_nets $best
-  puts [format "cts: %s/%s on %s, %.1f ps at its driver for a target of %.1f ps, %.1f um away" [$inst getName] \
+  puts [format "cts: %s/%s on %s, %.1f ps at its driver at FF for a target of %.1f ps, %.1f um away" [$inst getName] \
     [[$pin getMTerm] getName] [$best getName] $best_arrival $target [expr {double($best_distance) / $dbu}]]
 }
+
+# The prices miss by up to 40 ps either way, so the leads are measured once the buffers hang, and the tap of a
+# macro short of its need moves to a net within 200 um that arrives earlier by the shortfall, and by at most 30 ps
+# more. Taps may share a net, since each adds one small pin to it.
+foreach candidate $candidates {
+  dict set arrival_of [[lindex $candidate 0] getName] [lindex $candidate 3]
+}
+set tap_reach [expr {200 * $dbu}]
+set tap_overshoot 30.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name tap} $taps {
+    set inst [$block findInst $name]
+    set writer [earliest_writer $inst]
+    if {$writer eq ""} {
+      continue
+    }
+    set clock_pin [lindex [get_pins -of_objects [get_cells $name] -filter "name =~ *clk"] 0]
+    set short [expr {[scene_arrival $clock_pin fast] + $macro_hold + $macro_hold_margin - [lindex $writer 2]}]
+    if {$short <= 1.0} {
+      continue
+    }
+    set current [[$tap findITerm A] getNet]
+    set wanted [expr {[dict get $arrival_of [$current getName]] - $short}]
+    set box [$inst getBBox]
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    set best_cost 1e18
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $tap_reach || $arrival > $wanted || $arrival < $wanted - $tap_overshoot} {
+        continue
+      }
+      set cost [expr {$wanted - $arrival + 0.25 * $distance / $dbu}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_x $x
+        set best_y $y
+      }
+    }
+    if {$best eq "NULL"} {
+      puts [format "cts: pass %d, %s %.1f ps short, no earlier net in reach" $pass $name $short]
+      continue
+    }
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $best
+    $tap setLocation $best_x $best_y
+    incr moved
+    puts [format "cts: pass %d, %s %.1f ps short, tap moved from %s to %s" $pass $name $short [$current getName] \
+      [$best getName]]
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+
+# the lead is priced on these buffers as they stand
+set_dont_touch [get_cells macro_clock_*]
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+# Registers, latches and gates stay where the tree found them from here on. They are locked through the repairs
+# too, since the repairs place what they rebuild and moved 9,821 of them before legalizing.
+record_clock_sinks
+write_def $build_dir/cts_tree.def
+set kept [lock_clock_sinks]
 
 # double width and spacing on the trunk, every core_clk net above the leaf level
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
@@ -250,29 +324,16 @@ estimate_parasitics -placement
 read_constraints_on estimate_parasitics -placement
 report_stage cts_tree
 
-# the lead that each macro's clock reached over its write registers
-set lead_report [open $build_dir/reports/cts_macro_lead.rpt w]
-puts $lead_report [format "%-52s %9s %9s %7s" macro clock_ps registers_ps lead_ps]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    if {[regexp {^[rw]?clk$} [[$pin getMTerm] getName]]} {
-      set clock_arrival [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
-      set registers_arrival [expr {[macro_target $inst] + $macro_lead}]
-      puts $lead_report [format "%-52s %9.1f %9.1f %7.1f" "[$inst getName]/[[$pin getMTerm] getName]" $clock_arrival \
-        $registers_arrival [expr {$registers_arrival - $clock_arrival}]]
-    }
-  }
-}
-close $lead_report
+# the lead of each macro's clock over its earliest writer, before hold repair pads the inputs
+set macro_short [report_macro_leads $build_dir/reports/cts_macro_lead.rpt]
+puts [format "cts: macro clock leads at most %.1f ps short of FF hold" $macro_short]
 
 # slew, load and the scan_en tree, then setup at the slow corner and hold at the fast one
 repair_design_all_modes
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
+release_clock_sinks $kept
 check_placement -verbose
 
 estimate_parasitics -placement

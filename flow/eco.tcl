@@ -14,6 +14,7 @@ source flow/repair.tcl
 source flow/clock_sinks.tcl
 
 read_db $routed
+record_clock_sinks
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -21,6 +22,7 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+unset_dont_use $hold_delay_cells
 set block [ord::get_db_block]
 
 # timing on the routed wires
@@ -55,7 +57,9 @@ if {$eco_limits_only} {
   for {set pass 1} {$pass <= 2} {incr pass} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
     read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    set kept [lock_clock_sinks]
     flow_hook eco_repair
+    release_clock_sinks $kept
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
     read_constraints_on extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
     free_test_signals

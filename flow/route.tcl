@@ -8,11 +8,14 @@ source flow/report.tcl
 source flow/repair.tcl
 
 read_db $build_dir/scan_stitch.odb
+record_clock_sinks
+set kept [lock_clock_sinks]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+unset_dont_use $hold_delay_cells
 
 # signals on M2 to M7 and the tree on M4 to M7; M8 and M9 carry only the grid
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -51,6 +54,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
+release_clock_sinks $kept
 
 read_constraints_on estimate_parasitics -global_routing
 report_stage global_route

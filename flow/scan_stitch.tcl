@@ -5,7 +5,9 @@ if {[info exists ::env(FLOW_BUILD)]} {
 set_thread_count $threads
 file mkdir $build_dir/reports
 
+source flow/repair.tcl
 read_db $build_dir/cts.odb
+record_clock_sinks
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,7 +83,7 @@ foreach bterm [$block getBTerms] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
       break
     }
     set net [[$driver findITerm A] getNet]
@@ -430,7 +432,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 # the new buffers and latches go to legal sites, the rest stays near where it was
-detailed_placement
+legalize_keeping_sinks
 check_placement -verbose
 
 set shortest [tcl::mathfunc::min {*}$lengths]

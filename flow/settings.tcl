@@ -169,10 +169,20 @@ set place_overflow 0.10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_vt SL
+set clock_gate_size ICGx2
+# a gate whose registers spread wider than this, as half the perimeter of their box in um, gets a copy per group
+set clock_gate_span 30.0
+# The divider's gate stays whole: with copies of it the equivalence check of the final netlist paired no register
+# behind them and ended without an answer (trial c2 of run clock-4).
+set clock_gate_keep {u_clk_div.u_gate.u_icg}
 # Sign-off limits clock-pin slew to 60 ps at TT; the flow reads its slow corner, where wire-bound slews read about 3%
 # more (65.5 ps in the flow for 63.6 ps at sign-off, run signoff-5). The ECO moves a register over the aim to an
 # equivalent clock net with a pin within the reach.
 set clock_pin_slew_aim 55.0
+# Hold repair may use the kit's delay cells, which the platform's bar on fractional drives (*xp*) leaves out. One
+# delay cell stands for two to four BUFx2: with them, the hold cells of a trial layout fell from 9,238 to 5,626
+# (trials c5 and c6 of run clock-4).
+set hold_delay_cells {HB*xp67_ASAP7_75t_R}
 set clock_sink_reach 5.0
 # port registers by edge and clock, each held near its own mean and the clock's
 set clock_port_groups {
