@@ -347,15 +347,41 @@ Clock distribution
 
 ``core_clk`` enters at the east edge, 98.5 um up, and one tree built over the
 whole clock carries it west along the length. The tree buffers (BUFx4 to
-BUFx12f, with a BUFx16f at the root) and all 2,401 clock gates are SLVT cells,
-and every net above the leaves is routed at double width and double spacing on
-M4 to M7. Gated and free branches are balanced together, so ``regs_clk``, which
-leaves the divider's gate in the east strip and reaches the table window in the
-west zone, arrives with ``core_clk``. Each macro's clock pin has a buffer of its
-own beside it, hung on the tree net whose arrival is nearest 50 ps ahead of the
-mean register, which gives the macros their 50 ps of hold at FF. Six register
-file pins on one leaf buffer (160 fF) came 150 to 290 ps late and broke hold
-(route-2).
+BUFx12f, with a BUFx16f at the root) are SLVT cells, and every net above the
+leaves is routed at double width and double spacing on M4 to M7. Gated and free
+branches are balanced together, so ``regs_clk`` arrives with ``core_clk``.
+
+The clock gates are the leaves of the tree. Synthesis gives one gate to each
+enable, and the registers of one enable can lie far apart: on the placement of
+release 1.0, 219 gates had two to four buffer levels below them, with their 16
+registers up to 339 um apart, and the divider's gate drove 221 ``regs_clk``
+registers spread over 395 um. The builder balanced the whole tree to those
+branches. Before the tree is built, every gate whose registers span more than
+30 um (half the perimeter of their box) is split by recursive halving along the
+longer side, and each group gets a copy of the gate beside it, with the same
+clock, enable and test enable. All gates then become ICGx2 SLVT cells, which
+drive their registers without a buffer below them. The divider's gate stays
+whole, since with copies of it the equivalence check of the final netlist
+paired none of the registers behind them, and ``regs_clk`` keeps its tree
+below that gate.
+
+Each macro's clock pins have a BUFx12f of their own beside them, fed through a
+BUFx6f tap that stands beside the driver of a tree net. The net is chosen at
+FF from the earliest writing register of the macro: its clock and clock-to-Q
+must lead the macro's clock by the macro's 50 ps of hold, the 8 ps of hold
+uncertainty and 5 ps of margin. Hung straight on upper trunk nets after the tree
+was balanced, the macro buffers and their wires slowed every register below
+those nets by 20 to 50 ps (run clock-4), so the trunk now sees only the tap's
+input. Once the buffers hang, the leads are measured, and the tap of a macro
+still short of its need moves to a net within 200 um that arrives earlier by
+the shortfall. Six register file pins on one leaf buffer (160 fF) came 150 to
+290 ps late and broke hold (route-2).
+
+After the tree is built, registers, latches and clock gates keep their places.
+Repair and legalization in the later stages move only new and resized cells,
+and ``make check-sink-moves`` compares the final layout with the one written
+right after the tree (``cts_tree.def``). Hold repair may use the kit's delay
+cells (HB1xp67 to HB4xp67), each of which replaces two to four BUFx2.
 
 A lockup latch takes ``core_clk`` ungated, also where the register that sends
 to it is behind a clock gate. Every gate is open while ``scan_en`` is 1, and in

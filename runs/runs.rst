@@ -369,3 +369,25 @@ slack checks from run signoff-6 (route-9), the rest from run signoff-2.
      - DRC and LVS pass
      - 71,320
      - :doc:`signoff-7`
+   * - recovery-1
+     - 44a1666 layout (scripts from 968ef5b)
+     - release 1.0 counted: hold buffers by cause, sinks moved after the tree, insertion by tree level, power by
+       class
+     - 0
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`recovery-1`
+   * - clock-4
+     - eb261bb
+     - clock gates split and made ICGx2, macro clocks through taps, sinks kept after the tree, delay cells for hold;
+       layout r2 to GDS
+     - 0 (flow)
+     - 0 (flow)
+     - +5.2 (flow)
+     - 0
+     - 0 router markers
+     - 71,320
+     - :doc:`clock-4`
