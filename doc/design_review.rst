@@ -263,23 +263,17 @@ against the requirements and the plan alone, apart from the work on them.
        at FF against a need of 21.1 to 24.9 ps, and 7,793 of the tree
        stage's 10,997 hold buffers had a macro pin in their fanout.
      - medium
-     - Open. Tried in run clock-2 and not kept in the flow. The target was set at
-       FF, 58 ps plus the hold repair's 5 ps before the first data launch
-       among the writing registers, with each macro's buffer priced at its
-       measured FF delay (30 to 47 ps). In run clock-2 the leads at FF were
-       26.2 to 40.4 ps against needs of 18.1 to 24.9 ps (48.4 to 75.2 ps at
-       SS), still 20.8 ps or more at global route, and the tree stage
-       inserted 4,065 hold buffers. Setup into the macros keeps 95 ps and
-       their read paths 343 ps at SS. Global route came out 17.6 ps worse in
-       setup (-95.5 ps on 447 ends) with 3,095 hold buffers of its own, at
-       paths away from the macros. Carried through detailed routing and the
-       ECO in run route-9 (layout h3), it ended at -70.7 ps on 252 ends
-       against setup met without it, so the flow keeps the slow-corner rule
-       and pads the macro inputs (13,066 hold buffers on route-9's h6).
-     - runs clock-2 and route-9; the check of the lead against its FF need
-       is on the clock-2 commits only, since every macro of the present rule
-       falls short of it. Hold at FF on macro inputs is met by hold buffers
-       in the flow
+     - Mostly closed by the clock. The FF rule of run clock-2 is kept, and each
+       macro buffer now hangs below a BUFx6f tap at the chosen net's driver, so
+       the trunk sees one small pin. Hung straight on upper trunk nets, the
+       buffers had slowed every register below those nets by 20 to 50 ps,
+       which is what cost clock-2 its setup at global route. The leads are
+       measured once the buffers hang, and a short macro's tap moves to an
+       earlier net. On layout r2 one clock pin of 27 stays 2.6 ps short after
+       the tree stage, 834 hold cells have a macro pin in their fanout against
+       9,103 at release 1.0, and setup and hold are met after the ECO.
+     - run clock-4 (layout r2); the lead report is
+       ``reports/cts_macro_lead.rpt`` of every build
 
 Review of the later changes
 ---------------------------
