@@ -141,27 +141,28 @@ top must therefore clock the neighbour's registers this long after the edge at t
 difference out of the neighbour's share. The figures are those of the func constraints on the extracted
 wires, midway between early and late, and they move with every layout.
 
-.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (the flow's final clock report of the build of run signoff-7)
+.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (the flow's final clock report of layout r2, run clock-4)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``core_clk``
-     - 437.5
-     - 297.9
+     - 382.3
+     - 257.2
    * - ``regs_clk``
-     - 438.1
-     - 303.0
+     - 384.3
+     - 259.8
    * - ``tck``
-     - 87.7
-     - 53.7
+     - 82.6
+     - 50.3
 
 Sign-off times each budget from one reference register near the mean. Its early and late arrivals, which flat
-timing takes for hold and setup, are 405.6 and 469.3 ps for ``core_clk`` at the slow corner and 277.2 and 318.4 ps
-at the fast one (run views-3). The timing views carry the insertion delay of the tree as ``min_clock_tree_path``
-and ``max_clock_tree_path`` on ``core_clk`` (375.2 and 474.0 ps at the slow corner, 259.8 and 328.5 ps at the fast
-one, for a sharp rising input edge), from its earliest to its latest sink.
+timing takes for hold and setup, are 353.9 and 410.5 ps for ``core_clk`` at the slow corner and 238.6 and 275.9 ps
+at the fast one (``make compare-views`` on layout r2). The timing views carry the insertion delay of the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` (208.4 and 400.7 ps at the slow corner, 145.0
+and 273.9 ps at the fast one, for a sharp rising input edge), from its earliest to its latest sink. The earliest
+sinks are the macros' clock pins, which lead their writing registers by design.
 
 Resets
 ------
@@ -303,7 +304,7 @@ shows when the top does the following:
 - times the ``csr_*`` ports, whose arcs are related to ``core_clk``, with a two-cycle setup and the hold at the
   launching edge, since ``regs_clk`` rises with every second ``core_clk`` edge.
 
-.. list-table:: Worst slack of each port group, flat and through the timing view, ps (run views-3)
+.. list-table:: Worst slack of each port group, flat and through the timing view, ps (run views-4)
    :header-rows: 1
 
    * - Group
@@ -312,83 +313,83 @@ shows when the top does the following:
      - Setup, fast
      - Hold, fast
    * - device inputs
-     - 6.4 / 6.4
-     - 69.0 / 61.3
-     - 170.8 / 170.6
-     - 19.7 / 17.0
+     - 12.1 / 12.0
+     - 49.8 / 49.5
+     - 179.6 / 179.6
+     - 6.2 / 6.2
    * - device outputs
-     - 117.7 / 116.7
-     - 140.2 / 140.3
-     - 216.7 / 216.0
-     - 61.8 / 61.8
+     - 73.2 / 72.2
+     - 158.3 / 158.3
+     - 194.5 / 193.9
+     - 72.5 / 72.4
    * - fabric inputs
-     - 6.6 / 6.6
-     - 69.7 / 63.6
-     - 139.1 / 139.2
-     - 27.4 / 24.8
+     - 15.5 / 15.7
+     - 59.3 / 53.5
+     - 128.1 / 128.2
+     - 24.4 / 21.8
    * - fabric outputs
-     - 56.0 / 55.6
-     - 107.1 / 106.9
-     - 162.6 / 162.1
-     - 45.2 / 45.2
+     - 42.5 / 41.9
+     - 126.5 / 126.6
+     - 158.3 / 157.9
+     - 55.2 / 55.1
    * - mirror stream inputs
-     - 21.0 / 20.9
-     - 51.1 / 45.4
-     - 161.1 / 161.1
-     - 21.7 / 18.2
+     - 26.7 / 26.6
+     - 57.4 / 51.5
+     - 153.3 / 153.3
+     - 15.3 / 12.5
    * - mirror stream outputs
-     - 60.2 / 59.6
-     - 112.6 / 112.4
-     - 209.2 / 208.6
-     - 49.3 / 49.3
+     - 51.8 / 51.0
+     - 134.2 / 134.1
+     - 224.3 / 223.9
+     - 59.8 / 59.6
    * - acknowledgment inputs
-     - 60.3 / 60.5
-     - 49.3 / 49.0
-     - 222.4 / 222.5
-     - 7.5 / 7.3
+     - 14.9 / 15.0
+     - 72.0 / 71.8
+     - 214.8 / 214.9
+     - 25.7 / 25.5
    * - register inputs
-     - 255.9 / 223.7
-     - 97.5 / 65.4
-     - 432.4 / 410.6
-     - 30.6 / 8.8
+     - 274.0 / 243.8
+     - 107.6 / 78.4
+     - 439.0 / 419.9
+     - 37.4 / 18.1
    * - register outputs
-     - 339.6 / 339.0
-     - 113.2 / 113.2
-     - 482.5 / 482.0
-     - 51.2 / 51.1
+     - 335.2 / 334.4
+     - 139.4 / 139.3
+     - 477.5 / 476.8
+     - 61.4 / 61.3
    * - ``regs_phase``
-     - 93.8 / 93.8
-     - 107.8 / 107.8
-     - 235.3 / 235.4
-     - 34.5 / 34.3
+     - 128.5 / 128.6
+     - 80.6 / 80.6
+     - 254.4 / 254.5
+     - 25.3 / 25.1
    * - TAP inputs
-     - 11564.7 / 11551.1
-     - 50.8 / 48.9
-     - 11777.8 / 11772.2
-     - 15.4 / 15.2
+     - 11532.6 / 11519.0
+     - 31.8 / 31.7
+     - 11765.0 / 11759.4
+     - 8.0 / 7.9
    * - TAP outputs
-     - 1835.7 / 1835.2
-     - 10112.4 / 10112.5
-     - 1916.8 / 1916.3
-     - 10047.5 / 10047.7
+     - 1800.3 / 1799.9
+     - 10135.7 / 10135.7
+     - 1903.3 / 1902.9
+     - 10057.9 / 10058.0
    * - scan inputs
-     - 69.1 / 69.2
-     - 31.8 / 31.8
-     - 221.7 / 221.8
-     - 4.9 / 4.7
+     - 17.3 / 17.2
+     - 57.7 / 57.5
+     - 203.7 / 203.8
+     - 18.6 / 18.5
    * - scan outputs
-     - 135.3 / 134.6
-     - 136.6 / 136.7
-     - 268.5 / 267.9
-     - 66.4 / 66.4
+     - 159.8 / 159.4
+     - 127.4 / 127.6
+     - 276.5 / 276.0
+     - 56.4 / 56.2
 
 Each cell gives flat timing first. Every port meets setup and hold flat at both corners, and no port reads better
-through a view than flat by more than 0.32 ps, within the comparison's 1 ps tolerance. Of the 2,264 ports that both
-sides time, setup agrees within 1 ps at 2,192 at the slow corner and 2,198 at the fast one, and hold at 2,194 at
-both. The register inputs read 22 to 40 ps worse through the view, because flat timing removes the pessimism of
-the clock path that the reference register shares with the capturing one. The ready inputs ``dev_bready``,
-``mem_awready``, ``mem_wready`` and ``mir_ready`` and the TAP's ``tap_tms`` read 3 to 8 ps worse in hold through
-the view. The resets are bounded flat by a maximum delay that ignores the clock's latency, which a view cannot
+through a view than flat by more than 0.38 ps (hold at ``mem_wdata[358]``, SS), within the comparison's 1 ps
+tolerance. Of the 2,264 ports that both sides time, setup agrees within 1 ps at 2,159 at the slow corner and 2,198
+at the fast one, and hold at 2,194 at both. The register inputs read 19 to 30 ps worse through the view, because
+flat timing removes the pessimism of the clock path that the reference register shares with the capturing one.
+The fabric and mirror stream inputs read up to 6 ps worse in hold through the view. The resets are bounded flat by
+a maximum delay that ignores the clock's latency, which a view cannot
 hold, ``scan_en`` is held at 0 in ``func``, and ``csr_bresp`` and ``csr_rresp`` are tied to 0.
 
 Scan

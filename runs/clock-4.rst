@@ -175,7 +175,8 @@ The divider's gate
 
 With the divider's gate split (c2, c8), ``make equiv-final`` ended without an answer: the equivalence check
 paired none of the registers behind the copies (3,284 registers without a partner, INCONCLUSIVE, exit 2), with and
-without its settings for copied gates and for gates as enables. With the divider's gate whole and every other gate
+without its settings for copied gates and for gates as enables, and also with registers paired one to one (84,300
+without a partner) and in its settled mode. With the divider's gate whole and every other gate
 split (b3), it proved the final netlist equal to the RTL without either setting, so the flow keeps that gate whole.
 Its 524 ``regs_clk`` registers span the die below one gate, and the tree waits for that branch: the tree stage's
 mean is 349.6 ps with it whole against 324.1 ps split (r1 against c8).
@@ -246,6 +247,48 @@ Aims
   short of its need, and 834 hold cells of r2 have a macro pin in their fanout (730 after the tree stage), against
   9,103 at release 1.0. How many of them serve the macro's own hold rather than another register on the same
   chain was not separated.
+- Hold cells in all: the aim was set at 5,000 from release 1.0's 15,414. Macro inputs were to need none, by
+  the clock lead. Port inputs (4,278) were to fall with the insertion delay, which sets their need, and with the
+  delay cells. Scan shift hops (1,173) and register-to-register paths (767) rest on the delay cells alone, each
+  of which replaces a chain of two to four BUFx2. r2 ends with 4,564 (met), but register-to-register paths took
+  1,522 at global route against 563 at release 1.0, where the routed tree spreads more than the placed one.
+
+.. list-table:: Hold cells of r2 present after each stage, by cause (``scripts/hold_buffers.py``; the global route
+   DEF was written from its database for this count)
+   :header-rows: 1
+
+   * - stage
+     - macro input
+     - scan shift
+     - port input
+     - port output
+     - register to register
+     - total
+   * - clock tree
+     - 730
+     - 0
+     - 987
+     - 0
+     - 240
+     - 1,957
+   * - global route
+     - 834
+     - 661
+     - 1,309
+     - 0
+     - 1,760
+     - 4,564
+   * - final
+     - 834
+     - 661
+     - 1,309
+     - 0
+     - 1,760
+     - 4,564
+
+All 633 scan shift cells of r2 lie between registers on different clock leaf nets, and 28 behind a ``scan_in``
+port.
+
 - No sink moved more than 2 um after the tree: not met by one clock gate, which the ECO made stronger and moved
   7.2 um. Every register and lockup latch stays within 0.27 um.
 

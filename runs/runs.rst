@@ -3,8 +3,7 @@ Run table
 
 One row per run that decided something. Slack in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 20 ps of setup uncertainty; hold at the fast corner. Placement figures use estimated wires and ideal clocks.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote: those of the size, placement, routing and
-slack checks from run signoff-6 (route-9), the rest from run signoff-2.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run signoff-8 (layout r2).
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +390,23 @@ slack checks from run signoff-6 (route-9), the rest from run signoff-2.
      - 0 router markers
      - 71,320
      - :doc:`clock-4`
+   * - views-4
+     - eb261bb layout
+     - layout r2: hand-off views, view comparison, BIST through the TAP
+     - 0 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0
+     - 71,320
+     - :doc:`views-4`
+   * - signoff-8
+     - eb261bb layout
+     - release 1.1 candidate: record run, SIGNOFF PASS
+     - 0
+     - 0
+     - +5.4
+     - 0
+     - DRC and LVS pass
+     - 71,320
+     - :doc:`signoff-8`
