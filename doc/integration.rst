@@ -7,11 +7,11 @@ complex to its north and the RDMA transport to its south, under its own part of 
 ports and registers are specified in the implementation plan (``plan.rst``) and the interface specification
 (``interface.rst``).
 
-The figures of this document come from runs named beside them. They describe release 1.0, the layout that the
-flow of commit 44a1666 builds (RTL of commit ea370bc with the registered ports), which passed the whole sign-off
-under the release bars (run signoff-7). The views and their comparison with flat timing are those of run
-views-3, which ran ``make views`` and ``make compare-views`` on that layout. The BIST record and the shift
-simulation of its final netlist are run bist-3.
+The figures of this document come from runs named beside them. They describe layout r2, the candidate for
+release 1.1, which the flow of commit eb261bb builds (RTL of commit ea370bc with the registered ports) and which
+passed the whole sign-off in its record run (run signoff-8). The views, their comparison with flat timing and the
+BIST record are those of run views-4 on that layout, and the shift simulation of its final netlist ran in
+signoff-8. Release 1.0 (commit 44a1666, run signoff-7) has the same outline, pins and grid.
 
 Outline and layers
 ------------------
@@ -29,7 +29,7 @@ period that lies outside the block, counted from the mean clock arrival at the b
 latency), with a minimum delay of 0. The block was timed with a BUFx2_ASAP7_75t_R driving each input and 5 fF on each
 output (``constraints/boundary.tcl``).
 
-.. list-table:: Pins by edge (run views-3)
+.. list-table:: Pins by edge (run views-4)
    :header-rows: 1
 
    * - Edge
@@ -227,8 +227,9 @@ abstract. Each copy must be placed where the chip's bumps fall on the points bel
      - 29.691, 129.691, 229.691, 329.691, 429.691
 
 The limit for the block's static drop, from its bumps to its cells, is 2.4% per rail at the workload's power (3% at
-1.25 times the peak). On the release layout sign-off read 2.27% on VDD, at a completion register file, and 2.33%
-on VSS (run signoff-7), with a strap of each rail at every row end (run grid-2); before those straps the route-8 layout
+1.25 times the peak). On layout r2 sign-off read 2.26% on VDD, at a completion register file, and 2.33% on VSS,
+at a leaf clock buffer (run signoff-8), with a strap of each rail at every row end (run grid-2); before those
+straps the route-8 layout
 read 2.67% on VSS at a clock buffer in the channel of bank pair 2 (run signoff-3). These figures are estimates,
 since the macro power is the figure set for the analysis and not the kit's. The drop in the chip's grid above the
 bumps comes on top of the block's share, so the block leaves the top about 0.1% of the supply at the register
@@ -399,7 +400,7 @@ The block has 16 scan chains of 2,832 to 2,836 flops, 45,317 in all. Each chain 
 and ends on a ``regs_clk`` register in the east strip, with one lockup latch (DLLx1, on the launching register's
 clock) where it passes from ``core_clk`` to ``regs_clk``. Every scan flop drives its successor from QN, so the bit
 inverts at every cell. ``scan_out[7]``, the end of the one chain of 2,833 flops, gives the scan-in bit inverted and
-the others give it true (run views-3). The TAP registers are not scanned.
+the others give it true (run views-4). The TAP registers are not scanned.
 
 The registers behind the twelve valid and ready outputs are plain flops that no chain passes.
 
@@ -450,9 +451,8 @@ back to its ``scan_in`` through buffers and inverters:
 
 ``make scan-sim`` shifts a random pattern through every chain of the final netlist by the STIL file's own
 ``test_setup``, timing, lengths and polarities. It also requires the twelve valid and ready outputs to read 0 in
-every shift cycle after the first and in the launch cycle. On the final netlist of the release layout, with the
-hand-off STIL, all 16 chains passed over 2,964 shift cycles without delays, and the twelve outputs read 0, never 1
-or unknown, in all 2,963 shift cycles after the first and in the launch cycle (run bist-3). The simulation shows that the chains
+every shift cycle after the first and in the launch cycle. On the final netlist of layout r2 all 16 chains
+passed over 2,964 shift cycles without delays, and the twelve outputs read 0 in every cycle (run signoff-8). The simulation shows that the chains
 connect as defined, and the shift mode's timing is sign-off's. No ATPG run has read the file.
 
 Memory BIST
@@ -467,7 +467,7 @@ Memory BIST
    the order of ``interface.rst``.
 4. BIST_CTRL = 0 lowers the request, and ACK falls.
 
-.. list-table:: BIST on the final netlist of the release layout, without delays (``make bist-record``, run bist-3)
+.. list-table:: BIST on the final netlist of layout r2, without delays (``make bist-record``, run views-4)
    :header-rows: 1
 
    * - Figure
@@ -499,26 +499,26 @@ Limits that stand
      - Run
    * - setup at the slow corner
      - 0 ps at sign-off in every mode, with no failing end; 0.0 ps flat on the extracted wires of the views
-     - signoff-7; views-3
+     - signoff-8; views-4
    * - hold
-     - +5.0 ps at sign-off over every mode and corner; +4.9 ps flat at the fast corner on the views' wires
-     - signoff-7; views-3
+     - +5.4 ps at sign-off over every mode and corner; +5.2 ps flat at the fast corner on the views' wires
+     - signoff-8; views-4
    * - routing, DRC, LVS
      - 0 router markers; DRC passed on the 153 of 765 windows that sign-off drew, LVS passed
-     - signoff-7
+     - signoff-8
    * - static drop
-     - 2.27% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
-     - signoff-7
+     - 2.26% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
+     - signoff-8
    * - port register arrivals
-     - every port register within sign-off's bound at SS, TT and FF (20.0 ps at most against 34 ps at SS); clock-pin
-       slew at most 38.6 ps against 60 ps at TT
-     - signoff-7
+     - every port register within sign-off's bound at SS, TT and FF (15.2 ps at most against 34 ps at SS); clock-pin
+       slew at most 35.4 ps against 60 ps at TT
+     - signoff-8
    * - timing views against flat timing
-     - no port better through the view by more than 0.32 ps; register inputs up to 40 ps worse
-     - views-3
+     - no port better through the view by more than 0.38 ps; register inputs up to 30 ps worse
+     - views-4
    * - macro timing
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Sign-off passed this layout under the release bars (run signoff-7, SIGNOFF PASS with 29 checks passed). The pass
-rests on the typical-only macro views and on DRC of the windows that the command drew, as the table says.
+Sign-off passed this layout in its record run (run signoff-8, SIGNOFF PASS with 29 checks passed, the lock
+judged). The pass rests on the typical-only macro views and on DRC of the windows that the command drew, as the table says.

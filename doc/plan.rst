@@ -397,7 +397,7 @@ from the mean of all registers, and the rest is kept for the difference between
 the flow's extraction and sign-off's. The arrivals are the same in all four
 modes, and only the sets of port registers differ.
 
-.. list-table:: Clock arrival at SS on the extracted wires of run clock-1 (ps)
+.. list-table:: Clock arrival at SS on the extracted wires of layout r2, run clock-4 (ps)
    :header-rows: 1
 
    * - Registers
@@ -406,39 +406,38 @@ modes, and only the sets of port registers differ.
      - Largest distance from the group mean
      - Largest distance from the clock mean
    * - all of ``core_clk``
-     - 44,766
-     - 386.3
-     - 36.6
-     - 36.6
+     - 44,805
+     - 382.3
+     - 23.4
+     - 23.4
    * - north (``dev_*``)
-     - 800
-     - 380.3
-     - 18.1
+     - 698
+     - 383.7
      - 13.7
+     - 15.1
    * - west (``mem_*``)
-     - 1,411
-     - 374.7
-     - 23.2
-     - 18.2
+     - 691
+     - 375.7
+     - 16.7
+     - 16.2
    * - south (``mir_*``, ``rack_*``)
-     - 1,471
-     - 377.1
-     - 16.1
-     - 19.3
+     - 747
+     - 377.7
+     - 15.2
+     - 12.1
    * - east (``regs_phase``, ``scan_*``)
      - 17
-     - 406.5
-     - 5.2
-     - 25.4
+     - 381.2
+     - 9.4
+     - 10.5
    * - ``csr_*`` on ``regs_clk``
-     - 99
-     - 398.5
-     - 4.7
-     - 6.8
+     - 103
+     - 379.5
+     - 7.1
+     - 11.3
 
-At FF the mean is 257.0 ps and no group spreads more than 21.1 ps. The clock
-pin slew is at most 48.3 ps at SS, against sign-off's 60 ps at the typical
-corner.
+At FF the mean is 257.2 ps and no port group spreads more than 12.2 ps. The clock pin slew is at most 49.4 ps at
+SS, and sign-off read 35.4 ps at the typical corner against its 60 ps (run signoff-8).
 
 Resets
 ------
