@@ -1,5 +1,5 @@
 clock-4: clock gates at the leaves, macro clocks through taps, sinks kept after the tree
-======================================================================================
+========================================================================================
 
 Trials on the placed database of release 1.0 (commit 44a1666, run signoff-7), each taking the clock tree, scan
 stitch and global route stages and, where global route was worth it, detailed route, the ECO and finish, on four

@@ -1,5 +1,5 @@
 recovery-1: hold buffers, clock sinks, insertion delay and power of release 1.0
-==============================================================================
+===============================================================================
 
 Figures of the release 1.0 layout (commit 44a1666, run signoff-7), read from the stage databases of the released
 build and from sign-off's power table of that run. They are the starting point of the clock and hold work that

@@ -1,5 +1,5 @@
 views-4: hand-off views of layout r2, timing views against flat timing, BIST through the TAP
-==========================================================================================
+============================================================================================
 
 ``make views``, ``make compare-views`` and ``make bist-record`` ran at four threads on the build of layout r2
 (``make gds`` at commit eb261bb, run clock-4), while sign-off's record run (signoff-8) ran on the same machine.
