@@ -410,3 +410,13 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - DRC and LVS pass
      - 71,320
      - :doc:`signoff-8`
+   * - drc-1
+     - f683276 layout
+     - sign-off's DRC alone with a second draw of windows
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - DRC pass, 153 more windows
+     - 71,320
+     - :doc:`drc-1`
