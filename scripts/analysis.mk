@@ -4,12 +4,14 @@ FLOW_BUILD ?= build/flow
 SIGNOFF_BUILD ?= build/signoff/fanon_wme
 ANALYSIS_REPORTS ?= $(FLOW_BUILD)/reports
 SINK_MOVE_LIMIT_UM ?= 2.0
+# --out folders of sign-off runs that held the drc group, each with its own draw of windows
+DRC_RUNS ?= $(SIGNOFF_BUILD)
 
 # the flow writes no DEF of global routing or of the ECO, so those two stages are shown only where one was written
 HOLD_STAGES = placed cts scan_stitch $(if $(wildcard $(FLOW_BUILD)/global_route.def),global_route) \
   $(if $(wildcard $(FLOW_BUILD)/eco.def),eco) final
 
-.PHONY: hold-buffers check-sink-moves power-classes
+.PHONY: hold-buffers check-sink-moves power-classes drc-windows
 
 hold-buffers:
 	mkdir -p $(ANALYSIS_REPORTS)
@@ -31,3 +33,8 @@ power-classes:
 	python3 scripts/power_classes.py --table $(SIGNOFF_BUILD)/power/instances.tsv \
 	  --signoff-report $(SIGNOFF_BUILD)/report.json --def $(FLOW_BUILD)/final.def \
 	  --report $(ANALYSIS_REPORTS)/power_classes.txt --tsv $(ANALYSIS_REPORTS)/power_classes.tsv
+
+# distinct die windows that the drc group judged over the runs in DRC_RUNS
+drc-windows:
+	mkdir -p $(ANALYSIS_REPORTS)
+	set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) | tee $(ANALYSIS_REPORTS)/drc_windows.txt
