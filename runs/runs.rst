@@ -417,6 +417,16 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - not timed
      - not timed
      - 0
-     - DRC pass, 153 more windows
+     - DRC pass, 153 more windows (261 distinct with signoff-8's)
      - 71,320
      - :doc:`drc-1`
+   * - signoff-9
+     - f683276
+     - release 1.1: ``make release`` from a clean clone, SIGNOFF PASS under the release bars; five further DRC draws
+     - 0
+     - 0
+     - +5.4
+     - 0
+     - DRC and LVS pass; 463 of 765 windows in six draws
+     - 71,320
+     - :doc:`signoff-9`
