@@ -7,9 +7,10 @@ complex to its north and the RDMA transport to its south, under its own part of 
 ports and registers are specified in the implementation plan (``plan.rst``) and the interface specification
 (``interface.rst``).
 
-The figures of this document come from runs named beside them. They describe layout r2, the candidate for
-release 1.1, which the flow of commit eb261bb builds (RTL of commit ea370bc with the registered ports) and which
-passed the whole sign-off in its record run (run signoff-8). The views, their comparison with flat timing and the
+The figures of this document come from runs named beside them. They describe layout r2, release 1.1 (commit
+f683276), which the flow of commit eb261bb builds (RTL of commit ea370bc with the registered ports). It passed the
+whole sign-off in its record run (run signoff-8), and again under the release bars from a clean clone of commit
+f683276, with the same figures (run signoff-9). The views, their comparison with flat timing and the
 BIST record are those of run views-4 on that layout, and the shift simulation of its final netlist ran in
 signoff-8. Release 1.0 (commit 44a1666, run signoff-7) has the same outline, pins and grid.
 
@@ -504,8 +505,8 @@ Limits that stand
      - +5.4 ps at sign-off over every mode and corner; +5.2 ps flat at the fast corner on the views' wires
      - signoff-8; views-4
    * - routing, DRC, LVS
-     - 0 router markers; DRC passed on the 153 of 765 windows that sign-off drew, LVS passed
-     - signoff-8
+     - 0 router markers; DRC passed on 463 of the 765 windows in six draws of sign-off, LVS passed
+     - signoff-8; signoff-9
    * - static drop
      - 2.26% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
      - signoff-8
@@ -521,4 +522,6 @@ Limits that stand
      - all runs
 
 Sign-off passed this layout in its record run (run signoff-8, SIGNOFF PASS with 29 checks passed, the lock
-judged). The pass rests on the typical-only macro views and on DRC of the windows that the command drew, as the table says.
+judged) and in the release run (run signoff-9, SIGNOFF PASS under the release bars with 30 checks passed, the lock
+judged). The pass rests on the typical-only macro views and on DRC of the windows that the command drew, as the
+table says.
