@@ -88,7 +88,8 @@
    "+test=strobes",
    "+test=resets",
    "+test=bist",
-   "+test=bist_faults +macro_fault=all"
+   "+test=bist_faults +macro_fault=all",
+   "+test=bist_irq"
   ]
  },
  "spec": "doc/plan.rst",

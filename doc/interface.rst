@@ -335,8 +335,8 @@ testbench's own figure in ``+test=ordering``.
 Registers
 ---------
 
-All registers are 32 bits at byte addresses. Other addresses read 0, and
-writes to read-only addresses are ignored, both with OKAY. Write strobes
+All registers are 32 bits at byte addresses. Other addresses and fields
+read 0, and writes to read-only addresses are ignored, both with OKAY. Write strobes
 select bytes: CTRL, IRQ_ENABLE and the IRQ_STATUS clear use byte 0, each byte
 of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
 
@@ -350,7 +350,7 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
    * - 0x000
      - ID
      - RO
-     - 0x574D_4501
+     - 0x574D_4502 (revision 2; release 1.1 read 0x574D_4501)
    * - 0x004
      - CTRL
      - RW
@@ -365,12 +365,13 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
      - IRQ_STATUS
      - W1C
      - bit 0 UNEXPECTED_B (fabric B with no write of its ID outstanding),
-       bit 1 BRESP_ERROR (a B with BRESP[1] set returned to the device); set
-       on ``core_clk``, a set wins over a clear in the same cycle
+       bit 1 BRESP_ERROR (a B with BRESP[1] set returned to the device),
+       bit 2 BIST_END (the outcome of a BIST request was latched); set on
+       ``core_clk``, a set wins over a clear in the same cycle
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - bits 1:0, reset 0; ``csr_irq`` is 1 while any bit is set in both
+     - bits 2:0, reset 0; ``csr_irq`` is 1 while any bit is set in both
        IRQ_STATUS and IRQ_ENABLE, registered on ``regs_clk``
    * - 0x014
      - BIST_FAIL
@@ -449,9 +450,9 @@ after reset. The TAP flops are not scanned.
      - Register
    * - 0x1
      - IDCODE
-     - 32 bits, 0x1057_A001 (version 1, part 0x057A, manufacturer field 0,
-       bit 0 is 1); the ``IDCODE`` parameter of ``wme_tap`` takes the value
-       that chip integration assigns
+     - 32 bits, 0x2057_A001 (version 2, part 0x057A, manufacturer field 0,
+       bit 0 is 1; release 1.1 answered version 1); the ``IDCODE`` parameter
+       of ``wme_tap`` takes the value that chip integration assigns
    * - 0x2
      - TEST_CTRL
      - 1 bit: ``test_mode``
@@ -492,10 +493,18 @@ The request is a four-phase level handshake from ``tck`` to ``core_clk``:
 A run takes about 2,570 ``core_clk`` cycles from the core's start to ACK.
 Every request that the core takes, accepted or refused, clears DONE, REFUSED
 and FAIL, and its outcome then sets them. They hold until the next request,
-and a core reset clears them. STATUS and BIST_FAIL read the same flags on the
+and a core reset clears them. In the ``core_clk`` cycle in which DONE or
+REFUSED is latched, IRQ_STATUS.BIST_END is set, once for each request that the
+core takes. A run whose request a TAP reset lowers still completes and sets
+it. Software that started a run through the TAP can therefore wait for
+``csr_irq`` with IRQ_ENABLE bit 2 set instead of polling STATUS. A clear of
+IRQ_STATUS and a write of IRQ_ENABLE take effect before their B, so a read
+after the B returns the new value, and ``csr_irq`` follows them as it does for
+bits 1:0. STATUS and BIST_FAIL read the same flags on the
 register port. While a run is busy the device AW port is closed and the
-tables serve only BIST. Every macro ends all zero. After a core reset the core ignores the request until it has
-seen it low, so a request left high never starts a run by itself.
+tables serve only BIST. Every macro ends all zero. After a core reset the core
+ignores the request until it has seen it low, so a request left high never
+starts a run by itself.
 
 Resets
 ------
@@ -603,7 +612,18 @@ Collisions
      - waits until the run ends; the enable bits are then 0 and the tables
        zero
    * - W1C of IRQ_STATUS in the cycle a bit is set
-     - the bit stays set
+     - the bit stays set. This holds for BIST_END in the cycle in which a
+       BIST outcome is latched
+   * - ``regs_rst_n`` while IRQ_STATUS.BIST_END is set
+     - the bit stays set, since IRQ_STATUS runs on ``core_clk`` and only
+       ``core_rst_n`` clears it. IRQ_ENABLE returns to 0, so ``csr_irq`` is 0
+       during the reset and after it until software enables the bit again
+   * - ``core_rst_n`` while IRQ_STATUS.BIST_END is set, or in the cycle in
+       which it would be set
+     - the bit is cleared; the reset wins over the set
+   * - ``regs_rst_n`` during a W1C of IRQ_STATUS
+     - the clear may or may not take effect, as for a table access, and
+       software repeats it
    * - ``core_rst_n`` alone during a transfer
      - not allowed (see Resets). During it, a table access waits and
        completes after release
@@ -616,4 +636,4 @@ Collisions
        request and the run completes
    * - ``core_rst_n`` during a BIST run
      - the run stops, contents are unknown, and the request is ignored until
-       seen low
+       seen low. No outcome is latched, so IRQ_STATUS.BIST_END is not set

@@ -254,6 +254,7 @@ module fanon_wme
   logic bist_ack;
   logic bist_done;
   logic bist_refused;
+  logic bist_outcome;
   logic [BIST_MACROS-1:0] bist_fail_flags;
   logic engine_idle;
 
@@ -755,6 +756,7 @@ module fanon_wme
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_refused    (bist_refused),
+    .bist_outcome    (bist_outcome),
     .bist_fail_flags (bist_fail_flags)
   );
 
@@ -786,6 +788,7 @@ module fanon_wme
     .ack             (bist_ack),
     .done            (bist_done),
     .refused         (bist_refused),
+    .outcome         (bist_outcome),
     .fail_flags      (bist_fail_flags)
   );
 

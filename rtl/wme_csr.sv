@@ -55,6 +55,7 @@ module wme_csr
   input  logic bist_busy,
   input  logic bist_done,
   input  logic bist_refused,
+  input  logic bist_outcome,
   input  logic [BIST_MACROS-1:0] bist_fail_flags
 );
 
@@ -81,7 +82,7 @@ module wme_csr
   localparam logic [11:0] ADDR_CNT_BRESP = 12'h08C;
   localparam logic [11:0] ADDR_CNT_RACKS = 12'h090;
 
-  localparam logic [31:0] ID_VALUE = 32'h574D_4501;
+  localparam logic [31:0] ID_VALUE = 32'h574D_4502;
 
   localparam logic [1:0] TABLE_DESC = 2'd0;
   localparam logic [1:0] TABLE_PSN = 2'd1;
@@ -93,7 +94,7 @@ module wme_csr
   // core clock side state read by the register side
   logic core_busy;
   logic core_ack;
-  logic [1:0] irq_status;
+  logic [2:0] irq_status;
   logic [31:0] count_writes;
   logic [31:0] count_mirrored;
   logic [31:0] count_beats;
@@ -196,25 +197,25 @@ module wme_csr
 
   // control and interrupt registers
   logic irq_clear_toggle;
-  logic [1:0] irq_clear_mask;
-  logic [1:0] irq_enable;
+  logic [2:0] irq_clear_mask;
+  logic [2:0] irq_enable;
 
   always_ff @(posedge regs_clk) begin
     if (!regs_rst_n) begin
       port_open <= 1'b1;
-      irq_enable <= 2'b00;
+      irq_enable <= 3'b000;
       irq_clear_toggle <= 1'b0;
-      irq_clear_mask <= 2'b00;
+      irq_clear_mask <= 3'b000;
     end else if (write_fire) begin
       if ((aw_addr == ADDR_CTRL) & w_strb[0]) begin
         port_open <= w_data[0];
       end
       if ((aw_addr == ADDR_IRQ_ENABLE) & w_strb[0]) begin
-        irq_enable <= w_data[1:0];
+        irq_enable <= w_data[2:0];
       end
       if (aw_addr == ADDR_IRQ_STATUS) begin
         irq_clear_toggle <= ~irq_clear_toggle;
-        irq_clear_mask <= w_data[1:0] & {2{w_strb[0]}};
+        irq_clear_mask <= w_data[2:0] & {3{w_strb[0]}};
       end
     end
   end
@@ -395,8 +396,8 @@ module wme_csr
       ADDR_ID:           read_value = ID_VALUE;
       ADDR_CTRL:         read_value = {31'd0, port_open};
       ADDR_STATUS:       read_value = {15'd0, status_count, 4'd0, bist_refused, bist_done, bist_busy, engine_idle};
-      ADDR_IRQ_STATUS:   read_value = {30'd0, irq_status};
-      ADDR_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
+      ADDR_IRQ_STATUS:   read_value = {29'd0, irq_status};
+      ADDR_IRQ_ENABLE:   read_value = {29'd0, irq_enable};
       ADDR_BIST_FAIL:    read_value = 32'(bist_fail_flags);
       ADDR_TBL_CMD:      read_value = cmd_word;
       ADDR_CNT_WRITES:   read_value = count_writes;
@@ -490,10 +491,11 @@ module wme_csr
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_q) begin
-      irq_status <= 2'b00;
+      irq_status <= 3'b000;
     end else begin
       irq_status[0] <= arrive_unexpected | (irq_status[0] & ~(irq_clear & irq_clear_mask[0]));
       irq_status[1] <= arrive_bresp_error | (irq_status[1] & ~(irq_clear & irq_clear_mask[1]));
+      irq_status[2] <= bist_outcome | (irq_status[2] & ~(irq_clear & irq_clear_mask[2]));
     end
   end
 

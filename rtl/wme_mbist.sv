@@ -27,6 +27,7 @@ module wme_mbist
   output logic ack,
   output logic done,
   output logic refused,
+  output logic outcome,
   output logic [BIST_MACROS-1:0] fail_flags
 );
 
@@ -185,6 +186,10 @@ module wme_mbist
   end
 
   assign busy = (state == RUN) | (state == DRAIN);
+
+  // the cycle in which a request's outcome is latched, done at the end of a
+  // run or refused when the request is not accepted
+  assign outcome = drain_end | (start & ~accept);
 
   // the device port control leaves from a register
   always_ff @(posedge core_clk) begin

@@ -1,7 +1,7 @@
 module wme_tap
   import wme_pkg::*;
 #(
-  parameter logic [31:0] IDCODE = 32'h1057_A001
+  parameter logic [31:0] IDCODE = 32'h2057_A001
 ) (
   input  logic tck,
   input  logic trst_n,
