@@ -1060,6 +1060,15 @@ from a report, a review row or a failing test, and is listed here with it.
        before the reset did.
      - The assertion is off from the cycle the reset reaches the unit's
        input, a cycle before its own reset register.
+   * - BIST-end interrupt and revision 2 (release 1.2)
+     - A boot-time BIST run started through the TAP was followed by polling
+       STATUS on the register port. An interrupt ends the poll. The ID
+       register and IDCODE must tell the patched layout from release 1.1.
+     - IRQ_STATUS bit 2 BIST_END, set in the ``core_clk`` cycle in which a
+       BIST outcome is latched (``outcome`` of ``wme_mbist``), W1C like bits
+       1:0. IRQ_ENABLE bit 2. ID 0x574D_4502, IDCODE default 0x2057_A001.
+       The change is patched into release 1.1's routed layout, not laid out
+       again (see Functional patch).
 
 .. list-table:: Ports that fail the port check, by interface
    :header-rows: 1
@@ -1101,3 +1110,40 @@ from a report, a review row or a failing test, and is listed here with it.
 The figures come from ``make check-ports`` on the synthesized netlists of
 c7d75f9 and of the registered ports. The constant ``csr_bresp`` and
 ``csr_rresp`` count among the outputs and pass in both.
+
+Functional patch
+----------------
+
+Release 1.2 is release 1.1's routed layout (commit f683276) with the RTL
+change above patched in. ``make`` rebuilds the start from that commit's own
+files and checks that its final DEF equals release 1.1's. The patch then
+runs in four steps.
+
+1. Netlist. The new RTL is synthesized, and its registers are paired by name
+   with those of the start's final netlist, which is the layout itself. Both
+   netlists are simulated on the same random patterns (blocks leaning to 0
+   and to 1, so that decodes of constant addresses are met), with
+   ``scan_en`` at 0 and clock gates read as enables. A register whose next
+   state differs in some pattern, or whose cone reaches a new register, is
+   changed. Its new cone is copied, and a net of the start whose patterns
+   equal a new net's reuses the start's wire. Cells of the start that then
+   drive nothing are removed. The start's synthesized netlist cannot stand
+   in for the layout here, since the layout's repair rebuilt logic under the
+   same cell names, and a first patch built that way gave four registers a
+   wrong next state (run patch-1). The patched netlist is simulated against
+   the new one on the same patterns, and the equivalence checks of the final
+   netlist prove it.
+2. Test. Each new register is a scan flop, clocked from the nearest leaf net
+   of its own clock, and stitched into its own clock's section of the chain
+   link whose two ends lie nearest it (``core_clk`` flops before the lockup
+   latch, ``regs_clk`` flops after it). The chain list and chain DEF are
+   written again.
+3. Layout. Fillers are removed, every start cell is locked, and the new cells
+   are legalized into free sites. An incremental global route and the
+   detailed router route only the nets whose pins changed. Timing on the
+   extracted wires is then repaired on the new cells alone, with every start
+   cell and net held.
+4. Report. Every mode is timed at the slow and fast corners, with the slack of
+   each changed or added register. The layout is compared with the start:
+   cells added, removed, moved and resized, and every net whose wiring
+   changed. The frozen check's exception list follows from that report.

@@ -76,6 +76,10 @@ set pin_layer_vertical M5
 set horizontal_layer_adjustment 0.15
 set eco_layer_adjustment 0.06
 
+# patch
+# setup margin for the repair of the new cells on the routed wires
+set patch_setup_margin 15
+
 # floorplan
 set target_utilization 0.57
 set aspect_ratio 3.5

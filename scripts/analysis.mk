@@ -11,7 +11,7 @@ DRC_RUNS ?= $(SIGNOFF_BUILD)
 HOLD_STAGES = placed cts scan_stitch $(if $(wildcard $(FLOW_BUILD)/global_route.def),global_route) \
   $(if $(wildcard $(FLOW_BUILD)/eco.def),eco) final
 
-.PHONY: hold-buffers check-sink-moves power-classes drc-windows
+.PHONY: hold-buffers check-sink-moves check-patch-sinks power-classes drc-windows
 
 hold-buffers:
 	mkdir -p $(ANALYSIS_REPORTS)
@@ -27,6 +27,14 @@ check-sink-moves:
 	mkdir -p $(ANALYSIS_REPORTS)
 	python3 scripts/check_sink_moves.py --tree $(SINK_TREE_DEF) --stitched $(FLOW_BUILD)/scan_stitch.def \
 	  --final $(FLOW_BUILD)/final.def --limit-um $(SINK_MOVE_LIMIT_UM) --report $(ANALYSIS_REPORTS)/sink_moves.txt
+
+# The patch against its start: the start's final DEF is both references, and the registers that the patch added
+# are the only sinks that may be new.
+check-patch-sinks:
+	mkdir -p $(ANALYSIS_REPORTS)
+	python3 scripts/check_sink_moves.py --tree $(START_FLOW)/final.def --stitched $(START_FLOW)/final.def \
+	  --final $(FLOW_BUILD)/final.def --limit-um $(SINK_MOVE_LIMIT_UM) \
+	  --expected-added $(PATCH_DIR)/new_registers.txt --report $(ANALYSIS_REPORTS)/patch_sink_moves.txt
 
 power-classes:
 	mkdir -p $(ANALYSIS_REPORTS)

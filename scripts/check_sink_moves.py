@@ -58,7 +58,20 @@ def main():
     parser.add_argument("--final", required=True, help="final DEF")
     parser.add_argument("--limit-um", type=float, default=2.0, help="largest move allowed, Manhattan, um")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--expected-added", help="list of registers that a patch added, one a line; each must be "
+                        "in the final DEF only, and no other sink may be")
     args = parser.parse_args()
+
+    expected = set()
+    if args.expected_added:
+        if not os.path.exists(args.expected_added):
+            print(f"check_sink_moves: ERROR missing {args.expected_added}")
+            return 2
+        with open(args.expected_added) as handle:
+            expected = {line.strip() for line in handle if line.strip()}
+        if not expected:
+            print(f"check_sink_moves: ERROR {args.expected_added} lists no register")
+            return 2
 
     try:
         tree = read_sinks(args.tree)
@@ -103,11 +116,18 @@ def main():
     for manhattan, euclidean, kind, name, master in worst:
         lines.append(f"{manhattan:12.3f}{euclidean:14.3f}  {kind.ljust(14)}{name} ({master})")
 
+    missing = sorted(expected - {name for name, master in added})
+    patched = [item for item in added if item[0] in expected]
+    added = [item for item in added if item[0] not in expected]
     lines += ["", f"sinks in one file only: {len(removed)} removed, {len(added)} added"]
+    if args.expected_added:
+        lines += [f"added by the patch as expected: {len(patched)} of {len(expected)}"]
+        lines += [f"  patch {name} ({master})" for name, master in patched]
+        lines += [f"  expected but not added: {name}" for name in missing]
     lines += [f"  removed {name} ({master}), in {path} only" for name, master, path in removed]
     lines += [f"  added {name} ({master}), in {args.final} only" for name, master in added]
 
-    passed = not over and not removed and not added
+    passed = not over and not removed and not added and not missing
     verdict = "PASS" if passed else "FAIL"
     lines += ["", f"check_sink_moves: {verdict} {len(over)} sinks moved over {args.limit_um:g} um, "
                   f"{len(removed)} removed and {len(added)} added after the tree"]

@@ -1,4 +1,5 @@
-include = "signoff/fanon_wme.limits.toml"
+# the frozen check's start and exceptions come from the patch report (make patch-report)
+include = ["signoff/fanon_wme.limits.toml", "signoff/fanon_wme.frozen.toml"]
 design = "design.json"
 patience = 3
 
