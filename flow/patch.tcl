@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 set_dont_touch [sta::get_cells *]
 unset_dont_touch [lmap cell $new_cells { sta::find_instance [$cell getName] }]
 foreach net [$block getNets] {
-  if {![string match patch_* [$net getName]]} {
+  if {![$net isSpecial] && ![string match patch_* [$net getName]]} {
     set_dont_touch [sta::find_net [$net getName]]
   }
 }
@@ -108,4 +108,13 @@ foreach inst $fixed_cells {
 check_placement -verbose
 global_route -end_incremental -verbose
 detailed_route -output_drc $patch_dir/repair_drc.rpt -verbose 1
+
+# The holds end with the repair. Left on the supply nets, they would keep the finish stage's global connection from
+# the new fillers.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 write_db $build_dir/patch.odb
