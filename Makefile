@@ -14,7 +14,7 @@ include scripts/analysis.mk
 # a workload activity file for the drop estimate, by default the one of the last whole sign-off run
 FLOW_ACTIVITY ?= $(wildcard build/signoff/fanon_wme/activity/activity.tcl)
 
-.PHONY: all test ci flow-ci equiv-last layout-picture ir-estimate function synth start patch patch-report finish gds views signoff release early \
+.PHONY: all test ci flow-ci equiv-last layout-picture ir-estimate function synth start patch patch-report patch-picture finish gds views signoff release early \
         check-floorplan check-scan check-slvt check-xprop check-ports check-cases scan-sim check-pending lint clean FORCE
 
 all: views
@@ -100,9 +100,15 @@ patch-report: $(foreach mode,$(PATCH_MODES),$(PATCH_DIR)/timing_final_$(mode).tx
 	python3 scripts/patch_check.py --new-synth $(SYNTH_NETLIST) --final $(FLOW_BUILD)/final.v \
 	  --report $(PATCH_DIR)/patch_check.txt
 	python3 scripts/patch_report.py --start $(START_FLOW)/final.def --final $(FLOW_BUILD)/final.def \
-	  --patch $(PATCH_DIR) --out $(PATCH_DIR)/patch_report.txt --frozen signoff/fanon_wme.frozen.toml $(PATCH_REPORT_FLAGS)
+	  --patch $(PATCH_DIR) --out $(PATCH_DIR)/patch_report.txt --frozen signoff/fanon_wme.frozen.toml \
+	  --boxes $(PATCH_DIR)/patch_boxes.txt $(PATCH_REPORT_FLAGS)
 	cat $(PATCH_DIR)/timing_final_*.txt
 	grep -h "^layout\|^worst" $(PATCH_DIR)/timing_start_*.txt
+
+# the east part of the patched layout with the patch's cells and wires (the picture of run patch-1)
+patch-picture:
+	$(PYTHON_EXE) scripts/patch_image.py --def $(FLOW_BUILD)/final.def --patch $(PATCH_DIR) \
+	  --out $(FLOW_BUILD)/reports/patch.png
 
 $(FLOW_BUILD)/fanon_wme.gds: $(STAMPS)/gds.sum $(FLOW_BUILD)/final.def
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_BUILD)/final.def --out $@

@@ -6,6 +6,9 @@ ANALYSIS_REPORTS ?= $(FLOW_BUILD)/reports
 SINK_MOVE_LIMIT_UM ?= 2.0
 # --out folders of sign-off runs that held the drc group, each with its own draw of windows
 DRC_RUNS ?= $(SIGNOFF_BUILD)
+# The patch's cells and wires, as make patch-report writes them to $(PATCH_DIR)/patch_boxes.txt. When the list is
+# given, every window that holds one of them must have been judged.
+DRC_PATCH_BOXES ?=
 
 # the flow writes no DEF of global routing or of the ECO, so those two stages are shown only where one was written
 HOLD_STAGES = placed cts scan_stitch $(if $(wildcard $(FLOW_BUILD)/global_route.def),global_route) \
@@ -42,7 +45,8 @@ power-classes:
 	  --signoff-report $(SIGNOFF_BUILD)/report.json --def $(FLOW_BUILD)/final.def \
 	  --report $(ANALYSIS_REPORTS)/power_classes.txt --tsv $(ANALYSIS_REPORTS)/power_classes.tsv
 
-# distinct die windows that the drc group judged over the runs in DRC_RUNS
+# distinct die windows that the drc group judged over the runs in DRC_RUNS, against the windows of the patch
 drc-windows:
 	mkdir -p $(ANALYSIS_REPORTS)
-	set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) | tee $(ANALYSIS_REPORTS)/drc_windows.txt
+	set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) \
+	  $(if $(DRC_PATCH_BOXES),--patch-boxes $(DRC_PATCH_BOXES)) | tee $(ANALYSIS_REPORTS)/drc_windows.txt

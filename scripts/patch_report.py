@@ -2,12 +2,17 @@
 """Report of a patched layout against its start, and the frozen check's exception list that follows from it.
 
 Usage: patch_report.py --start START.def --final FINAL.def --patch PATCH_DIR --out REPORT.txt
-                       --frozen TOML [--write-frozen]
+                       --frozen TOML [--write-frozen] [--boxes BOXES.txt]
 
 Compares cells (added, removed, moved, resized, fillers apart) and the routing of every net. Each net rerouted that the
 patch did not touch is listed as moved by the router. The exception list holds every start cell that the patch removed
 and every register it added, each with its reason (sign-off's frozen check counts no filler); without --write-frozen the script fails where the committed list
 differs from that.
+
+With --boxes the script also writes the patch's objects in um, one a line: "cell NAME x1 y1 x2 y2" for every cell,
+fillers included, that the patch added, removed or changed (a removed cell at its place in the start, a changed one
+over both footprints), and "wire NET x1 y1 x2 y2" for every routing statement of each net that the patch added or
+rerouted, as the final DEF holds it, with a via taken as its point. scripts/drc_windows.py reads that list.
 """
 
 import argparse
@@ -17,7 +22,11 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_def  # noqa: E402
+
 FILLER = re.compile(r"^FILLER")
+ROTATED = ("E", "W", "FE", "FW")
 
 
 class ReportError(Exception):
@@ -79,6 +88,92 @@ def read_layout(path):
     return cells, nets, layers
 
 
+def footprint(name, master, place, masters):
+    if place is None:
+        raise ReportError(f"cell {name} is not placed")
+    if master not in masters or masters[master].size is None:
+        raise ReportError(f"master {master} of {name} has no size in the LEFs")
+    width, height = masters[master].size
+    if place[2] in ROTATED:
+        width, height = height, width
+    x, y = place[0] / 1000, place[1] / 1000
+    return [x, y, x + width, y + height]
+
+
+def piece_boxes(net, text):
+    words = text.split()
+    pieces = [[]]
+    index = 0
+    while index < len(words) and words[index] not in (";", "+"):
+        word = words[index]
+        if word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+            continue
+        if word not in ("(", "VIRTUAL", "RECT"):
+            index += 1
+            continue
+        if word != "(":
+            index += 1
+        if words[index:index + 1] != ["("] or ")" not in words[index:]:
+            raise ReportError(f"net {net}: routing not parsed: {text[:100]}")
+        close = words.index(")", index)
+        values = words[index + 1:close]
+        index = close + 1
+        try:
+            if word == "RECT":
+                x, y = pieces[-1][-1]
+                left, bottom, right, top = (int(value) for value in values)
+                pieces[-1] += [(x + left, y + bottom), (x + right, y + top)]
+                continue
+            last = pieces[-1][-1] if pieces[-1] else None
+            point = tuple(last[axis] if values[axis] == "*" else int(values[axis]) for axis in (0, 1))
+        except (ValueError, IndexError, TypeError):
+            raise ReportError(f"net {net}: routing not parsed: {text[:100]}")
+        # a virtual point carries no wire from the point before it
+        if word == "VIRTUAL":
+            pieces.append([])
+        pieces[-1].append(point)
+    for points in pieces:
+        if points:
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            yield [min(xs) / 1000, min(ys) / 1000, max(xs) / 1000, max(ys) / 1000]
+
+
+def write_boxes(path, start_cells, final_cells, final_layers, nets):
+    masters = layout_def.read_lefs(layout_def.KIT_LEFS + layout_def.MACRO_LEFS)
+    lines = []
+
+    # cells, fillers included
+    for name in sorted(set(start_cells) | set(final_cells)):
+        before = start_cells.get(name)
+        after = final_cells.get(name)
+        if before == after:
+            continue
+        boxes = []
+        if before:
+            boxes.append(footprint(name, before[0], before[1], masters))
+        if after:
+            boxes.append(footprint(name, after[0], after[1], masters))
+        # a resized cell keeps its origin, so one box covers both footprints
+        if len(boxes) == 2 and before[1] == after[1]:
+            boxes = [[min(boxes[0][0], boxes[1][0]), min(boxes[0][1], boxes[1][1]),
+                      max(boxes[0][2], boxes[1][2]), max(boxes[0][3], boxes[1][3])]]
+        for box in boxes:
+            lines.append(f"cell {name} " + " ".join(f"{value:.3f}" for value in box))
+
+    # wires of the added and rerouted nets
+    for name in nets:
+        for layer in sorted(final_layers[name]):
+            for statement in final_layers[name][layer]:
+                for box in piece_boxes(name, statement):
+                    lines.append(f"wire {name} " + " ".join(f"{value:.3f}" for value in box))
+
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--start", required=True)
@@ -87,6 +182,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--write-frozen", action="store_true")
+    parser.add_argument("--boxes", help="write the patch's cells and wires here")
     args = parser.parse_args()
 
     patch_path = os.path.join(args.patch, "patch.json")
@@ -168,12 +264,35 @@ def main():
         lines.append(f"net_new {name}")
     for name in gone_nets:
         lines.append(f"net_removed {name}")
+    # each net that the router moved, with the nearest wire piece of a net whose pins the patch changed, measured
+    # from the pieces of the moved net that differ from the start
+    touched_pieces = []
+    for name in set(rerouted) & touched | set(new_nets):
+        for layer, statements in final_layers[name].items():
+            for statement in statements:
+                touched_pieces += [(name, box) for box in piece_boxes(name, statement)]
     for name in rerouted:
-        lines.append(f"net_rerouted {name} {'touched' if name in touched else 'moved_by_router'}")
+        if name in touched:
+            lines.append(f"net_rerouted {name} touched")
+            continue
+        nearest = (float("inf"), "-")
+        for layer in set(final_layers[name]) | set(start_layers[name]):
+            changed = set(final_layers[name].get(layer, [])) ^ set(start_layers[name].get(layer, []))
+            for statement in changed:
+                for box in piece_boxes(name, statement):
+                    for other, piece in touched_pieces:
+                        gap = max(0, piece[0] - box[2], box[0] - piece[2]) + \
+                            max(0, piece[1] - box[3], box[1] - piece[3])
+                        if gap < nearest[0]:
+                            nearest = (gap, other)
+        lines.append(f"net_rerouted {name} moved_by_router beside {nearest[1]} {nearest[0]:.3f}")
     for fault in faults:
         lines.append(f"fault {fault}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.boxes:
+        count = write_boxes(args.boxes, start_cells, final_cells, final_layers, sorted(new_nets + rerouted))
+        print(f"patch boxes: {count} objects in {args.boxes}")
 
     # layers above the highest metal that the patch wires use, with their cuts
     top = max(int(layer[1:]) for layer in patch_layers if re.fullmatch(r"M\d", layer))
@@ -220,6 +339,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except ReportError as error:
+    except (ReportError, layout_def.LayoutError) as error:
         print(f"patch_report: {error}", file=sys.stderr)
         sys.exit(1)
