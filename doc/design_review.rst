@@ -10,6 +10,8 @@ models. Rows P1 to P6 come from runs and tests after the RTL was written, not
 from a review by other people (see the end of this page). Rows V1 and V2 come
 from a review of the registered ports and the clock distribution made
 against the requirements and the plan alone, apart from the work on them.
+Rows E1 to E5 come from a reading of the plan of the functional patch of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +276,56 @@ against the requirements and the plan alone, apart from the work on them.
        9,103 at release 1.0, and setup and hold are met after the ECO.
      - run clock-4 (layout r2); the lead report is
        ``reports/cts_macro_lead.rpt`` of every build
+   * - E1
+     - The frozen check counts a removed start cell under placement and an
+       added register under clock_tree, and a list of the new registers
+       alone would fail on the gates that the patch sweeps.
+     - high
+     - ``scripts/patch_report.py`` writes the exception list
+       (``signoff/fanon_wme.frozen.toml``) from the patch report, every
+       removed start cell and added register with its reason, and fails when
+       the committed list differs. Sign-off counts no filler, so none is
+       listed. Every other cell is held.
+     - runs patch-1 and signoff-10 (frozen passes, 24 removed and 3 added
+       allowed); ``make patch-report`` fails on a list that differs
+   * - E2
+     - Stitched by distance alone, a new ``core_clk`` flop could land in the
+       ``regs_clk`` section of a chain, a crossing with no lockup latch.
+     - high
+     - Each new flop goes into its own clock's section of the chain link
+       nearest it, ``core_clk`` flops before the latch and ``regs_clk``
+       flops after it. The chain list and DEF are written again.
+     - run patch-1: ``make check-scan`` (16 chains, one clock change each,
+       spread 0.247%) and ``make scan-sim`` on the patched final netlist
+   * - E3
+     - The patch route can move the ``core_clk`` trunk at the east edge and
+       shift arrivals on paths that the patch does not touch.
+     - medium
+     - Holding every other net as a special net left the router short of
+       tracks, so the patch routes incrementally and the report names every
+       net that moved. Every mode is timed at SS and FF before and after.
+     - run patch-1 (632 nets moved, no clock net among them; worst slack of
+       every mode unchanged but 0.02 ps of flow hold at a port register) and
+       run signoff-10
+   * - E4
+     - The clock-sink movement check fails against the start's tree DEF on
+       release 1.1 already, counts every new register as an added sink, and
+       did not run in ``make signoff``.
+     - medium
+     - ``make check-patch-sinks`` compares the patched layout with the start's
+       final DEF as both references and takes the patch's added registers as
+       the only expected additions. It runs in ``make signoff`` and
+       ``make test``.
+     - runs patch-1 and signoff-10; seen to fail when one added register is
+       left off the expected list
+   * - E5
+     - Each DRC draw judges 153 of 765 windows, so the few windows that hold
+       the patch may stay unjudged.
+     - medium
+     - Further seeds are drawn on the released layout, and
+       ``make drc-windows`` lists the windows that hold an added or removed
+       cell or a rerouted net against the draws.
+     - runs signoff-10 and drc-2
 
 Review of the later changes
 ---------------------------
@@ -286,4 +338,6 @@ the tracker's registered count), the second workload figure, the qualified
 registered ports. Their review was the runs and tests named in
 their rows, checked against the specification's limits. The registered ports
 and the clock distribution were then reviewed against the requirements and the
-plan alone, which gave rows V1 and V2.
+plan alone, which gave rows V1 and V2. The plan of the functional patch of
+release 1.2 was read once against the release 1.1 records and sign-off's
+frozen rules, which gave rows E1 to E5.

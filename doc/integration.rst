@@ -7,12 +7,18 @@ complex to its north and the RDMA transport to its south, under its own part of 
 ports and registers are specified in the implementation plan (``plan.rst``) and the interface specification
 (``interface.rst``).
 
-The figures of this document come from runs named beside them. They describe layout r2, release 1.1 (commit
-f683276), which the flow of commit eb261bb builds (RTL of commit ea370bc with the registered ports). It passed the
-whole sign-off in its record run (run signoff-8), and again under the release bars from a clean clone of commit
-f683276, with the same figures (run signoff-9). The views, their comparison with flat timing and the
-BIST record are those of run views-4 on that layout, and the shift simulation of its final netlist ran in
-signoff-8. Release 1.0 (commit 44a1666, run signoff-7) has the same outline, pins and grid.
+The figures of this document come from runs named beside them. They describe release 1.2, which is layout r2 of
+release 1.1 (commit f683276) with a functional patch of 73 added and 24 removed cells (run patch-1). The patched
+layout passed the whole sign-off in its record run (run signoff-10); its release run has not been made. The views,
+their comparison with flat timing and the BIST record are those of run views-5 on the patched layout, and the shift
+simulation of its final netlist ran in signoff-10. Release 1.1 passed in signoff-8 and, under the release bars, in
+signoff-9, and release 1.0 (commit 44a1666, run signoff-7) has the same outline, pins and grid.
+
+Release 1.2 adds IRQ_STATUS bit 2 (BIST_END) and IRQ_ENABLE bit 2, so ``csr_irq`` can signal the end of a BIST
+run, and reads 0x574D_4502 from the ID register and 0x2057_A001 from the TAP's IDCODE (version 2). The outline,
+pins, grid and feed points are unchanged, and so are the views' ports. The Liberty views and the SPEF of the patched
+layout differ from release 1.1's only by the patch: no port group's worst slack moved by more than 3.1 ps, at the
+scan inputs (run views-5). A top built on release 1.1's views needs the release 1.2 views for its final timing.
 
 Outline and layers
 ------------------
@@ -486,8 +492,10 @@ Memory BIST
 
 A 256-word macro is enabled for 2,560 cycles, a 128-word register file for 1,280 and a 64-word staging macro for
 640. The run is a zero-delay simulation, so it shows the BIST's function on the final netlist and not its timing
-at 680 ps, which is an estimate on the typical macro views. Both copies answer IDCODE 0x1057A001, the value of the
-RTL freeze, so the chip tells them apart by their place in its boundary-scan chain.
+at 680 ps, which is an estimate on the typical macro views. Both copies answer IDCODE 0x2057A001 (release 1.1
+answered 0x1057A001), so the chip tells them apart by their place in its boundary-scan chain. With IRQ_ENABLE bit 2
+set, ``csr_irq`` rises 8 cycles after the last macro enable of a run and stays until software clears
+IRQ_STATUS bit 2 (run views-5).
 
 Limits that stand
 -----------------
@@ -499,29 +507,29 @@ Limits that stand
      - Figure
      - Run
    * - setup at the slow corner
-     - 0 ps at sign-off in every mode, with no failing end; 0.0 ps flat on the extracted wires of the views
-     - signoff-8; views-4
+     - 0 ps at sign-off in every mode, with no failing end
+     - signoff-10 (signoff-8 for release 1.1)
    * - hold
-     - +5.4 ps at sign-off over every mode and corner; +5.2 ps flat at the fast corner on the views' wires
-     - signoff-8; views-4
+     - +5.4 ps at sign-off over every mode and corner
+     - signoff-10 (signoff-8)
    * - routing, DRC, LVS
      - 0 router markers; DRC passed on 463 of the 765 windows in six draws of sign-off, LVS passed
      - signoff-8; signoff-9
    * - static drop
      - 2.26% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
-     - signoff-8
+     - signoff-10 (signoff-8)
    * - port register arrivals
      - every port register within sign-off's bound at SS, TT and FF (15.2 ps at most against 34 ps at SS); clock-pin
        slew at most 35.4 ps against 60 ps at TT
-     - signoff-8
+     - signoff-10 (signoff-8)
    * - timing views against flat timing
-     - no port better through the view by more than 0.38 ps; register inputs up to 30 ps worse
-     - views-4
+     - no port group better through the view by more than 0.2 ps; register inputs up to 30 ps worse
+     - views-5 (0.38 ps at views-4)
    * - macro timing
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Sign-off passed this layout in its record run (run signoff-8, SIGNOFF PASS with 29 checks passed, the lock
-judged) and in the release run (run signoff-9, SIGNOFF PASS under the release bars with 30 checks passed, the lock
-judged). The pass rests on the typical-only macro views and on DRC of the windows that the command drew, as the
+Sign-off passed the patched layout in its record run (run signoff-10, SIGNOFF PASS with 30 checks passed, the
+lock and the frozen check judged). Layout r2 passed in its record run (signoff-8) and in the release run of
+release 1.1 (signoff-9, under the release bars). The pass rests on the typical-only macro views and on DRC of the windows that the command drew, as the
 table says.

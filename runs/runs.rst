@@ -3,7 +3,8 @@ Run table
 
 One row per run that decided something. Slack in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 20 ps of setup uncertainty; hold at the fast corner. Placement figures use estimated wires and ideal clocks.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run signoff-8 (layout r2).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run signoff-10 (release 1.2, the patched
+layout r2).
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +431,33 @@ One row per run that decided something. Slack in ps at the slow corner (SS, 0.63
      - DRC and LVS pass; 463 of 765 windows in six draws
      - 71,320
      - :doc:`signoff-9`
+   * - patch-1
+     - 3daf0a8, 616e8c3
+     - release 1.2: the RTL change patched into release 1.1's routed layout, 73 cells added and 24 removed
+     - 0 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0 router markers
+     - 71,320
+     - :doc:`patch-1`
+   * - views-5
+     - 616e8c3
+     - hand-off views of the patched layout read back, views against flat timing, BIST through the TAP
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 71,320
+     - :doc:`views-5`
+   * - signoff-10
+     - 616e8c3
+     - release 1.2 record run: SIGNOFF PASS, 30 passed, lock and frozen judged
+     - 0
+     - 0
+     - +5.4
+     - 0
+     - DRC and LVS pass
+     - 71,320
+     - :doc:`signoff-10`
