@@ -513,8 +513,9 @@ Limits that stand
      - +5.4 ps at sign-off over every mode and corner
      - signoff-10 (signoff-8)
    * - routing, DRC, LVS
-     - 0 router markers; DRC passed on 463 of the 765 windows in six draws of sign-off, LVS passed
-     - signoff-8; signoff-9
+     - 0 router markers; DRC passed on 434 of the 765 windows in five draws of sign-off on the patched layout, 155
+       of the 289 windows that hold the patch among them; LVS passed
+     - signoff-10; drc-2
    * - static drop
      - 2.26% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
      - signoff-10 (signoff-8)

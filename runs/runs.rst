@@ -461,3 +461,13 @@ layout r2).
      - DRC and LVS pass
      - 71,320
      - :doc:`signoff-10`
+   * - drc-2
+     - 616e8c3
+     - sign-off's DRC alone with seeds 2 to 5 on the patched layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - DRC pass in five draws; 155 of the 289 windows that hold the patch judged
+     - 71,320
+     - :doc:`drc-2`
