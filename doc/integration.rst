@@ -513,7 +513,7 @@ Limits that stand
      - +5.4 ps at sign-off over every mode and corner
      - signoff-10 (signoff-8)
    * - routing, DRC, LVS
-     - 0 router markers; DRC passed on 434 of the 765 windows in five draws of sign-off on the patched layout, 155
+     - 0 router markers; DRC passed on 508 of the 765 windows in eight draws of sign-off on the patched layout, 179
        of the 289 windows that hold the patch among them; LVS passed
      - signoff-10; drc-2
    * - static drop

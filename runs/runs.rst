@@ -463,11 +463,11 @@ layout r2).
      - :doc:`signoff-10`
    * - drc-2
      - 616e8c3
-     - sign-off's DRC alone with seeds 2 to 5 on the patched layout
+     - sign-off's DRC alone with seeds 2 to 8 on the patched layout
      - not timed
      - not timed
      - not timed
      - 0
-     - DRC pass in five draws; 155 of the 289 windows that hold the patch judged
+     - DRC pass in eight draws; 179 of the 289 windows that hold the patch judged
      - 71,320
      - :doc:`drc-2`
