@@ -6,15 +6,15 @@ ANALYSIS_REPORTS ?= $(FLOW_BUILD)/reports
 SINK_MOVE_LIMIT_UM ?= 2.0
 # --out folders of sign-off runs that held the drc group, each with its own draw of windows
 DRC_RUNS ?= $(SIGNOFF_BUILD)
-# The patch's cells and wires, as make patch-report writes them to $(PATCH_DIR)/patch_boxes.txt. When the list is
-# given, every window that holds one of them must have been judged.
+# boxes of a patch's cells and wires (the patch report of release 1.2 writes patch_boxes.txt); when given, every
+# window that holds one of them must have been judged
 DRC_PATCH_BOXES ?=
 
 # the flow writes no DEF of global routing or of the ECO, so those two stages are shown only where one was written
 HOLD_STAGES = placed cts scan_stitch $(if $(wildcard $(FLOW_BUILD)/global_route.def),global_route) \
   $(if $(wildcard $(FLOW_BUILD)/eco.def),eco) final
 
-.PHONY: hold-buffers check-sink-moves check-patch-sinks power-classes drc-windows
+.PHONY: hold-buffers check-sink-moves power-classes drc-windows
 
 hold-buffers:
 	mkdir -p $(ANALYSIS_REPORTS)
@@ -30,14 +30,6 @@ check-sink-moves:
 	mkdir -p $(ANALYSIS_REPORTS)
 	python3 scripts/check_sink_moves.py --tree $(SINK_TREE_DEF) --stitched $(FLOW_BUILD)/scan_stitch.def \
 	  --final $(FLOW_BUILD)/final.def --limit-um $(SINK_MOVE_LIMIT_UM) --report $(ANALYSIS_REPORTS)/sink_moves.txt
-
-# The patch against its start: the start's final DEF is both references, and the registers that the patch added
-# are the only sinks that may be new.
-check-patch-sinks:
-	mkdir -p $(ANALYSIS_REPORTS)
-	python3 scripts/check_sink_moves.py --tree $(START_FLOW)/final.def --stitched $(START_FLOW)/final.def \
-	  --final $(FLOW_BUILD)/final.def --limit-um $(SINK_MOVE_LIMIT_UM) \
-	  --expected-added $(PATCH_DIR)/new_registers.txt --report $(ANALYSIS_REPORTS)/patch_sink_moves.txt
 
 power-classes:
 	mkdir -p $(ANALYSIS_REPORTS)

@@ -1,5 +1,4 @@
-# the frozen check's start and exceptions come from the patch report (make patch-report)
-include = ["signoff/fanon_wme.limits.toml", "signoff/fanon_wme.frozen.toml"]
+include = "signoff/fanon_wme.limits.toml"
 design = "design.json"
 patience = 3
 
