@@ -195,7 +195,9 @@ RDMA transport
 
 Clock ``core_clk``, budget 272 ps (40%). The mirror stream is a valid/ready
 stream of beats. Each mirrored write is ``AWLEN + 1`` beats in arrival order of
-the mirrored writes. ``mir_valid`` does not depend on ``mir_ready``.
+the mirrored writes. ``mir_valid`` does not depend on ``mir_ready``. Once
+``mir_valid`` is 1, it and the beat with its sideband hold until ``mir_ready``
+takes it.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +291,7 @@ latencies below. ``csr_awready``, ``csr_wready`` and ``csr_arready`` are high
 in at most every second ``regs_clk`` cycle, and rise again two cycles after
 the B or R handshake that ends an access.
 
-.. list-table:: Latency at the ports, fewest cycles counted at the pins in ``+test=small``
+.. list-table:: Latency at the ports, fewest cycles of any write or register access
    :header-rows: 1
 
    * - From
@@ -325,12 +327,17 @@ the B or R handshake that ends an access.
      - 2 ``regs_clk``
      - 1 ``regs_clk``
 
-The counts come from a monitor bound to the top level for that run, which is
-not part of the testbench, on this RTL and on that of c7d75f9. A device W
+The counts come from a monitor bound to the top level, which is not part of
+the testbench, over every testbench run on this RTL, and in ``+test=small`` on
+that of c7d75f9. Local writes reach the first figure, and a mirrored write
+takes at least 16 cycles to its fabric AW. A device W
 beat reaches its fabric W handshake 4 cycles after its own at the earliest,
 as before, and the fabric B and acknowledgment inputs keep their latency.
 The bound of 6 cycles from the later input to ``dev_bvalid`` is the
-testbench's own figure in ``+test=ordering``.
+testbench's own figure in ``+test=ordering``. The register-port figures (3, 3,
+2 and 2 ``regs_clk``) hold for every access but two: a table access, which has
+its bound of 16 cycles (see Registers), and a write that waits while the core
+finishes a table access that a register reset abandoned.
 
 Registers
 ---------
@@ -355,7 +362,10 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
      - CTRL
      - RW
      - bit 0 PORT_OPEN, reset 1; the device AW port takes writes only while
-       it is 1 and no BIST run is busy
+       it is 1 and no BIST run is busy. ``dev_awready`` is low from the
+       second ``core_clk`` edge after ``csr_bvalid`` of the write that clears
+       PORT_OPEN, and a STATUS read after that B counts every write taken
+       before
    * - 0x008
      - STATUS
      - RO
@@ -365,7 +375,9 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
      - IRQ_STATUS
      - W1C
      - bit 0 UNEXPECTED_B (fabric B with no write of its ID outstanding),
-       bit 1 BRESP_ERROR (a B with BRESP[1] set returned to the device),
+       bit 1 BRESP_ERROR (a B with BRESP[1] set for the device, set when the
+       B enters the device B output slice, which can be before
+       ``dev_bvalid`` shows it),
        bit 2 BIST_END (the outcome of a BIST request was latched); set on
        ``core_clk``, a set wins over a clear in the same cycle
    * - 0x010
@@ -384,13 +396,17 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
      - write: bits 7:0 INDEX, bit 8 WRITE, bits 13:12 TABLE (0 descriptor,
        1 PSN, 2 enable bit, 3 none), bit 16 ENABLE_VALUE; starts a table
        access whose B is held until it is done. TABLE 3 starts nothing and
-       its B returns at once. Read: the last command, bit 24 the enable bit
-       returned by the last descriptor or enable-bit read, bit 31 BUSY
+       its B returns at once. An enable-bit write stores ENABLE_VALUE, and a
+       descriptor write leaves the enable bit unchanged. Read: the last
+       command, bit 24 the enable bit returned by the last descriptor or
+       enable-bit read, bit 31 BUSY
    * - 0x040 to 0x05C
      - TBL_DATA0 to 7
      - RW
      - descriptor bits 32k+31:32k in TBL_DATAk; PSN in TBL_DATA0 bits 23:0;
-       enable bit in TBL_DATA0 bit 0
+       TBL_DATA0 bit 0 holds the result of an enable-bit read. A PSN or
+       enable-bit read loads TBL_DATA0 whole, with its other bits 0, and
+       leaves TBL_DATA1 to 7
    * - 0x080
      - CNT_WRITES
      - RO
@@ -406,7 +422,8 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
    * - 0x08C
      - CNT_BRESP
      - RO
-     - B responses returned to the device
+     - B responses for the device, counted when the B enters the device B
+       output slice, which can be before ``dev_bvalid`` shows it
    * - 0x090
      - CNT_RACKS
      - RO
@@ -417,6 +434,7 @@ Counters are 32 bits, wrap, run on ``core_clk`` and are cleared by
 registered at its unit and again at the BIST controller, so it follows the
 engine three ``core_clk`` cycles late. The descriptor word is base [63:0],
 limit [127:64], remote base [191:128], key [223:192], queue pair [231:224].
+Bits 255:232 are stored and read back and have no function.
 Base and limit are page addresses (bits 11:0 are ignored), and a window covers
 the pages from base to limit inclusive.
 
@@ -455,10 +473,10 @@ after reset. The TAP flops are not scanned.
        of ``wme_tap`` takes the value that chip integration assigns
    * - 0x2
      - TEST_CTRL
-     - 1 bit: ``test_mode``
+     - 1 bit: ``test_mode``; Capture-DR captures its present value
    * - 0x3
      - BIST_CTRL
-     - 1 bit: BIST request level
+     - 1 bit: BIST request level; Capture-DR captures its present value
    * - 0x4
      - BIST_STATUS
      - 26 bits, read only: bit 0 ACK, bit 1 DONE, bit 2 REFUSED, bits 25:3
@@ -520,7 +538,8 @@ Resets
      - 8 ``core_clk`` cycles
      - device, fabric, mirror stream, acknowledgments
      - no write outstanding, every enable bit 0, counters, IRQ_STATUS and
-       the BIST flags 0; descriptors and PSNs kept
+       the BIST flags 0; descriptors kept, and each PSN as last written
+       back, which counts the mirrored writes that the reset discarded
    * - ``regs_rst_n``
      - 8 ``regs_clk`` cycles
      - AXI4-Lite
@@ -530,6 +549,9 @@ Resets
      - TAP (``tap_tdo_en`` 0)
      - Test-Logic-Reset, IDCODE, ``test_mode`` 0, BIST request 0
 
+Test-Logic-Reset reached through ``tap_tms`` has the same effect as
+``tap_trst_n``: IDCODE, ``test_mode`` 0 and BIST request 0.
+
 ``core_rst_n`` reaches the core logic four ``core_clk`` cycles after the pin,
 on assertion and on release: two through its synchronizer, one through the
 relay register in the middle of the block and one through each unit's own
@@ -537,7 +559,8 @@ copy. The core ports are idle from the fourth ``core_clk`` edge after the
 edge that first samples the pin low, until the fourth edge after the edge that
 first samples it high. ``dev_wready`` and ``mem_bready`` rise at that edge,
 and ``dev_awready`` (with CTRL.PORT_OPEN 1) two edges later, because the port
-control passes two registers after the reset.
+control passes two registers after the reset. The first acknowledgment taken
+is the one sampled at that fourth edge.
 
 ``regs_rst_n`` reaches the register logic two ``regs_clk`` cycles after the
 pin, with no copy. The AXI4-Lite port is idle from the second ``regs_clk``
@@ -564,9 +587,12 @@ Collisions
        bit as of its lookup cycle, old or new, never a mix
    * - CSR access to the PSN table during traffic
      - new PSN reads stop while it waits, and it is served in the first cycle
-       with no read and no write-back, so it costs at most one write slot. At
-       most one mirrored write is then between its PSN read and its
-       write-back. A read returns the value before that write's increment
+       with no read and no write-back. It costs at most two write slots: the
+       intake slot that the access takes and, where local and mirrored writes
+       mix, one more while the write slots, which then hold one write less,
+       wait for a mirrored write's PSN. At most one mirrored write is then
+       between its PSN read and its write-back. A read returns the value
+       before that write's increment
    * - PSN write while writes of that queue pair are in flight
      - lost if a mirrored write of the same queue pair is between its PSN
        read and its write-back when it is served (the write-back overwrites
