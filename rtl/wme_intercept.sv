@@ -168,15 +168,15 @@ module wme_intercept
   logic desc_valid;
   logic [SLOT_W-1:0] desc_slot;
   logic desc_enable;
-  logic [ADDR_W-1:0] desc_base;
+  logic [ADDR_W-1:PAGE_LSB] desc_base_page;
   logic [ADDR_W-1:PAGE_LSB] desc_limit_page;
   logic [ADDR_W-1:0] desc_rbase;
   logic [KEY_W-1:0] desc_key;
   logic [QP_W-1:0] desc_qp;
   logic [ADDR_W-1:0] compare_addr;
-  logic [DESC_W-DESC_QP_LSB-QP_W+PAGE_LSB-1:0] desc_spare_unused;
+  logic [DESC_W-DESC_QP_LSB-QP_W+2*PAGE_LSB-1:0] desc_spare_unused;
 
-  assign desc_spare_unused = {lk_desc[DESC_W-1:DESC_QP_LSB+QP_W], lk_desc[DESC_LIMIT_LSB +: PAGE_LSB]};
+  assign desc_spare_unused = {lk_desc[DESC_W-1:DESC_QP_LSB+QP_W], lk_desc[DESC_LIMIT_LSB +: PAGE_LSB], lk_desc[DESC_BASE_LSB +: PAGE_LSB]};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -190,7 +190,7 @@ module wme_intercept
     if (lk_rvalid) begin
       desc_slot <= lookup_slot[3];
       desc_enable <= lk_enable;
-      desc_base <= lk_desc[DESC_BASE_LSB +: ADDR_W];
+      desc_base_page <= lk_desc[DESC_BASE_LSB + PAGE_LSB +: ADDR_W - PAGE_LSB];
       desc_limit_page <= lk_desc[DESC_LIMIT_LSB + PAGE_LSB +: ADDR_W - PAGE_LSB];
       desc_rbase <= lk_desc[DESC_RBASE_LSB +: ADDR_W];
       desc_key <= lk_desc[DESC_KEY_LSB +: KEY_W];
@@ -199,11 +199,11 @@ module wme_intercept
     end
   end
 
-  // window compare and offset
+  // window compare and offset, both from the base's page
   logic above_base;
   logic below_limit;
 
-  assign above_base = compare_addr[ADDR_W-1:PAGE_LSB] >= desc_base[ADDR_W-1:PAGE_LSB];
+  assign above_base = compare_addr[ADDR_W-1:PAGE_LSB] >= desc_base_page;
   assign below_limit = compare_addr[ADDR_W-1:PAGE_LSB] <= desc_limit_page;
 
   logic class_valid;
@@ -225,7 +225,7 @@ module wme_intercept
     if (desc_valid) begin
       class_mirror <= desc_enable & above_base & below_limit;
       class_slot <= desc_slot;
-      class_offset <= compare_addr - desc_base;
+      class_offset <= {compare_addr[ADDR_W-1:PAGE_LSB] - desc_base_page, compare_addr[PAGE_LSB-1:0]};
       class_rbase <= desc_rbase;
       class_qp <= desc_qp;
       slot_key[desc_slot] <= desc_key;
