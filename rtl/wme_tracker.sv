@@ -92,8 +92,10 @@ module wme_tracker
 
   // occupancy
   // the alloc and free pulses are registered on arrival and counted a cycle
-  // later. A pulse of the cycle before is then not yet counted, so ready
-  // leaves room for it and drops one entry early.
+  // later. The pulse arriving in this cycle is added to ready as well: grants
+  // are never in consecutive cycles, so it is the only allocation that the
+  // count misses when the next grant is decided. A free counted late only
+  // holds ready low for a cycle.
   logic alloc_in;
   logic free_in;
   logic [TAG_W:0] count_q;
@@ -104,15 +106,22 @@ module wme_tracker
   logic below_full_less_two;
   logic below_full_less_one;
   logic below_full;
+  logic at_most_full;
+  logic ready_pulse;
+  logic ready_no_pulse;
   logic ready_next;
 
   assign count_next = count_q + (TAG_W + 1)'(alloc_in) - (TAG_W + 1)'(free_in);
 
-  // ready compares the old count with constants in parallel and then picks by the pulses, to keep the adder off it
+  // ready compares the old count with constants in parallel and then picks by the pulses, to keep the adder off
+  // it. The arriving pulse makes the last pick, as it does for the tail pointer.
   assign below_full_less_two = count_q < FULL - (TAG_W + 1)'(2);
   assign below_full_less_one = count_q < FULL - (TAG_W + 1)'(1);
   assign below_full = count_q < FULL;
-  assign ready_next = (alloc_in & ~free_in) ? below_full_less_two : ((free_in & ~alloc_in) ? below_full : below_full_less_one);
+  assign at_most_full = count_q <= FULL;
+  assign ready_pulse = (alloc_in & ~free_in) ? below_full_less_two : ((free_in & ~alloc_in) ? below_full : below_full_less_one);
+  assign ready_no_pulse = (alloc_in & ~free_in) ? below_full_less_one : ((free_in & ~alloc_in) ? at_most_full : below_full);
+  assign ready_next = alloc_valid ? ready_pulse : ready_no_pulse;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
