@@ -84,18 +84,22 @@ module wme_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'b0001;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // the instruction and the test controls are updated at the falling edge of
+  // tck in the update states and in test-logic-reset, as IEEE 1149.1 has them
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= INSTR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= INSTR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -171,7 +175,7 @@ module wme_tap
   end
 
   // test controls, cleared in test-logic-reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode <= 1'b0;
       bist_req <= 1'b0;
