@@ -213,11 +213,14 @@ module wme_dev_ingress
   // and a write taken then reaches the queue a cycle later, so the port does
   // not count as idle until both have passed. The idle is registered here
   // and again at the controller across the block.
+  // W beats are left out: a beat whose aw has been taken keeps the
+  // intercept or the duplicator busy until it leaves the fifo, and a beat
+  // sent ahead of its aw stays in the fifo while the port is closed.
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       idle <= 1'b0;
     end else begin
-      idle <= (aw_count == '0) & ~aw_arrive & ~w_in_valid & (w_count == '0) & ~b_held & ~(aw_ready_reg & ~intake_open_q);
+      idle <= (aw_count == '0) & ~aw_arrive & ~b_held & ~(aw_ready_reg & ~intake_open_q);
     end
   end
 
