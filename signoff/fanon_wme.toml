@@ -82,7 +82,7 @@ reason = "TRST clears the TAP flops asynchronously and is released while TMS is 
 scheme = "synchroniser"
 from = ["u_tap.bist_req*"]
 gated_by = ["u_core_rst_sync.rst_out_n*"]
-reason = "BIST request level of the four-phase handshake, two flops in the BIST controller"
+reason = "BIST request level of the four-phase handshake, updated at the falling edge of tck in Update-DR, two flops in the BIST controller"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,7 +98,7 @@ reason = "BIST status holds from the acknowledge until the next accepted request
 [[crossing]]
 scheme = "static"
 from = ["u_tap.test_mode*"]
-reason = "written through the TAP before a test mode starts and held for the whole mode, and each mode's constraints hold it by case analysis"
+reason = "written through the TAP (at the falling edge of tck in Update-DR) before a test mode starts and held for the whole mode, and each mode's constraints hold it by case analysis"
 
 # a stuck bit in one staging macro's model must fail the BIST run through the TAP
 [[fault]]
