@@ -481,7 +481,7 @@ Memory BIST
      - Result
    * - March at the macros, first to last enable
      - 2,560 ``core_clk`` cycles
-   * - request (Update-DR of BIST_CTRL) to the first macro enable
+   * - request (update of BIST_CTRL in Update-DR) to the first macro enable
      - 6 ``core_clk`` cycles
    * - request to the Capture-DR of the status read that saw DONE
      - 3,264 ``core_clk`` cycles, bounded by the TAP's reads

@@ -236,8 +236,10 @@ the mirrored writes. ``mir_valid`` does not depend on ``mir_ready``.
      - every write of that queue pair with a PSN not after ``rack_psn`` has
        been applied at the destination
 
-The remote address is the descriptor's remote base plus the write's offset
-from the window base.
+The remote address is the descriptor's remote base, all 64 bits of it, plus
+the write's offset from the window's first page. The offset is AWADDR minus
+the base with its bits 11:0 taken as 0, and the sum wraps at 2^64. A write to
+0x1234_5040 in a window whose base reads 0x1234_5800 has offset 0x040.
 
 AXI4-Lite registers
 ~~~~~~~~~~~~~~~~~~~
@@ -415,8 +417,12 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
 Counters are 32 bits, wrap, run on ``core_clk`` and are cleared by
 ``core_rst_n``. STATUS.ENGINE_IDLE is the AND of the unit idles, each
 registered at its unit and again at the BIST controller, so it follows the
-engine three ``core_clk`` cycles late. The descriptor word is base [63:0],
-limit [127:64], remote base [191:128], key [223:192], queue pair [231:224].
+engine three ``core_clk`` cycles late. W beats held in the device port's W
+FIFO count as idle while no AW that the port has taken owns them. They are
+left untouched by a BIST run and go to the fabric with their AW once the port
+is open again. A beat of a write whose AW the port has taken holds
+ENGINE_IDLE low until it has left the engine. The descriptor word is base
+[63:0], limit [127:64], remote base [191:128], key [223:192], queue pair [231:224].
 Base and limit are page addresses (bits 11:0 are ignored), and a window covers
 the pages from base to limit inclusive.
 
@@ -440,7 +446,10 @@ Test access port
 ----------------
 
 IEEE 1149.1 controller with a 4-bit instruction register, IDCODE selected
-after reset. The TAP flops are not scanned.
+after reset. The TAP flops are not scanned. The instruction and the one-bit
+TEST_CTRL and BIST_CTRL registers change at the falling edge of ``tck`` in
+Update-IR and Update-DR. They return to IDCODE and 0 at the falling edge in
+Test-Logic-Reset, and at once while ``tap_trst_n`` is low.
 
 .. list-table::
    :header-rows: 1

@@ -340,7 +340,9 @@ timed on the chip's own edges. ``regs_clk`` is synchronous to ``core_clk`` and
 paths between them are timed normally. Crossings from ``tck`` use two-flop
 synchronizers, the BIST request is a four-phase level handshake, and the BIST
 status is qualified data captured only while the synchronized acknowledge is
-high. ``test_mode`` from the TAP is static.
+high. ``test_mode`` from the TAP is static. The BIST request and
+``test_mode`` leave the TAP from registers on the falling edge of ``tck``, and
+the bound of one ``core_clk`` period on the crossing counts from that edge.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
