@@ -123,8 +123,19 @@ $(READBACK_DIR)/netlist_final_physical.log: $(VIEWS_DIR)/fanon_wme_final_physica
 $(READBACK_DIR)/netlist_final.log: $(VIEWS_DIR)/fanon_wme_final.v scripts/read_view_netlist.tcl
 	$(call run_readback,scripts/read_view_netlist.tcl,$@,NETLIST=$< NETLIST_KIND=logic FINAL_DEF=$(FLOW_BUILD)/final.def)
 
-$(READBACK_DIR)/netlist_%.log: $(VIEWS_DIR)/fanon_wme_%.v scripts/read_view_netlist.tcl
+# the synthesized and stitched netlists hold the final netlist's registers, the stitched one its lockup latches too,
+# so that a view of another layout or release fails
+$(READBACK_DIR)/netlist_synth.log: $(VIEWS_DIR)/fanon_wme_synth.v $(VIEWS_DIR)/fanon_wme_final.v \
+  scripts/read_view_netlist.tcl scripts/check_view_registers.py
 	$(call run_readback,scripts/read_view_netlist.tcl,$@,NETLIST=$<)
+	python3 scripts/check_view_registers.py --netlist $< --reference $(VIEWS_DIR)/fanon_wme_final.v | tee -a $@
+	grep -q '^check_view_registers: PASS' $@
+
+$(READBACK_DIR)/netlist_scan_stitch.log: $(VIEWS_DIR)/fanon_wme_scan_stitch.v $(VIEWS_DIR)/fanon_wme_final.v \
+  scripts/read_view_netlist.tcl scripts/check_view_registers.py
+	$(call run_readback,scripts/read_view_netlist.tcl,$@,NETLIST=$<)
+	python3 scripts/check_view_registers.py --netlist $< --reference $(VIEWS_DIR)/fanon_wme_final.v --latches | tee -a $@
+	grep -q '^check_view_registers: PASS' $@
 
 # an SDC that names an object the netlist lacks only warns, so every warning but the kit's Liberty ones fails it
 $(READBACK_DIR)/sdc_%.log: $(VIEWS_DIR)/fanon_wme_%.sdc $(VIEWS_DIR)/fanon_wme_final.v scripts/read_view_sdc.tcl
@@ -187,8 +198,9 @@ bist-record:
 	python3 scripts/bist_record.py --log $(BIST_DIR)/bist.log --fault-log $(BIST_DIR)/bist_faults.log \
 	  --netlist $(BIST_NETLIST) --commit "$(NETLIST_COMMIT)" --seed $(BIST_SEED) --out $(BIST_DIR)/bist_record.rst
 
-# the failing cases of the hand-off checks: a chain definition one cell short, a stuck bit in the staging macros
-# with a fault-free expectation, and a timing view whose hold at one port reads better than flat timing
+# the failing cases of the hand-off checks: a chain definition one cell short, a stitched netlist of another layout,
+# a stuck bit in the staging macros with a fault-free expectation, and a timing view whose hold at one port reads
+# better than flat timing
 check-cases: check-scan-definition-case
 
 .PHONY: check-scan-definition-case
@@ -200,7 +212,13 @@ check-scan-definition-case:
 	$(call expect_failure,$(call run_simulation,$(CASES_BUILD)/scan_definition_short/files.f,scan_shift_tb,$(SCAN_SEED),),\
 	  $(CASES_BUILD)/scan_definition_short/scan_sim.log,scan_definition_short,tests/cases/scan_definition_short/expected.txt)
 
-check-handoff-cases: $(COMPARE_DIR)/model_slow.sdc $(COMPARE_DIR)/flat_slow.tsv
+check-handoff-cases: $(COMPARE_DIR)/model_slow.sdc $(COMPARE_DIR)/flat_slow.tsv $(VIEWS_DIR)/fanon_wme_final.v
+	mkdir -p $(CASES_BUILD)/view_other_release
+	python3 tests/cases/view_other_release/make_case.py $(VIEWS_DIR)/fanon_wme_final.v \
+	  $(CASES_BUILD)/view_other_release/fanon_wme_scan_stitch.v
+	$(call expect_failure,python3 scripts/check_view_registers.py --latches \
+	  --netlist $(CASES_BUILD)/view_other_release/fanon_wme_scan_stitch.v --reference $(VIEWS_DIR)/fanon_wme_final.v,\
+	  $(CASES_BUILD)/view_other_release/check.log,view_other_release,tests/cases/view_other_release/expected.txt)
 	rm -rf $(CASES_BUILD)/bist_stuck_bit
 	mkdir -p $(CASES_BUILD)/bist_stuck_bit
 	cp -r tb $(CASES_BUILD)/bist_stuck_bit/tb
