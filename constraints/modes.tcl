@@ -1,11 +1,10 @@
-if {$mode eq "shift"} {
-  set scan_enable 1
-} else {
+# scan_en is 0 in func, capture and tap. In capture it stays at 0 through launch and capture, since the capture
+# procedure lowers it a whole shift cycle before the launch edge and raises it a whole shift cycle after the capture
+# edge. In shift it is a timed input with the scan ports' budget, so every SE pin and clock-gate test enable is timed.
+if {$mode ne "shift"} {
   set scan_enable 0
+  set_case_analysis $scan_enable [get_ports scan_en]
 }
-
-# scan_en is 1 only while the chains shift
-set_case_analysis $scan_enable [get_ports scan_en]
 
 # test_mode is 0 in func and 1 in the three test modes. The cell may store it inverted behind QN.
 # tie cells that repair splits off take the name of their load, so the register is picked by its cell
