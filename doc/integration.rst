@@ -451,16 +451,147 @@ back to its ``scan_in`` through buffers and inverters:
   polarity and the lockup latches.
 - ``test_setup``: ``test_mode`` written through the TAP. From Test-Logic-Reset, TEST_CTRL (0x2) goes into the
   instruction register and a 1 into its one-bit data register, and the TAP then stays in Run-Test/Idle.
-- ``load_unload``: ``scan_en`` at 1, shift at 10 ns, ``core_clk`` rising at 5 ns, inputs applied at 0 ns and outputs
-  strobed at 4 ns. ``scan_en`` opens every clock gate, the divider's too, so ``regs_clk`` follows ``core_clk``.
-- ``capture``: ``scan_en`` at 0, one ``core_clk`` pulse at 680 ps. ``regs_clk`` then depends on ``regs_phase``,
-  which the pattern drives.
+- ``load_unload`` and ``capture``: the test protocol below.
+
+Test protocol
+~~~~~~~~~~~~~
+
+Every input changes at the start of a vector, and each clock rises late in its vector. The scan and TAP ports are
+timed with 40% of their period from the mean clock arrival at the registers, with a minimum delay of 0. The
+protocol therefore changes an input half that budget (20% of the period) after the previous rising edge at the pin,
+and strobes an output half the budget before the next one. The writer derives every time below from the periods
+and the 40% budget, and stops with an error when an input changes less than 680 ps after a rising edge or less than
+60% of the period before the next one, or when a strobe falls outside the time in which the output is valid. The
+680 ps bound lies above the latest clock arrival at any register (401 ps after the pin at SS).
+
+.. list-table:: Waveform tables
+   :header-rows: 1
+
+   * - Table
+     - Period
+     - Inputs change
+     - Outputs strobed
+     - Clock rises
+     - Clock falls
+   * - ``_shift_``
+     - 10 ns
+     - 0 ns
+     - 6 ns
+     - ``core_clk`` 8 ns
+     - 0 ns of the next vector
+   * - ``_capture_``
+     - 680 ps
+     - no input changes
+     - 204 ps
+     - ``core_clk`` 340 ps
+     - 0 ps of the next vector
+   * - ``_tap_``
+     - 20 ns
+     - 0 ns
+     - 12 ns
+     - ``tck`` 16 ns
+     - 0 ns of the next vector
+
+In ``load_unload`` ``scan_en`` is 1 and every vector shifts. ``scan_in`` changes 2 ns after the previous
+``core_clk`` edge at the pin and 8 ns before the next, against the 0.38 ns (mean arrival at SS) and 6 ns that
+sign-off requires, and ``scan_out`` is strobed 2 ns before the edge. ``scan_en`` opens every clock gate, the
+divider's too, so ``regs_clk`` follows ``core_clk``.
+
+In the ``shift`` mode ``scan_en`` is a timed input with the scan ports' budget, 4 ns maximum and 0 minimum input
+delay from the mean ``core_clk`` arrival. Sign-off therefore times it, setup and hold, to the SE pin of every scan
+flop and to the test enable of every clock gate at 10 ns. In the other modes it is held at 0. The
+``capture`` procedure changes ``scan_en`` only in shift vectors, so that both of its edges fall in the window that
+the shift mode times, and launches and captures at 680 ps with ``scan_en`` at 0 (launch off capture).
+
+.. list-table:: The ``capture`` procedure
+   :header-rows: 1
+
+   * - Vector
+     - Table
+     - ``scan_en``
+     - ``core_clk``
+     - Inputs
+     - Outputs
+   * - 1
+     - ``_shift_``
+     - falls at 0 ns, 2 ns after the last shift edge
+     - low
+     - the pattern's held inputs and ``scan_in`` at 0 ns
+     - not strobed
+   * - 2 (launch)
+     - ``_capture_``
+     - 0
+     - rises at 340 ps, 10.34 ns after ``scan_en`` falls
+     - unchanged
+     - strobed at 204 ps
+   * - 3 (capture)
+     - ``_capture_``
+     - 0
+     - rises at 340 ps, 680 ps after the launch edge
+     - unchanged
+     - not strobed
+   * - 4
+     - ``_shift_``
+     - 0
+     - low
+     - unchanged
+     - not strobed
+
+The next ``load_unload`` raises ``scan_en`` at the start of its first vector, 10.34 ns after the capture edge and
+8 ns before the first shift edge. The outputs strobed in vector 2 were launched by the last shift edge, so their
+timing is that of the ``shift`` mode. The held inputs keep their value through launch and capture, so paths from
+inputs are tested at the shift period only.
+
+With ``scan_en`` at 0 the divider's clock gate passes a ``core_clk`` edge only when its phase register
+(``u_clk_div.phase_q``, on a chain) holds 1. The load sets that register for the launch edge, and the launch edge
+loads ``regs_phase`` into it for the capture edge. A pattern selects the ``regs_clk`` paths that it tests at
+680 ps through these two values.
+
+.. list-table:: ``regs_clk`` in capture
+   :header-rows: 1
+
+   * - Phase register after the load
+     - ``regs_phase``
+     - ``regs_clk`` at launch
+     - ``regs_clk`` at capture
+     - Paths tested at 680 ps
+   * - 0
+     - 0
+     - no
+     - no
+     - ``core_clk`` to ``core_clk``
+   * - 1
+     - 0
+     - yes
+     - no
+     - also ``regs_clk`` to ``core_clk``
+   * - 0
+     - 1
+     - no
+     - yes
+     - also ``core_clk`` to ``regs_clk``
+   * - 1
+     - 1
+     - yes
+     - yes
+     - not allowed
+
+Sign-off times ``regs_clk`` to ``regs_clk`` paths at 1360 ps in ``capture``, so a pattern must never pulse
+``regs_clk`` at both edges, because those paths would then be captured 680 ps after launch. In function the two
+never coincide, since ``regs_phase`` alternates. The STIL file states the rule in an annotation of the ``capture``
+procedure for the ATPG setup. A ``regs_clk`` register that is not pulsed keeps its loaded value.
+
+The clocks are high for less than half their period, ``core_clk`` for 2 ns in shift and ``tck`` for 4 ns, where
+the constraints take 5 ns and 10 ns. In shift the falling edge of ``core_clk`` matters only at the lockup latches,
+which open on it, so the next chain cell sees their new bit 2 ns after its own edge, less the skew between them. The
+TAP registers that change on the falling edge of ``tck`` get 4 ns from the rising edge before it.
 
 ``make scan-sim`` shifts a random pattern through every chain of the final netlist by the STIL file's own
-``test_setup``, timing, lengths and polarities. It also requires the twelve valid and ready outputs to read 0 in
-every shift cycle after the first and in the launch cycle. On the final netlist of layout r2 all 16 chains
-passed over 2,964 shift cycles without delays, and the twelve outputs read 0 in every cycle (run signoff-8). The simulation shows that the chains
-connect as defined, and the shift mode's timing is sign-off's. No ATPG run has read the file.
+``test_setup``, timing, lengths and polarities, and then runs the ``capture`` procedure vector by vector. It also
+requires the twelve valid and ready outputs to read 0 in every shift cycle after the first and at the strobe of the
+launch vector. On the final netlist of layout r2 all 16 chains passed over 2,964 shift cycles without delays, and
+the twelve outputs read 0 in every cycle (run signoff-8). The simulation shows that the chains connect as defined,
+and the shift mode's timing is sign-off's. No ATPG run has read the file.
 
 Memory BIST
 -----------

@@ -200,6 +200,22 @@ check-scan-definition-case:
 	$(call expect_failure,$(call run_simulation,$(CASES_BUILD)/scan_definition_short/files.f,scan_shift_tb,$(SCAN_SEED),),\
 	  $(CASES_BUILD)/scan_definition_short/scan_sim.log,scan_definition_short,tests/cases/scan_definition_short/expected.txt)
 
+# the writer's own window check, on a protocol whose shift clock rises at half the period, so that the scan inputs
+# change 5 ns after the edge where the scan ports' budget allows 4 ns
+check-cases: check-stil-timing-case
+
+.PHONY: check-stil-timing-case
+check-stil-timing-case: FLOW_THREADS = 1
+check-stil-timing-case:
+	rm -rf $(CASES_BUILD)/stil_shift_late
+	mkdir -p $(CASES_BUILD)/stil_shift_late
+	cp scripts/write_scan_stil.tcl $(CASES_BUILD)/stil_shift_late/
+	patch -s -d $(CASES_BUILD)/stil_shift_late -p1 < tests/cases/stil_shift_late/half_period_rise.patch
+	$(call expect_failure,( SCAN_DB=$(SCAN_DB) SCAN_STIL=$(CASES_BUILD)/stil_shift_late/chains.stil \
+	  SCAN_CELLS=$(CASES_BUILD)/stil_shift_late/scan_cells.txt $(call run_router_script,\
+	  $(CASES_BUILD)/stil_shift_late/write_scan_stil.tcl,$(CASES_BUILD)/stil_shift_late/write.log) ),\
+	  $(CASES_BUILD)/stil_shift_late/stil.log,stil_shift_late,tests/cases/stil_shift_late/expected.txt)
+
 check-handoff-cases: $(COMPARE_DIR)/model_slow.sdc $(COMPARE_DIR)/flat_slow.tsv
 	rm -rf $(CASES_BUILD)/bist_stuck_bit
 	mkdir -p $(CASES_BUILD)/bist_stuck_bit

@@ -3,13 +3,65 @@ set database $::env(SCAN_DB)
 set stil_file $::env(SCAN_STIL)
 set cell_file $::env(SCAN_CELLS)
 
+# test protocol: the 100 MHz shift clock, the capture clock at core speed and tck, from the mode table, in ps
+set shift_period 10000
+set capture_period 680
+set tap_period 20000
+set port_budget 0.40
+
+# Inputs change at the start of a vector and the clock rises half a port budget before its end, so that an input
+# changes half the budget after the previous edge. Outputs are strobed half the budget before the edge.
+set shift_rise [expr {round($shift_period * (1 - $port_budget / 2))}]
+set shift_strobe [expr {round($shift_rise - $shift_period * $port_budget / 2)}]
+set tap_rise [expr {round($tap_period * (1 - $port_budget / 2))}]
+set tap_strobe [expr {round($tap_rise - $tap_period * $port_budget / 2)}]
+
+# No input changes in a capture vector, so the capture clock keeps the duty cycle that sign-off times.
+set capture_rise [expr {$capture_period / 2}]
+set capture_strobe [expr {round($capture_rise - $capture_period * $port_budget / 2)}]
+
+# Sign-off times an input from the mean clock arrival at the registers, with a minimum delay of 0 and a maximum of
+# the budget. The clock reaches every register within one capture period of its pin, which bounds the hold side.
+set clock_arrival $capture_period
+
+# an input change, given by its distance from the rising edges before and after it
+proc check_change {what after before period} {
+  global clock_arrival port_budget
+  set setup [expr {round($period * (1 - $port_budget))}]
+  if {$after < $clock_arrival || $before < $setup} {
+    error "write_scan_stil: $what change $after ps after a clock edge and $before ps before the next, where the\
+      window is from $clock_arrival ps after to $setup ps before"
+  }
+}
+
+# an output strobe: after the output is valid and before the next edge can change it
+proc check_strobe {what after before period} {
+  global clock_arrival port_budget
+  set valid [expr {round($period * (1 - $port_budget)) + $clock_arrival}]
+  if {$after < $valid || $before <= 0} {
+    error "write_scan_stil: $what strobed $after ps after a clock edge and $before ps before the next, where the\
+      window is from $valid ps after to the next edge"
+  }
+}
+
+# load_unload
+check_change "scan inputs" [expr {$shift_period - $shift_rise}] $shift_rise $shift_period
+check_strobe "scan outputs" [expr {$shift_period - $shift_rise + $shift_strobe}] [expr {$shift_rise - $shift_strobe}] \
+  $shift_period
+
+# capture: scan_en falls one shift vector before the launch vector and rises one shift vector after the capture
+# vector, with the clock held low in both
+check_change "scan_en fall" [expr {$shift_period - $shift_rise}] [expr {$shift_period + $capture_rise}] $shift_period
+check_strobe "outputs before launch" [expr {2 * $shift_period - $shift_rise + $capture_strobe}] \
+  [expr {$capture_rise - $capture_strobe}] $shift_period
+check_change "scan_en rise" [expr {$capture_period - $capture_rise + $shift_period}] $shift_rise $shift_period
+
+# test_setup
+check_change "TAP inputs" [expr {$tap_period - $tap_rise}] $tap_rise $tap_period
+check_strobe "TAP outputs" [expr {$tap_period - $tap_rise + $tap_strobe}] [expr {$tap_rise - $tap_strobe}] $tap_period
+
 read_db $database
 set block [ord::get_db_block]
-
-# test protocol: the 100 MHz shift clock, the capture clock at core speed and tck, from the mode table
-set shift_period_ns 10.0
-set capture_period_ps 680
-set tap_period_ns 20.0
 set regs_gate_name u_clk_div.u_gate.u_icg
 # test_mode is the one bit of TEST_CTRL
 set test_ctrl_code 2
@@ -167,27 +219,24 @@ puts $stream "  \"_held\" = [group $held];"
 puts $stream "  \"_tap\" = [group {tap_trst_n tap_tms tap_tdi}];"
 puts $stream "}\n"
 
-# Inputs change at the start of a period and outputs are strobed just before the rising edge, because a scan_out
-# changes after the edge. tck changes with the inputs and rises at half its period, as IEEE 1149.1 samples TMS there.
-set shift_rise [expr {$shift_period_ns / 2}]
-set shift_strobe [expr {$shift_rise - 1.0}]
-set capture_rise [expr {$capture_period_ps / 2}]
-set capture_strobe [expr {$capture_rise - 40}]
-set tap_rise [expr {$tap_period_ns / 2}]
+# tck rises late in its vector like the shift clock. IEEE 1149.1 samples TMS and TDI at that edge and changes TDO
+# at the falling edge, which comes at the start of the next vector.
+proc time_ns {value} {
+  return "'[format %g [expr {$value / 1000.0}]]ns'"
+}
+proc time_ps {value} {
+  return "'${value}ps'"
+}
 puts $stream "Timing {"
-foreach {table period rise strobe unit} [list _shift_ $shift_period_ns $shift_rise $shift_strobe ns \
-  _capture_ $capture_period_ps $capture_rise $capture_strobe ps _tap_ $tap_period_ns $tap_rise \
-  [expr {$tap_period_ns - 1.0}] ns] {
+foreach {table period rise strobe clock unit} [list _shift_ $shift_period $shift_rise $shift_strobe core_clk time_ns \
+  _capture_ $capture_period $capture_rise $capture_strobe core_clk time_ps \
+  _tap_ $tap_period $tap_rise $tap_strobe tck time_ns] {
   puts $stream "  WaveformTable \"$table\" {"
-  puts $stream "    Period '$period$unit';"
+  puts $stream "    Period [$unit $period];"
   puts $stream "    Waveforms {"
-  puts $stream "      \"_pi\" { 01 { '0$unit' D/U; } }"
-  puts $stream "      \"_po\" { LHX { '0$unit' X; '$strobe$unit' L/H/X; } }"
-  if {$table eq "_tap_"} {
-    puts $stream "      \"tck\" { P { '0$unit' D; '$rise$unit' U; } }"
-  } else {
-    puts $stream "      \"core_clk\" { P { '0$unit' D; '$rise$unit' U; } }"
-  }
+  puts $stream "      \"_pi\" { 01 { [$unit 0] D/U; } }"
+  puts $stream "      \"_po\" { LHX { [$unit 0] X; [$unit $strobe] L/H/X; } }"
+  puts $stream "      \"$clock\" { P { [$unit 0] D; [$unit $rise] U; } }"
   puts $stream "    }\n  }"
 }
 puts $stream "}\n"
@@ -235,17 +284,53 @@ foreach chain [lsort -integer -index 0 $chains] {
 close $table
 puts $stream "}\n"
 
-# scan_en holds every chain in shift and opens every clock gate, the divider's too, so regs_clk follows core_clk
+# the divider's gate opens on the state of its phase register, which a chain loads and regs_phase then sets
+set regs_gate [$block findInst $regs_gate_name]
+if {$regs_gate eq "NULL"} {
+  error "write_scan_stil: no divider gate $regs_gate_name"
+}
+lassign [source_of [[$regs_gate findITerm ENA] getNet]] kind phase_register pin inversions
+if {$kind ne "cell" || ![string match SDF* [[$phase_register getMaster] getName]]} {
+  error "write_scan_stil: the enable of $regs_gate_name does not come from a scan flop"
+}
+set phase_name [plain [$phase_register getName]]
+set phase_open [expr {1 - (($pin eq "QN") + $inversions) % 2}]
+set on_chain 0
+foreach chain $chains {
+  incr on_chain [expr {[lsearch -exact -index 1 [lindex $chain 3] $phase_name] >= 0}]
+}
+if {!$on_chain} {
+  error "write_scan_stil: the divider's phase register $phase_name is on no chain"
+}
+lassign [source_of [[$phase_register findITerm D] getNet]] kind phase_port pin inversions
+if {$kind ne "port" || $phase_port ne "regs_phase"} {
+  error "write_scan_stil: the divider's phase register $phase_name does not take regs_phase"
+}
+set phase_level [expr {($phase_open + $inversions) % 2}]
+
+# scan_en holds every chain in shift and opens every clock gate, the divider's too, so regs_clk follows core_clk.
+# Capture launches and captures one capture period apart. scan_en falls in a shift vector with the clock low, a
+# shift period before the launch edge, and rises with the next load, a shift period after the capture edge, so both
+# changes fall in the window that the shift mode times.
+set outputs_x [repeat [llength $outputs] X]
 puts $stream "Procedures {"
 puts $stream "  \"load_unload\" {"
 puts $stream "    W \"_shift_\";"
-puts $stream "    C { \"scan_en\" = 1; \"core_clk\" = 0; \"tck\" = 0; \"tap_trst_n\" = 1; \"tap_tms\" = 0; \"tap_tdi\" = 0; \"_po\" = [repeat [llength $outputs] X]; }"
+puts $stream "    C { \"scan_en\" = 1; \"core_clk\" = 0; \"tck\" = 0; \"tap_trst_n\" = 1; \"tap_tms\" = 0; \"tap_tdi\" = 0; \"_po\" = $outputs_x; }"
 puts $stream "    Shift { V { \"_si\" = [repeat [llength $scan_inputs] #]; \"_so\" = [repeat [llength $scan_outputs] #]; \"core_clk\" = P; } }"
 puts $stream "  }"
 puts $stream "  \"capture\" {"
+puts $stream "    Ann {* regs_clk pulses at the launch edge if $phase_name holds $phase_open after the load, and at the\
+  capture edge if regs_phase is $phase_level. regs_clk to regs_clk paths are timed at two capture periods, so a pattern\
+  must not pulse it at both. *}"
+puts $stream "    W \"_shift_\";"
+puts $stream "    F { \"tck\" = 0; \"tap_trst_n\" = 1; \"tap_tms\" = 0; }"
+puts $stream "    V { \"scan_en\" = 0; \"core_clk\" = 0; \"_held\" = [repeat [llength $held] #]; \"_si\" = [repeat [llength $scan_inputs] #]; \"_po\" = $outputs_x; }"
 puts $stream "    W \"_capture_\";"
-puts $stream "    F { \"scan_en\" = 0; \"tck\" = 0; \"tap_trst_n\" = 1; \"tap_tms\" = 0; }"
-puts $stream "    V { \"_held\" = [repeat [llength $held] #]; \"_si\" = [repeat [llength $scan_inputs] #]; \"_po\" = [repeat [llength $outputs] #]; \"core_clk\" = P; }"
+puts $stream "    V { \"core_clk\" = P; \"_po\" = [repeat [llength $outputs] #]; } // launch"
+puts $stream "    V { \"core_clk\" = P; \"_po\" = $outputs_x; } // capture"
+puts $stream "    W \"_shift_\";"
+puts $stream "    V { \"core_clk\" = 0; }"
 puts $stream "  }"
 puts $stream "}\n"
 
