@@ -492,6 +492,10 @@ and the 40% budget, and stops with an error when an input changes less than 680 
      - ``tck`` 16 ns
      - 0 ns of the next vector
 
+The constraints give ``core_clk`` in ``shift`` and ``tck`` in the three test modes these pulses, high for the
+last 20% of the vector, so that sign-off times the paths to the falling edge (the lockup latches, the TAP's update
+and TDO registers) with the tester's clock. In ``func`` ``tck`` has a 50% duty cycle.
+
 In ``load_unload`` ``scan_en`` is 1 and every vector shifts. ``scan_in`` changes 2 ns after the previous
 ``core_clk`` edge at the pin and 8 ns before the next, against the 0.38 ns (mean arrival at SS) and 6 ns that
 sign-off requires, and ``scan_out`` is strobed 2 ns before the edge. ``scan_en`` opens every clock gate, the
