@@ -527,7 +527,14 @@ Modes
      - 10 ns
      - 20 ns
 
-``tck`` runs at 20 ns in every mode. ``test_mode`` disables the macros, holds
+``tck`` runs at 20 ns in every mode. In the three test modes the tester drives
+``tck``, and ``core_clk`` in ``shift``, high for the last 20% of each vector,
+and the constraints give them that waveform. ``scan_en`` in ``shift`` has the
+scan ports' budget (40% of 10 ns) and is timed to every SE pin and clock-gate
+test enable. In ``capture`` it is held at 0, since the capture procedure
+changes it only in shift vectors, a whole shift period before the launch edge
+and after the capture edge, which launch and capture at 680 ps (see the
+integration notes). ``test_mode`` disables the macros, holds
 the functional valids and readies low and ignores acknowledgments. In
 ``shift`` and ``tap`` the functional ports keep their share of the clock
 (device 45%, fabric 50%, RDMA transport 40%, AXI4-Lite 55%). Sixteen scan
@@ -1071,6 +1078,35 @@ from a report, a review row or a failing test, and is listed here with it.
        1:0. IRQ_ENABLE bit 2. ID 0x574D_4502, IDCODE default 0x2057_A001.
        The change is patched into release 1.1's routed layout, not laid out
        again (see Functional patch).
+   * - Remote offset from the base's page (release 1.3)
+     - A window base written with nonzero bits 11:0 moved every mirrored
+       write of the window up to 4,095 bytes low at the destination, since
+       the offset subtracted the whole base while the window compare used
+       its page.
+     - The intercept keeps the base's page alone, and the offset is the
+       address minus that page.
+   * - Tracker ready at the last entry (release 1.3)
+     - With writes offered five cycles apart the tracker stopped at 167 of
+       168 entries, since the registered ready always left room for an
+       allocation pulse that may still be on its way.
+     - The ready adds the pulse of its own cycle to the count. Grants are
+       never in consecutive cycles, so that pulse is the only allocation the
+       count has not seen when the next grant is decided.
+   * - TAP update edge (release 1.3)
+     - The instruction, ``test_mode`` and the BIST request changed at the
+       rising edge of ``tck`` that leaves Update-IR and Update-DR, half a
+       ``tck`` after IEEE 1149.1 has them change.
+     - The three registers are loaded at the falling edge of ``tck`` in
+       Update-IR, Update-DR and Test-Logic-Reset. The crossings of
+       ``test_mode`` and the BIST request count from that edge.
+   * - ENGINE_IDLE with W beats ahead of their AW (release 1.3)
+     - W beats that the device sent ahead of an AW that the closed port
+       refused held ENGINE_IDLE low, so step 1 of the BIST handshake never
+       ended and every BIST request was refused.
+     - The device port's idle leaves out the W FIFO. A beat whose AW has
+       been taken keeps the intercept or the duplicator busy until it
+       leaves, and beats ahead of their AW wait in the FIFO, which the BIST
+       does not touch.
 
 .. list-table:: Ports that fail the port check, by interface
    :header-rows: 1
@@ -1116,9 +1152,13 @@ c7d75f9 and of the registered ports. The constant ``csr_bresp`` and
 Functional patch
 ----------------
 
-Release 1.2 is release 1.1's routed layout (commit f683276) with the RTL
-change above patched in. ``make`` rebuilds the start from that commit's own
-files and checks that its final DEF equals release 1.1's. The patch then
+Release 1.2 is release 1.1's routed layout (commit f683276) with the
+BIST-end interrupt and revision 2 patched in. Its stage runs from commit
+6801362, where ``make`` rebuilds the start from release 1.1's own files,
+checks that its final DEF equals release 1.1's, and patches it. The scripts
+(``flow/patch.tcl``, ``flow/patch_timing.tcl`` and ``scripts/patch_*.py``) stay
+in the tree but are outside the build: release 1.3 changes four units and the
+test timing, and is laid out again from its synthesized netlist. The patch
 runs in four steps.
 
 1. Netlist. The new RTL is synthesized, and its registers are paired by name
