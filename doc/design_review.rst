@@ -324,7 +324,10 @@ release 1.2.
      - medium
      - Further seeds are drawn on the released layout, and
        ``make drc-windows`` lists the windows that hold an added or removed
-       cell or a rerouted net against the draws.
+       cell or a rerouted net against the draws. Eight draws judged 179 of
+       the 289 windows that hold the patch, all passing. Release 1.2 was not
+       released and release 1.3 is laid out again, so no further draws were
+       made.
      - runs signoff-10 and drc-2
 
 Review of the later changes
