@@ -35,8 +35,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# wide registers that load under an enable
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# Wide registers that load under an enable get clock gates, but for those of the fabric AW slice and the mirror
+# stream slice, whose enables the ready inputs pick. A gate is clocked about 100 ps ahead of the registers that the
+# port budget counts from, and its latch needs 43 ps of setup, so the ready paths to these gates missed setup by
+# 34 and 7.6 ps at sign-off (run route-10). Their registers keep the hold multiplexer behind the ready.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {u_fabric/u_aw_slice.* u_hdr_build/u_out_slice.*}
 
 # the run reads a copy of the RTL, so that netlist and equivalence reference come from the same text
 file delete -force $output/rtl
