@@ -72,7 +72,8 @@ module wme_port_slice #(
     skid_full <= out_ready ? skid_taken : skid_kept;
   end
 
-  // a wide register loads under its clock gate, whose enable the ready picks
+  // a wide register loads under an enable that the ready picks; synthesis makes
+  // it a clock gate, but in the slices whose ready would miss the gate's setup
   if (GATED) begin : g_gated
     logic load;
     logic park;
