@@ -84,7 +84,7 @@ foreach inst $cells {
   }
   if {$free} {
     set group_of($inst) free
-  } elseif {$unit in $west_units || [regexp $staging_hub_pattern $name]} {
+  } elseif {$unit in $west_units || [regexp $staging_hub_pattern $name] || [regexp $tracker_west_pattern $name]} {
     set group_of($inst) west
   } elseif {$unit in $east_units} {
     set group_of($inst) east
