@@ -471,3 +471,33 @@ layout r2).
      - DRC pass in eight draws; 179 of the 289 windows that hold the patch judged
      - 71,320
      - :doc:`drc-2`
+   * - bench-1
+     - 1ac9098 bench on 6801362 and bccfe24
+     - four faults of release 1.2's RTL: each new test fails on the old RTL and passes on the mended one
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`bench-1`
+   * - route-10
+     - 6283543
+     - release 1.3 laid out again; sign-off's timing groups alone
+     - -33.9
+     - -268.6
+     - +2.6
+     - 0
+     - 0 router markers
+     - 71,320
+     - :doc:`route-10`
+   * - route-11
+     - a1d186e
+     - the fabric AW and mirror slices without clock gates; stopped at global route
+     - -140.5 (tree stage)
+     - -3,361 (tree stage)
+     - not run
+     - not run
+     - not run
+     - 71,320
+     - :doc:`route-11`
