@@ -31,6 +31,45 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+# The tracker's gathered hazard hit feeds the intercept's grant, and through it the next query's registers, in the
+# same cycle, while the segments' registered hits have the whole cycle to reach it. The west zone's group left it
+# 185 um east of the intercept in the south band (run route-12), so it moves to the middle of the cells that read it.
+foreach inst [$block getInsts] {
+  if {[regexp $tracker_west_pattern [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    # readers through inverters and buffers
+    set readers {}
+    set drivers [list $inst]
+    for {set depth 0} {$depth < 4 && [llength $drivers]} {incr depth} {
+      set next {}
+      foreach driver $drivers {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load getIoType] ne "INPUT"} {
+              continue
+            }
+            if {[regexp {^(INV|BUF)} [[[$load getInst] getMaster] getName]]} {
+              lappend next [$load getInst]
+            } else {
+              lappend readers [[$load getInst] getLocation]
+            }
+          }
+        }
+      }
+      set drivers $next
+    }
+    if {[llength $readers]} {
+      set x [expr {([join [lmap point $readers { lindex $point 0 }] +]) / [llength $readers]}]
+      set y [expr {([join [lmap point $readers { lindex $point 1 }] +]) / [llength $readers]}]
+      $inst setLocation $x $y
+      puts [format "place: %s to the middle of its %d readers (%.1f, %.1f) um" [$inst getName] [llength $readers] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+
 # a buffer at every port that switches: 657 ports met logic with none between at sign-off (run signoff-2)
 buffer_ports -inputs -outputs
 source flow/port_cells.tcl

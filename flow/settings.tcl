@@ -113,9 +113,10 @@ set east_strip_min 4.0
 # the staging ring's own registers (write side, strobe store, full flags, output queue) serve every bank, and
 # sit in the west zone between the duplicator and the header builder; only the per-pair BIST registers stay out
 set staging_hub_pattern {^u_staging[./](?!bist_|clockgate|g_bank)[a-z]}
-# The register that gathers the segments' hazard hits sits in the west zone beside the intercept, which reads it
-# through eight gates in the same cycle; the segments' hits are registered and reach it with the whole cycle. Left to
-# its neighbours it went to the east, 315 um from the intercept, and missed by 140 ps at the tree (run route-11).
+# The register that gathers the segments' hazard hits joins the west zone's group, since the intercept reads it
+# through eight gates in the same cycle while the segments' hits are registered and reach it with the whole cycle.
+# Left to its neighbours it went 315 um east of the intercept and missed by 140 ps at the tree (run route-11).
+# Placement then moves it beside its readers (flow/place.tcl).
 set tracker_west_pattern {^u_tracker[./]hz_hit}
 # staging bank logic goes to its pair's channel and the band strips beside it, tracker segments to slices of the
 # outer bands and the east zone; cells named by neither join the region of most of their neighbours
