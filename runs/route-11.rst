@@ -25,4 +25,4 @@ further west, so the added cells of the two slices only moved a placement that w
 The segments register their own hits, so those eight wires have the whole cycle to reach the gathering register,
 while its output passes eight gates of the intercept in the same cycle. The run was stopped at global route, and
 the floorplan puts the register in the west zone beside the intercept (``tracker_west_pattern`` in
-``flow/settings.tcl``, commit after a1d186e). The next layout is route-12.
+``flow/settings.tcl``, commit 7a7d26c). The next layout is route-12.

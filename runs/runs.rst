@@ -501,3 +501,13 @@ layout r2).
      - not run
      - 71,320
      - :doc:`route-11`
+   * - route-12
+     - 7a7d26c
+     - the hazard hit in the west zone's group; stopped in detailed routing
+     - -57.5 (tree stage)
+     - -3,048 (tree stage)
+     - not run
+     - not run
+     - not run
+     - 71,320
+     - :doc:`route-12`
