@@ -638,7 +638,9 @@ after it, so that repair and clock buffers can go where their nets run.
      - fabric master, ID lists, ingress, intercept, duplicator, header
        builder, retire, the tables, the register unit's window on the tables,
        and the staging logic that serves every bank (write broadcast register,
-       strobe store, full flags, output queue)
+       strobe store, full flags, output queue), and the tracker's gathered
+       hazard hit, which is moved beside the intercept's cells that read it
+       once global placement has run (runs route-11 to route-13)
      - the west end of the core, plus the west ends of both outer bands when
        its rows fall short
    * - pair0 to pair3
@@ -985,7 +987,11 @@ output register that drives the pins and one skid register, so it moves one
 transfer a cycle and holds two, as the queues it replaced did. Its next
 states are formed from registers alone for a taken and for a kept transfer,
 and the ready only picks one of each pair. These terms are kept nets in the
-RTL, because synthesis would otherwise fold the ready into them.
+RTL, because synthesis would otherwise fold the ready into them. A clock gate
+is clocked about 100 ps ahead of the registers that the port budget counts
+from, and its latch needs about 43 ps of setup, so synthesis leaves the fabric
+AW slice and the mirror stream slice without clock gates: there the ready
+picks a hold multiplexer before the registers (run route-10).
 
 .. list-table:: Ready inputs and the registers they reach through one gate
    :header-rows: 1
