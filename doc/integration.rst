@@ -7,18 +7,21 @@ complex to its north and the RDMA transport to its south, under its own part of 
 ports and registers are specified in the implementation plan (``plan.rst``) and the interface specification
 (``interface.rst``).
 
-The figures of this document come from runs named beside them. They describe release 1.2, which is layout r2 of
-release 1.1 (commit f683276) with a functional patch of 73 added and 24 removed cells (run patch-1). The patched
-layout passed the whole sign-off in its record run (run signoff-10); its release run has not been made. The views,
-their comparison with flat timing and the BIST record are those of run views-5 on the patched layout, and the shift
-simulation of its final netlist ran in signoff-10. Release 1.1 passed in signoff-8 and, under the release bars, in
-signoff-9, and release 1.0 (commit 44a1666, run signoff-7) has the same outline, pins and grid.
+The figures of this document come from runs named beside them. They describe release 1.3, which is laid out again
+from its synthesized netlist (run route-13) with the outline, pins, grid and feed points of release 1.1. Release 1.3 has not passed sign-off: its whole
+sign-off run, its views and the BIST record on its final netlist have not been made. Where a figure below names a
+run of layout r2 (signoff-8, signoff-9, views-4) or of release 1.2's patched layout (signoff-10, views-5), it
+describes that layout, not release 1.3's.
 
-Release 1.2 adds IRQ_STATUS bit 2 (BIST_END) and IRQ_ENABLE bit 2, so ``csr_irq`` can signal the end of a BIST
-run, and reads 0x574D_4502 from the ID register and 0x2057_A001 from the TAP's IDCODE (version 2). The outline,
-pins, grid and feed points are unchanged, and so are the views' ports. The Liberty views and the SPEF of the patched
-layout differ from release 1.1's only by the patch: no port group's worst slack moved by more than 3.1 ps, at the
-scan inputs (run views-5). A top built on release 1.1's views needs the release 1.2 views for its final timing.
+Release 1.3 changes what the ports show in four places, each a mend of release 1.2's RTL (interface
+specification, and run bench-1): a mirrored write of a window whose base has nonzero bits 11:0 carries the remote
+address of its offset from the base's page; the tracker takes all 168 entries whatever the spacing of the writes;
+the TAP's instruction, ``test_mode`` and BIST request change at the falling edge of ``tck`` in Update-IR and
+Update-DR; and W beats that the device sent ahead of an AW that the closed port refused no longer hold
+STATUS.ENGINE_IDLE low. It keeps release 1.2's BIST-end interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and answers
+ID 0x574D_4502 and IDCODE 0x2057_A001 like release 1.2, which was not released. The views' ports are unchanged,
+and every view is written from the new layout, so a top built on release 1.1's views needs the release 1.3 views
+for its final timing.
 
 Outline and layers
 ------------------
@@ -602,8 +605,11 @@ Memory BIST
 
 ``wme_mbist`` runs March C- on all 23 macros at core speed. It is started and read through the TAP:
 
-1. Software closes the device port (CTRL.PORT_OPEN = 0) and waits for STATUS.ENGINE_IDLE.
-2. BIST_CTRL (0x3) = 1 raises the request.
+1. Software closes the device port (CTRL.PORT_OPEN = 0) and waits for STATUS.ENGINE_IDLE. W beats that the
+   device sent ahead of an AW do not hold it low. They wait in the port's W FIFO, which the BIST leaves alone, and
+   go to the fabric with their AW once the port is open again.
+2. BIST_CTRL (0x3) = 1 raises the request. The TAP updates BIST_CTRL at the falling edge of ``tck`` in
+   Update-DR, and the figures below count from that edge.
 3. BIST_STATUS (0x4), 26 bits, is read until ACK (bit 0) and DONE (bit 1) are both 1. REFUSED (bit 2) is set
    instead of a run when the engine was not idle or the port was open. FAIL (bits 25:3) holds one bit a macro, in
    the order of ``interface.rst``.

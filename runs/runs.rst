@@ -511,3 +511,13 @@ layout r2).
      - not run
      - 71,320
      - :doc:`route-12`
+   * - route-13
+     - 9120eef
+     - release 1.3: the slices without clock gates and the hazard hit beside its readers; ECO with 29 markers left
+     - 0.0 (flow, ECO)
+     - 0 (flow, ECO)
+     - +1.7 (flow, ECO)
+     - 0
+     - 29 router markers after the ECO
+     - 71,320
+     - :doc:`route-13`

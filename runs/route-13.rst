@@ -1,0 +1,39 @@
+route-13: layout of release 1.3
+===============================
+
+The flow of commit 9120eef (the two slices without clock gates, the hazard hit moved beside its readers) ran from
+the floorplan at 8 threads. Placement gave -23.4 ps on an intercept path with ideal clocks, and the tree stage met
+setup with +1.8 ps. The first detailed route ended with no violation after 23 minutes. The ECO routed 1,280 nets
+again and left 13 router markers, which its five rounds on the marker nets did not clear (13, 13, 55, 35, then 42),
+and 29 after the timing hook. Its timing on the extracted wires:
+
+.. list-table:: Flow figures at the end of the ECO (``reports/eco_summary.rpt``, ``eco_clock_groups.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - route-13
+     - route-10
+   * - setup WNS / TNS at SS
+     - 0.0 / 0.0 ps, no failing end
+     - -33.0 / -379.1 ps on 28 ends (final)
+   * - hold WNS at FF
+     - +1.7 ps
+     - +8.3 ps (final)
+   * - hold cells
+     - 4,294
+     - 3,675
+   * - mean ``core_clk`` arrival, SS / FF
+     - 388.6 / 267.2 ps
+     - not read
+   * - port group farthest from its mean, SS
+     - south, 32.2 ps (``u_tracker.rack_valid_pin``)
+     - not read
+
+The markers lay in the pin column on the west side of staging bank 3 (x 288 to 295 um, y 22 to 111 um), mostly
+on M6. The router reported that its last calls no longer lowered the count. A closing stage (``flow/eco_drc.tcl``,
+``make`` runs it between the ECO and the finish) takes the wires of every net with a pin of a standard cell within
+2 um of a marker (4 and 6 um in further rounds) and routes them again from new guides. Its first round took the
+wires of 509 nets. It was still routing when this record was written, at 881 violations in the router's own
+count, and its outcome is not recorded here.
+
+Not run on this layout: the whole sign-off, the hand-off views and the BIST on the final netlist.
