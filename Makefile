@@ -37,7 +37,6 @@ STAGE_INPUTS_cts := flow/cts.tcl flow/clock_gates.tcl flow/macro_clock.tcl $(FLO
 STAGE_INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 STAGE_INPUTS_droute := flow/droute.tcl $(FLOW_COMMON)
 STAGE_INPUTS_eco := flow/eco.tcl flow/eco_steps.tcl flow/clock_sinks.tcl $(FLOW_HOOK_FILES) $(FLOW_COMMON)
-STAGE_INPUTS_eco_drc := flow/eco_drc.tcl $(FLOW_COMMON)
 STAGE_INPUTS_finish := flow/finish.tcl $(FLOW_COMMON)
 STAGE_INPUTS_gds := scripts/stream_gds.py
 
@@ -77,12 +76,8 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.sum $(FLOW_BUILD)/global_route.odb
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum $(FLOW_BUILD)/route.odb
 	$(call run_layout_stage,eco)
 
-# router markers that the ECO's rounds left, cleared with the wires of the nets around them
-$(FLOW_BUILD)/eco_drc.odb: $(STAMPS)/eco_drc.sum $(FLOW_BUILD)/eco.odb
-	$(call run_layout_stage,eco_drc)
-
-$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/eco_drc.odb
-	$(call run_layout_stage,finish,FINISH_FROM=$(FLOW_BUILD)/eco_drc.odb)
+$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/eco.odb
+	$(call run_layout_stage,finish)
 
 $(FLOW_BUILD)/fanon_wme.gds: $(STAMPS)/gds.sum $(FLOW_BUILD)/final.def
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_BUILD)/final.def --out $@

@@ -30,10 +30,11 @@ and 29 after the timing hook. Its timing on the extracted wires:
      - not read
 
 The markers lay in the pin column on the west side of staging bank 3 (x 288 to 295 um, y 22 to 111 um), mostly
-on M6. The router reported that its last calls no longer lowered the count. A closing stage (``flow/eco_drc.tcl``,
-``make`` runs it between the ECO and the finish) takes the wires of every net with a pin of a standard cell within
-2 um of a marker (4 and 6 um in further rounds) and routes them again from new guides. Its first round took the
-wires of 509 nets. It was still routing when this record was written, at 881 violations in the router's own
-count, and its outcome is not recorded here.
+on M6. The router reported that its last calls no longer lowered the count. A closing stage was tried between the
+ECO and the finish (``flow/eco_drc.tcl``, commit 0f2e549): it took the wires of every net with a pin of a standard
+cell within 2 um of a marker (4 and 6 um in further rounds) and routed them again from new guides. Its first round
+took 509 nets and ended after 20 minutes with about 40 markers, more than it started with; the second took 3,815
+nets and was stopped. The stage left the flow again, so route-13 stands at the ECO with 29 markers, and the finish
+stage has not run on it. The markers need room in that pin column, not a wider rip-up.
 
 Not run on this layout: the whole sign-off, the hand-off views and the BIST on the final netlist.

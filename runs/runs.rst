@@ -513,7 +513,7 @@ layout r2).
      - :doc:`route-12`
    * - route-13
      - 9120eef
-     - release 1.3: the slices without clock gates and the hazard hit beside its readers; ECO with 29 markers left
+     - release 1.3: the slices without clock gates and the hazard hit beside its readers; ECO with 29 markers left, a rip-up of the nets around them left about 40
      - 0.0 (flow, ECO)
      - 0 (flow, ECO)
      - +1.7 (flow, ECO)

@@ -23,7 +23,6 @@ STAGES = [
     ("global route", "global_route.odb"),
     ("detailed route", "route.odb"),
     ("eco", "eco.odb"),
-    ("marker clearing", "eco_drc.odb"),
     ("finish", "final.def"),
 ]
 
@@ -93,12 +92,11 @@ def main():
     print(f"check_pending: flow reached {reached}")
     problems = []
 
-    if reached not in ("detailed route", "eco", "marker clearing", "finish"):
+    if reached not in ("detailed route", "eco", "finish"):
         problems.append(("routing", f"the flow stopped after {reached}"))
     else:
-        # the last route's report: the ECO routes again what its repair touched, and the marker stage what the
-        # ECO left
-        report = {"detailed route": "droute_drc.rpt", "eco": "eco_drc.rpt"}.get(reached, "eco_drc_final.rpt")
+        # the last route's report: the ECO routes again what its repair touched
+        report = "droute_drc.rpt" if reached == "detailed route" else "eco_drc.rpt"
         drc = os.path.join(args.build, "reports", report)
         if not os.path.isfile(drc):
             fail(f"no router violation report at {drc}")
