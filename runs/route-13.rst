@@ -37,4 +37,40 @@ took 509 nets and ended after 20 minutes with about 40 markers, more than it sta
 nets and was stopped. The stage left the flow again, so route-13 stands at the ECO with 29 markers, and the finish
 stage has not run on it. The markers need room in that pin column, not a wider rip-up.
 
+Sign-off's timing groups on route-13
+------------------------------------
+
+The finish stage wrote its database and then failed on the 29 markers, so its DEF was written once more from that
+database, and sign-off's timing groups ran alone on it (``--only parasitics,slack,clocks,electrical``, own
+``--out``):
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        84 of 84 items passed
+
+.. list-table:: Worst slack by mode (ps), sign-off
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func, capture
+     - 0.0
+     - +23.5
+     - +29.1
+     - +4.2
+   * - shift, tap
+     - +318.0
+     - +23.5
+     - +477.5
+     - +4.2
+
+In shift sign-off timed ``scan_en`` to 48,447 SE pins and clock-gate test enables: hold +19.0 ps at the least
+(FF, ``u_tracker.g_segment[7].u_segment.g_entry[7].bresp_q[0]``) and setup +4.22 ns (SS). The setup ends at 0.0 ps
+are the lockup latches' D pins, which borrow time. The clocks check was not waited for.
+
 Not run on this layout: the whole sign-off, the hand-off views and the BIST on the final netlist.

@@ -514,9 +514,9 @@ layout r2).
    * - route-13
      - 9120eef
      - release 1.3: the slices without clock gates and the hazard hit beside its readers; ECO with 29 markers left, a rip-up of the nets around them left about 40
-     - 0.0 (flow, ECO)
-     - 0 (flow, ECO)
-     - +1.7 (flow, ECO)
+     - 0.0 (sign-off's timing groups; flow 0.0)
+     - 0
+     - +4.2 (sign-off's timing groups; flow +1.7)
      - 0
      - 29 router markers after the ECO
      - 71,320
