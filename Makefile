@@ -27,7 +27,7 @@ FORCE:
 
 FLOW_COMMON := flow/settings.tcl flow/corners.tcl flow/report.tcl flow/port_cells.tcl flow/repair.tcl $(SDC_FILES)
 
-STAGE_INPUTS_synth := $(SYNTH_INPUTS)
+STAGE_INPUTS_synth := $(SYNTH_INPUTS) scripts/join_ready_picks.py scripts/check_ports.py scripts/gate_netlist.py
 STAGE_INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
 STAGE_INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON)
 STAGE_INPUTS_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON)
@@ -43,8 +43,10 @@ STAGE_INPUTS_gds := scripts/stream_gds.py
 # synthesis
 synth: $(SYNTH_NETLIST)
 
+# a ready pick that synthesis split into two gates is joined into one cell again
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	$(call run_synthesis)
+	python3 scripts/join_ready_picks.py $@
 
 # layout stages, each reading the database of the one before
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum $(SYNTH_NETLIST)

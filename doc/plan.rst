@@ -989,9 +989,16 @@ states are formed from registers alone for a taken and for a kept transfer,
 and the ready only picks one of each pair. These terms are kept nets in the
 RTL, because synthesis would otherwise fold the ready into them. A clock gate
 is clocked about 100 ps ahead of the registers that the port budget counts
-from, and its latch needs about 43 ps of setup, so synthesis leaves the fabric
-AW slice and the mirror stream slice without clock gates: there the ready
-picks a hold multiplexer before the registers (run route-10).
+from, and its latch needs about 43 ps of setup (run route-10), so the fabric
+AW slice and the mirror stream slice take no clock gates (``CLOCK_GATES`` at 0,
+and synthesis gates none of their registers). Their wide registers then take
+whole next values for a taken and a kept output, as the narrow slices do, and
+the ready picks one of each pair. Where synthesis judges a ready late, it may
+build a pick as an AND2 into the B pin of an AO21; the step after synthesis
+(``scripts/join_ready_picks.py``) joins each such pair into one AO22, and stops
+on a ready that meets two gates in any other form. Every check of the
+synthesized netlist, its equivalence check among them, reads it after that
+step.
 
 .. list-table:: Ready inputs and the registers they reach through one gate
    :header-rows: 1
@@ -1113,6 +1120,16 @@ from a report, a review row or a failing test, and is listed here with it.
        been taken keeps the intercept or the duplicator busy until it
        leaves, and beats ahead of their AW wait in the FIFO, which the BIST
        does not touch.
+   * - Ungated slices pick whole next values (release 1.3)
+     - In run route-10 ``mem_awready`` and ``mir_ready`` missed the setup of
+       their slices' clock gates by 33.9 and 7.6 ps at SS. Synthesis then
+       left the two slices ungated, and the port check of the synthesized
+       netlist found both readies two gates before the registers: the pick
+       of the load enable, then the hold multiplexer.
+     - ``wme_port_slice`` takes ``CLOCK_GATES``; at 0 its wide registers
+       take whole next values for a taken and a kept output, and the ready
+       picks one of each pair. The fabric AW slice and the mirror stream
+       slice set it to 0.
 
 .. list-table:: Ports that fail the port check, by interface
    :header-rows: 1

@@ -59,8 +59,11 @@ module wme_fabric_master
   // never refused
   logic aw_held;
 
+  // ungated: a clock gate is clocked ahead of the registers, and mem_awready
+  // would miss its setup
   wme_port_slice #(
-    .WIDTH (AW_W)
+    .WIDTH       (AW_W),
+    .CLOCK_GATES (0)
   ) u_aw_slice (
     .clk       (core_clk),
     .rst_n     (rst_n_q),

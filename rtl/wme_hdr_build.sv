@@ -123,9 +123,12 @@ module wme_hdr_build
 
   assign st_fire = st_valid & st_ready;
 
+  // ungated: a clock gate is clocked ahead of the registers, and mir_ready
+  // would miss its setup
   wme_port_slice #(
-    .WIDTH (OUT_W),
-    .MARKS (2)
+    .WIDTH       (OUT_W),
+    .MARKS       (2),
+    .CLOCK_GATES (0)
   ) u_out_slice (
     .clk       (core_clk),
     .rst_n     (rst_n_q),

@@ -1,6 +1,8 @@
 module wme_port_slice #(
   parameter int WIDTH = 8,
-  parameter int MARKS = 0
+  parameter int MARKS = 0,
+  // 0: the wide registers take no clock gate, and the ready picks between their whole next values
+  parameter bit CLOCK_GATES = 1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -15,7 +17,7 @@ module wme_port_slice #(
 );
 
   // synthesis puts a clock gate only on a register of 16 bits or more
-  localparam bit GATED = WIDTH >= 16;
+  localparam bit GATED = CLOCK_GATES && WIDTH >= 16;
 
   // output and skid registers
   logic main_full;
@@ -72,8 +74,8 @@ module wme_port_slice #(
     skid_full <= out_ready ? skid_taken : skid_kept;
   end
 
-  // a wide register loads under an enable that the ready picks; synthesis makes
-  // it a clock gate, but in the slices whose ready would miss the gate's setup
+  // a wide register loads under an enable that the ready picks, and synthesis
+  // makes that enable a clock gate
   if (GATED) begin : g_gated
     logic load;
     logic park;
@@ -93,7 +95,8 @@ module wme_port_slice #(
       end
     end
 
-  // a narrow one has its hold multiplexer in the data path, so the ready picks between whole next values
+  // a narrow or ungated one has its hold multiplexer in the data path, so the
+  // ready picks between whole next values
   end else begin : g_narrow
     (* keep *) logic [WIDTH-1:0] data_taken;
     (* keep *) logic [WIDTH-1:0] data_kept;

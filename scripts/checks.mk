@@ -96,6 +96,11 @@ check-cases:
 	  $(CASES_BUILD)/slvt_over.log,slvt_over,tests/cases/slvt_over/expected.txt)
 	$(call expect_failure,python3 scripts/check_ports.py tests/cases/ports_unregistered/fanon_wme.v,\
 	  $(CASES_BUILD)/ports_unregistered.log,ports_unregistered,tests/cases/ports_unregistered/expected.txt)
+	# there mir_ready passes a NAND2 and a NOR2, not a split pick: the join must stop and leave the netlist alone
+	cp tests/cases/ports_unregistered/fanon_wme.v $(CASES_BUILD)/join_other_form.v
+	$(call expect_failure,python3 scripts/join_ready_picks.py $(CASES_BUILD)/join_other_form.v,\
+	  $(CASES_BUILD)/join_other_form.log,join_other_form,tests/cases/join_other_form/expected.txt)
+	cmp $(CASES_BUILD)/join_other_form.v tests/cases/ports_unregistered/fanon_wme.v
 	$(call expect_failure,python3 scripts/check_sources.py --config signoff/fanon_wme.toml \
 	  --sources tests/cases/sources_stale/power_sources.toml,\
 	  $(CASES_BUILD)/sources_stale.log,sources_stale,tests/cases/sources_stale/expected.txt)
