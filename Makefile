@@ -14,7 +14,7 @@ include scripts/analysis.mk
 # a workload activity file for the drop estimate, by default the one of the last whole sign-off run
 FLOW_ACTIVITY ?= $(wildcard build/signoff/fanon_wme/activity/activity.tcl)
 
-.PHONY: all test ci flow-ci equiv-last layout-picture ir-estimate function synth floorplan place cts route detail eco finish gds views signoff release early \
+.PHONY: all test ci flow-ci equiv-last layout-picture ir-estimate function synth floorplan place cts route detail eco skew finish gds views signoff release early \
         check-floorplan check-scan check-slvt check-xprop check-ports check-cases scan-sim check-pending lint clean FORCE
 
 all: views
@@ -37,6 +37,7 @@ STAGE_INPUTS_cts := flow/cts.tcl flow/clock_gates.tcl flow/macro_clock.tcl $(FLO
 STAGE_INPUTS_route := flow/route.tcl $(FLOW_COMMON)
 STAGE_INPUTS_droute := flow/droute.tcl $(FLOW_COMMON)
 STAGE_INPUTS_eco := flow/eco.tcl flow/eco_steps.tcl flow/clock_sinks.tcl $(FLOW_HOOK_FILES) $(FLOW_COMMON)
+STAGE_INPUTS_skew := flow/skew.tcl $(FLOW_COMMON)
 STAGE_INPUTS_finish := flow/finish.tcl $(FLOW_COMMON)
 STAGE_INPUTS_gds := scripts/stream_gds.py
 
@@ -78,7 +79,11 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/droute.sum $(FLOW_BUILD)/global_route.odb
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.sum $(FLOW_BUILD)/route.odb
 	$(call run_layout_stage,eco)
 
-$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/eco.odb
+# a delayed clock for registers that the ECO left short of setup
+$(FLOW_BUILD)/skew.odb: $(STAMPS)/skew.sum $(FLOW_BUILD)/eco.odb
+	$(call run_layout_stage,skew)
+
+$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sum $(FLOW_BUILD)/skew.odb
 	$(call run_layout_stage,finish)
 
 $(FLOW_BUILD)/fanon_wme.gds: $(STAMPS)/gds.sum $(FLOW_BUILD)/final.def
@@ -93,6 +98,7 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/global_route.odb
 detail: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+skew: $(FLOW_BUILD)/skew.odb
 finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/fanon_wme.gds
 

@@ -81,38 +81,8 @@ if {[llength $touched] == 0} {
     set markers [router_markers $drc_report]
   }
 
-  # Further plain rounds stayed at 59 to 72 markers, so the nets named by the markers lose their wires and are
-  # routed again from new guides.
-  proc marker_nets {report} {
-    global block
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    return [lsort -unique $nets]
-  }
-  for {set round 3} {$markers > 0 && $round <= 5} {incr round} {
-    set nets [marker_nets $drc_report]
-    puts "eco: $markers router markers, route round $round on the wires of [llength $nets] nets"
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
-    set markers [router_markers $drc_report]
-  }
+  # Rounds that routed the markers' nets again from new guides did not clear them on route-13 (13, 13, 55, 35,
+  # then 42), and a new route of every net cleared them but lost 118 ps of setup, so markers that remain are left
+  # to the finish stage's check.
   puts "eco: $markers router markers"
 }

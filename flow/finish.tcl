@@ -5,7 +5,7 @@ if {[info exists ::env(FLOW_BUILD)]} {
 if {[info exists ::env(FINISH_FROM)]} {
   set routed $::env(FINISH_FROM)
 } else {
-  set routed $build_dir/eco.odb
+  set routed $build_dir/skew.odb
 }
 set_thread_count $threads
 source flow/corners.tcl

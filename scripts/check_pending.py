@@ -23,6 +23,7 @@ STAGES = [
     ("global route", "global_route.odb"),
     ("detailed route", "route.odb"),
     ("eco", "eco.odb"),
+    ("skew", "skew.odb"),
     ("finish", "final.def"),
 ]
 
@@ -92,11 +93,11 @@ def main():
     print(f"check_pending: flow reached {reached}")
     problems = []
 
-    if reached not in ("detailed route", "eco", "finish"):
+    if reached not in ("detailed route", "eco", "skew", "finish"):
         problems.append(("routing", f"the flow stopped after {reached}"))
     else:
-        # the last route's report: the ECO routes again what its repair touched
-        report = "droute_drc.rpt" if reached == "detailed route" else "eco_drc.rpt"
+        # the last route's report: the ECO and the skew stage route again what they touched
+        report = {"detailed route": "droute_drc.rpt", "eco": "eco_drc.rpt"}.get(reached, "skew_drc.rpt")
         drc = os.path.join(args.build, "reports", report)
         if not os.path.isfile(drc):
             fail(f"no router violation report at {drc}")
@@ -108,7 +109,7 @@ def main():
 
     reports = os.path.join(args.build, "reports")
     slack = None
-    for stage in ("final", "eco", "global_route", "cts"):
+    for stage in ("final", "skew", "eco", "global_route", "cts"):
         slack = read_slack(reports, stage)
         if slack:
             break
