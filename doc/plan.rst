@@ -385,6 +385,15 @@ and ``make check-sink-moves`` compares the final layout with the one written
 right after the tree (``cts_tree.def``). Hold repair may use the kit's delay
 cells (HB1xp67 to HB4xp67), each of which replaces two to four BUFx2.
 
+The ECO's repair stops where a round no longer gains enough. A flip-flop that
+is then still within 5 ps of setup takes a delayed copy of its clock: it moves
+from its leaf net to a BUFx2 of its own on that leaf, which adds about 30 ps
+at SS and under 18 ps at FF (``flow/skew.tcl``). It qualifies only where its
+hold at D and SI keeps 22 ps and the paths that it launches keep 50 ps, in
+every mode. The table window's write-data registers need it most, since their
+``regs_clk`` leaves arrive about 60 ps ahead of the ``core_clk`` register in
+the east zone that launches their paths (run route-14).
+
 A lockup latch takes ``core_clk`` ungated, also where the register that sends
 to it is behind a clock gate. Every gate is open while ``scan_en`` is 1, and in
 the other modes the latch feeds only scan inputs. Nine of the sixteen latches
