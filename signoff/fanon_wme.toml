@@ -69,8 +69,8 @@ load_ff = 5
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "regs_rst_n"]
-modes = ["func", "capture", "tap"]
-reason = "asynchronous resets, each released into its domain through its own two-flop synchronizer"
+modes = ["func", "shift", "capture", "tap"]
+reason = "asynchronous resets, each released into its domain through its own two-flop synchronizer; in shift, where scan_en is timed, the reset reaches the first flop through its scan multiplexer, and both synchronizers run on core_clk"
 
 [[crossing]]
 scheme = "other"
