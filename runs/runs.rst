@@ -521,3 +521,13 @@ layout r2).
      - 29 router markers after the ECO
      - 71,320
      - :doc:`route-13`
+   * - route-14
+     - f373c5d
+     - release 1.3: whole next values in the ungated slices, the skew stage after the ECO; no router marker
+     - 0.0 (flow)
+     - 0
+     - +4.1 (flow)
+     - 0
+     - 0 router markers
+     - 71,320
+     - :doc:`route-14`
