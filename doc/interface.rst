@@ -93,7 +93,9 @@ Clocks, resets and test
      - chain outputs, low in the RTL until the chains are stitched
 
 ``regs_phase`` is registered on ``core_clk`` before it reaches the clock
-gate, so it is timed like any other ``core_clk`` input.
+gate, so it is timed like any other ``core_clk`` input. That register has no
+reset, so after power-up ``regs_clk`` may miss the first rising edge of the
+chip's register clock, and follows it from the second.
 
 While ``test_mode`` is 1, every valid and ready output of the device, fabric,
 mirror stream and register ports is held low, whatever the ready inputs do,
