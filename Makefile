@@ -117,7 +117,7 @@ ir-estimate: $(FLOW_BUILD)/placed.odb
 
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --floorplan-def $(FLOW_BUILD)/scan_swap.def \
-	  --settings flow/settings.tcl
+	  --settings flow/settings.tcl --pending signoff/pending
 
 check-pending:
 	python3 scripts/check_pending.py --build $(FLOW_BUILD) --pending signoff/pending

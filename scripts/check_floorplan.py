@@ -204,13 +204,34 @@ def layer_number(name):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
 
     def report(self, name, passed, detail):
-        print("%-24s %s  %s" % (name, "pass" if passed else "FAIL", detail))
-        if not passed:
+        # a miss that the pending list names under floorplan.NAME is printed and does not fail the check
+        state = "pass" if passed else ("FAIL (listed in pending)" if "floorplan." + name in self.listed else "FAIL")
+        print("%-24s %s  %s" % (name, state, detail))
+        if not passed and "floorplan." + name not in self.listed:
             self.failures += 1
+
+
+def pending_rows(path):
+    """Keys of the pending list's rows, each a key and a reason."""
+    if path is None:
+        return []
+    if not os.path.isfile(path):
+        raise SystemExit("check_floorplan: FAIL no pending list at %s" % path)
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text and not text.startswith("#"):
+                parts = text.split(None, 1)
+                if len(parts) < 2:
+                    raise SystemExit("check_floorplan: FAIL pending row without a reason: %s" % text)
+                keys.append(parts[0])
+    return keys
 
 
 def overlap(a, b):
@@ -227,6 +248,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True,
                         help="DEF of the scan netlist at the floorplan, for its utilization and regions")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pending", help="pending list, whose floorplan.NAME rows name misses that do not fail")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -241,7 +263,7 @@ def main():
     lx, ly, ux, uy = design["die"]
     die_width = (ux - lx) / units
     die_height = (uy - ly) / units
-    check = Checker()
+    check = Checker(pending_rows(args.pending))
 
     # outline
     target_ratio = float(settings["aspect_ratio"])

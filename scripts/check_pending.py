@@ -43,9 +43,11 @@ def pending_keys(path):
             if not text or text.startswith("#"):
                 continue
             parts = text.split(None, 1)
-            if len(parts) < 2 or ":" not in parts[0]:
+            if len(parts) < 2:
                 fail(f"{path}:{number}: a row needs a key and a reason: {text}")
-            keys.append(parts[0])
+            # a key without a colon names a miss of one of the project's own checks, which that check reads
+            if ":" in parts[0]:
+                keys.append(parts[0])
     return keys
 
 
