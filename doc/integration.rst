@@ -8,10 +8,12 @@ ports and registers are specified in the implementation plan (``plan.rst``) and 
 (``interface.rst``).
 
 The figures of this document come from runs named beside them. They describe release 1.3, which is laid out again
-from its synthesized netlist (run route-13) with the outline, pins, grid and feed points of release 1.1. Release 1.3 has not passed sign-off: its whole
-sign-off run, its views and the BIST record on its final netlist have not been made. Where a figure below names a
-run of layout r2 (signoff-8, signoff-9, views-4) or of release 1.2's patched layout (signoff-10, views-5), it
-describes that layout, not release 1.3's.
+from its synthesized netlist (run route-14) with the outline, pins, grid and feed points of release 1.1.
+Its record sign-off run (signoff-11) passed every group that had reported when this document was written
+(setup and hold in every mode at both corners, drop, LVS, DRC and gate simulation among them), but the audits of
+the constraints, the clocks check, routing and the record had not reported, so release 1.3 is not signed off yet.
+Where a figure below names a run of layout r2 (signoff-8, signoff-9, views-4) or of release 1.2's
+patched layout (signoff-10, views-5), it describes that layout, not release 1.3's.
 
 Release 1.3 changes what the ports show in four places, each a mend of release 1.2's RTL (interface
 specification, and run bench-1): a mirrored write of a window whose base has nonzero bits 11:0 carries the remote
@@ -151,28 +153,27 @@ top must therefore clock the neighbour's registers this long after the edge at t
 difference out of the neighbour's share. The figures are those of the func constraints on the extracted
 wires, midway between early and late, and they move with every layout.
 
-.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (the flow's final clock report of layout r2, run clock-4)
+.. list-table:: Mean clock arrival at the registers after the block's clock pin, ps (the flow's final clock report of route-14)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``core_clk``
-     - 382.3
-     - 257.2
+     - 376.6
+     - 254.7
    * - ``regs_clk``
-     - 384.3
-     - 259.8
+     - 365.3
+     - 243.9
    * - ``tck``
-     - 82.6
-     - 50.3
+     - 134.7
+     - 86.0
 
-Sign-off times each budget from one reference register near the mean. Its early and late arrivals, which flat
-timing takes for hold and setup, are 353.9 and 410.5 ps for ``core_clk`` at the slow corner and 238.6 and 275.9 ps
-at the fast one (``make compare-views`` on layout r2). The timing views carry the insertion delay of the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` (208.4 and 400.7 ps at the slow corner, 145.0
-and 273.9 ps at the fast one, for a sharp rising input edge), from its earliest to its latest sink. The earliest
-sinks are the macros' clock pins, which lead their writing registers by design.
+Sign-off times each budget from one reference register near the mean. The timing views carry the insertion delay
+of the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` (202.0 and 418.0 ps at the slow
+corner, 139.7 and 284.7 ps at the fast one, for a sharp rising input edge), from its earliest to its latest sink
+(run views-6). The earliest sinks are the macros' clock pins, which lead their writing registers by design. The
+latest are the flip-flops that the skew stage put behind a buffer of their own.
 
 Resets
 ------
@@ -237,7 +238,7 @@ abstract. Each copy must be placed where the chip's bumps fall on the points bel
      - 29.691, 129.691, 229.691, 329.691, 429.691
 
 The limit for the block's static drop, from its bumps to its cells, is 2.4% per rail at the workload's power (3% at
-1.25 times the peak). On layout r2 sign-off read 2.26% on VDD, at a completion register file, and 2.33% on VSS,
+1.25 times the peak). On route-14 sign-off read 2.25% on VDD and 2.39% on VSS (run signoff-11). On layout r2 it read 2.26% on VDD, at a completion register file, and 2.33% on VSS,
 at a leaf clock buffer (run signoff-8), with a strap of each rail at every row end (run grid-2); before those
 straps the route-8 layout
 read 2.67% on VSS at a clock buffer in the channel of bank pair 2 (run signoff-3). These figures are estimates,
@@ -615,7 +616,7 @@ Memory BIST
    the order of ``interface.rst``.
 4. BIST_CTRL = 0 lowers the request, and ACK falls.
 
-.. list-table:: BIST on the final netlist of layout r2, without delays (``make bist-record``, run views-4)
+.. list-table:: BIST on the final netlist of route-14, without delays (``make bist-record``, run views-6)
    :header-rows: 1
 
    * - Figure
@@ -625,7 +626,7 @@ Memory BIST
    * - request (update of BIST_CTRL in Update-DR) to the first macro enable
      - 6 ``core_clk`` cycles
    * - request to the Capture-DR of the status read that saw DONE
-     - 3,264 ``core_clk`` cycles, bounded by the TAP's reads
+     - 3,279 ``core_clk`` cycles, bounded by the TAP's reads
    * - fault-free macros
      - all 23 pass (FAIL 0x000000)
    * - a stuck cell in every macro's model
@@ -635,8 +636,8 @@ A 256-word macro is enabled for 2,560 cycles, a 128-word register file for 1,280
 640. The run is a zero-delay simulation, so it shows the BIST's function on the final netlist and not its timing
 at 680 ps, which is an estimate on the typical macro views. Both copies answer IDCODE 0x2057A001 (release 1.1
 answered 0x1057A001), so the chip tells them apart by their place in its boundary-scan chain. With IRQ_ENABLE bit 2
-set, ``csr_irq`` rises 8 cycles after the last macro enable of a run and stays until software clears
-IRQ_STATUS bit 2 (run views-5).
+set, ``csr_irq`` rises 9 cycles after the last macro enable of a run, 2,574 cycles after the request, and stays
+until software clears IRQ_STATUS bit 2 (run views-6).
 
 Limits that stand
 -----------------
@@ -649,29 +650,29 @@ Limits that stand
      - Run
    * - setup at the slow corner
      - 0 ps at sign-off in every mode, with no failing end
-     - signoff-10 (signoff-8 for release 1.1)
+     - signoff-11
    * - hold
-     - +5.4 ps at sign-off over every mode and corner
-     - signoff-10 (signoff-8)
+     - +1.6 ps at sign-off over every mode at FF
+     - signoff-11
    * - routing, DRC, LVS
-     - 0 router markers; DRC passed on 508 of the 765 windows in eight draws of sign-off on the patched layout, 179
-       of the 289 windows that hold the patch among them; LVS passed
-     - signoff-10; drc-2
+     - 0 router markers and 0 wiring faults in the flow; DRC passed on sign-off's default draw of 153 of the 765
+       windows; LVS passed
+     - route-14, signoff-11
    * - static drop
-     - 2.26% on VDD and 2.33% on VSS at sign-off against 2.4%, at the workload, without the top's own share
-     - signoff-10 (signoff-8)
+     - 2.25% on VDD and 2.39% on VSS at sign-off against 2.4%, at the workload, without the top's own share
+     - signoff-11
    * - port register arrivals
-     - every port register within sign-off's bound at SS, TT and FF (15.2 ps at most against 34 ps at SS); clock-pin
-       slew at most 35.4 ps against 60 ps at TT
-     - signoff-10 (signoff-8)
+     - every port register within 24.8 ps of its group's mean at SS in the flow, against sign-off's 34 ps from
+       the mean; clock-pin slew at most 38.1 ps in the flow; sign-off's clocks check had not reported
+     - route-14
    * - timing views against flat timing
-     - no port group better through the view by more than 0.2 ps; register inputs up to 30 ps worse
-     - views-5 (0.38 ps at views-4)
+     - no port group better through the view by more than 0.2 ps; register inputs up to 24 ps worse
+     - views-6
    * - macro timing
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Sign-off passed the patched layout in its record run (run signoff-10, SIGNOFF PASS with 30 checks passed, the
-lock and the frozen check judged). Layout r2 passed in its record run (signoff-8) and in the release run of
-release 1.1 (signoff-9, under the release bars). The pass rests on the typical-only macro views and on DRC of the windows that the command drew, as the
-table says.
+Release 1.3's record run (signoff-11) passed every group that had reported when this was written. Release 1.2's
+patched layout passed its record run (signoff-10), and layout r2 its record run (signoff-8) and the release run of
+release 1.1 (signoff-9, under the release bars).The pass rests on the typical-only macro views and on DRC of the windows
+that the command drew, as the table says.

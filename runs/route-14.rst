@@ -109,3 +109,7 @@ for 137% of the tracks, were tried on its databases and not kept:
 
 The ECO's marker rounds 3 to 5 (routing the markers' nets again from new guides) left the flow, since on route-13
 they went from 13 to 13, 55, 35 and 42.
+
+The floorplan put the netlist at 58.38% of the core less macros (``make check-floorplan``) against the starting
+utilization of 57%, since the outline is frozen with the RTL and the netlist has grown to 121,659 cells. The miss is
+listed in ``signoff/pending``.

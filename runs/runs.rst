@@ -531,3 +531,23 @@ layout r2).
      - 0 router markers
      - 71,320
      - :doc:`route-14`
+   * - views-6
+     - fe0182c
+     - release 1.3: hand-off views of route-14 read back, views against flat timing, BIST through the TAP
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 71,320
+     - :doc:`views-6`
+   * - signoff-11
+     - 33ab3ea
+     - release 1.3 record run: every group that reported passed; constraint audits, clocks, routing and the record had not reported
+     - 0
+     - 0
+     - +1.6
+     - 0
+     - DRC and LVS pass
+     - 71,320
+     - :doc:`signoff-11`
