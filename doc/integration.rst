@@ -10,8 +10,8 @@ ports and registers are specified in the implementation plan (``plan.rst``) and 
 The figures of this document come from runs named beside them. They describe release 1.3, which is laid out again
 from its synthesized netlist (run route-14) with the outline, pins, grid and feed points of release 1.1.
 Its record sign-off run (signoff-11) passed every group that had reported when this document was written
-(setup and hold in every mode at both corners, drop, LVS, DRC and gate simulation among them), but the audits of
-the constraints, the clocks check, routing and the record had not reported, so release 1.3 is not signed off yet.
+(setup and hold in every mode at both corners, drop, LVS, DRC and gate simulation among them), and routing, but the
+audits of the constraints, the clocks check and the record had not reported, so release 1.3 is not signed off yet.
 Where a figure below names a run of layout r2 (signoff-8, signoff-9, views-4) or of release 1.2's
 patched layout (signoff-10, views-5), it describes that layout, not release 1.3's.
 

@@ -543,7 +543,7 @@ layout r2).
      - :doc:`views-6`
    * - signoff-11
      - 33ab3ea
-     - release 1.3 record run: every group that reported passed; constraint audits, clocks, routing and the record had not reported
+     - release 1.3 record run: every group that reported passed, routing among them; constraint audits, clocks and the record had not reported
      - 0
      - 0
      - +1.6

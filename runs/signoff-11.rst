@@ -73,8 +73,9 @@ passed:
    PASS  ir           2 of 2 items passed, 3958 s
    PASS  mutants      2 of 2 items passed, 4199 s
    PASS  drc          3 of 3 items passed, 4204 s
+   PASS  routing      6 of 6 items passed, 8831 s
 
-Not reported at that point: sdc, constrained, exceptions, clocks, routing, goals, faults and the record, so the run
+Not reported at that point: sdc, constrained, exceptions, clocks, goals, faults and the record, so the run
 has no verdict here and ``runs/signoff.csv`` still holds release 1.2's figures (signoff-10).
 
 .. list-table:: Figures read from the run's reports
@@ -101,4 +102,6 @@ has no verdict here and ``runs/signoff.csv`` still holds release 1.2's figures (
 
 The project's own checks that ``make signoff`` runs after the verdict had not run on this layout either, but for
 ``make check-slvt`` (13.83%) and ``make check-scan`` (16 chains of 2,831 to 2,835 flops, 16 lockup latches), which
-ran alone: check-floorplan, check-sources, scan-sim and check-xprop are still to run on it.
+ran alone, and so did check-floorplan (with the starting utilization of 58.38% listed in ``signoff/pending``),
+check-sources, the shift simulation (16 chains over 2,963 shift cycles, the twelve valid and ready outputs at 0)
+and the four-state check (17 control outputs known from each reset's release); all passed.
