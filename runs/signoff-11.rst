@@ -100,8 +100,8 @@ has no verdict here and ``runs/signoff.csv`` still holds release 1.2's figures (
      - 24 of 24
      - 24 of 24
 
-The project's own checks that ``make signoff`` runs after the verdict had not run on this layout either, but for
-``make check-slvt`` (13.83%) and ``make check-scan`` (16 chains of 2,831 to 2,835 flops, 16 lockup latches), which
-ran alone, and so did check-floorplan (with the starting utilization of 58.38% listed in ``signoff/pending``),
-check-sources, the shift simulation (16 chains over 2,963 shift cycles, the twelve valid and ready outputs at 0)
-and the four-state check (17 control outputs known from each reset's release); all passed.
+The project's own checks that ``make signoff`` runs after the verdict ran alone on this layout and passed:
+check-floorplan (with the starting utilization of 58.38% listed in ``signoff/pending``), check-sources,
+check-scan (16 chains of 2,831 to 2,835 flops, 16 lockup latches), the shift simulation (2,963 shift cycles, the
+twelve valid and ready outputs at 0), check-slvt (13.83%) and the four-state check (17 control outputs known from
+each reset's release).
