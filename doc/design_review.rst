@@ -177,7 +177,8 @@ release 1.2.
        reset reaches every unit in four cycles through a relay mid-die, the
        later completion input reaches ``dev_bvalid`` in six cycles (the
        limit), the hazard result comes in t+3, and the tracker counts its
-       pulses a cycle late with a ready that drops one entry early.
+       pulses a cycle late, with a ready that adds the pulse of its own
+       cycle.
      - run place-3 (placed WNS -39.0 ps with the reset, table and hazard
        registers; the rest, of commit 08ac606, have no placement run yet),
        ``ordering``, ``resets``, ``tables``, ``bist``, ``workload``

@@ -366,10 +366,10 @@ of TBL_CMD loads only its own fields, and TBL_DATA merges by byte.
      - CTRL
      - RW
      - bit 0 PORT_OPEN, reset 1; the device AW port takes writes only while
-       it is 1 and no BIST run is busy. ``dev_awready`` is low from the
-       second ``core_clk`` edge after ``csr_bvalid`` of the write that clears
-       PORT_OPEN, and a STATUS read after that B counts every write taken
-       before
+       it is 1 and no BIST run is busy. The port takes no AW after the
+       third ``core_clk`` edge after the one at which ``csr_bvalid`` of the
+       write that clears PORT_OPEN rises, and a STATUS read after that B
+       counts every write taken before
    * - 0x008
      - STATUS
      - RO

@@ -131,10 +131,9 @@ registered match of the same cycle. The done flag of an entry is registered
 with its bits.
 
 The allocation and free pulses are registered on arrival and counted a cycle
-later. A grant therefore sees a count that lacks the pulse of the grant two
-cycles before, and the registered ready drops one entry early to leave room
-for it. All 168 entries can hold writes, and full rate needs 163 (see
-Sizing).
+later. The registered ready adds the allocation pulse of its own cycle to the
+count. Grants never come in consecutive cycles, so every entry can be granted:
+all 168 entries can hold writes, and full rate needs 163 (see Sizing).
 
 .. list-table:: Completion, in cycles from the later of the two inputs at the pins
    :header-rows: 1
