@@ -101,6 +101,14 @@ check-cases:
 	$(call expect_failure,python3 scripts/join_ready_picks.py $(CASES_BUILD)/join_other_form.v,\
 	  $(CASES_BUILD)/join_other_form.log,join_other_form,tests/cases/join_other_form/expected.txt)
 	cmp $(CASES_BUILD)/join_other_form.v tests/cases/ports_unregistered/fanon_wme.v
+	# a flow that stopped after placement, with a pending list that lists its slack but not its routing
+	rm -rf $(CASES_BUILD)/pending_unlisted
+	mkdir -p $(CASES_BUILD)/pending_unlisted/reports
+	touch $(CASES_BUILD)/pending_unlisted/placed.odb
+	echo 'worst slack max -916.0' > $(CASES_BUILD)/pending_unlisted/reports/place_timing.rpt
+	$(call expect_failure,python3 scripts/check_pending.py --build $(CASES_BUILD)/pending_unlisted \
+	  --pending tests/cases/pending_unlisted/pending,\
+	  $(CASES_BUILD)/pending_unlisted.log,pending_unlisted,tests/cases/pending_unlisted/expected.txt)
 	$(call expect_failure,python3 scripts/check_sources.py --config signoff/fanon_wme.toml \
 	  --sources tests/cases/sources_stale/power_sources.toml,\
 	  $(CASES_BUILD)/sources_stale.log,sources_stale,tests/cases/sources_stale/expected.txt)
