@@ -9,9 +9,7 @@ ports and registers are specified in the implementation plan (``plan.rst``) and 
 
 The figures of this document come from runs named beside them. They describe release 1.3, which is laid out again
 from its synthesized netlist (run route-14) with the outline, pins, grid and feed points of release 1.1.
-Its record sign-off run (signoff-11) passed every group that had reported when this document was written
-(setup and hold in every mode at both corners, drop, LVS, DRC and gate simulation among them), and routing, but the
-audits of the constraints, the clocks check and the record had not reported, so release 1.3 is not signed off yet.
+Its record sign-off run (signoff-12) gave SIGNOFF PASS in the func, shift, capture and tap modes at SS, TT and FF.
 Where a figure below names a run of layout r2 (signoff-8, signoff-9, views-4) or of release 1.2's
 patched layout (signoff-10, views-5), it describes that layout, not release 1.3's.
 
@@ -169,7 +167,9 @@ wires, midway between early and late, and they move with every layout.
      - 134.7
      - 86.0
 
-Sign-off times each budget from one reference register near the mean. The timing views carry the insertion delay
+Sign-off read a mean arrival of 374.7 / 296.5 / 255.5 ps for ``core_clk``, 363.1 / 286.0 / 245.0 ps for
+``regs_clk`` and 135.2 / 103.6 / 86.9 ps for ``tck`` at SS / TT / FF (run signoff-12), and times each budget from
+one reference register near the mean. The timing views carry the insertion delay
 of the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` (202.0 and 418.0 ps at the slow
 corner, 139.7 and 284.7 ps at the fast one, for a sharp rising input edge), from its earliest to its latest sink
 (run views-6). The earliest sinks are the macros' clock pins, which lead their writing registers by design. The
@@ -238,7 +238,7 @@ abstract. Each copy must be placed where the chip's bumps fall on the points bel
      - 29.691, 129.691, 229.691, 329.691, 429.691
 
 The limit for the block's static drop, from its bumps to its cells, is 2.4% per rail at the workload's power (3% at
-1.25 times the peak). On route-14 sign-off read 2.25% on VDD and 2.39% on VSS (run signoff-11). On layout r2 it read 2.26% on VDD, at a completion register file, and 2.33% on VSS,
+1.25 times the peak). On route-14 sign-off read 2.25% on VDD and 2.39% on VSS (run signoff-12). On layout r2 it read 2.26% on VDD, at a completion register file, and 2.33% on VSS,
 at a leaf clock buffer (run signoff-8), with a strap of each rail at every row end (run grid-2); before those
 straps the route-8 layout
 read 2.67% on VSS at a clock buffer in the channel of bank pair 2 (run signoff-3). These figures are estimates,
@@ -650,21 +650,23 @@ Limits that stand
      - Run
    * - setup at the slow corner
      - 0 ps at sign-off in every mode, with no failing end
-     - signoff-11
+     - signoff-12
    * - hold
-     - +1.6 ps at sign-off over every mode at FF
-     - signoff-11
+     - +1.6 ps at sign-off over every mode at FF (+19.4 ps at SS), at a tracker entry's acknowledgment register;
+       a top whose flat timing reads the block's hold a few ps worse than the block alone has little room
+     - signoff-12
    * - routing, DRC, LVS
-     - 0 router markers and 0 wiring faults in the flow; DRC passed on sign-off's default draw of 153 of the 765
-       windows; LVS passed
-     - route-14, signoff-11
+     - 0 router markers and 0 wiring faults in the flow; DRC passed on sign-off's default draw and three further
+       draws, 396 of the 765 windows; LVS passed
+     - route-14, signoff-12, drc-3
    * - static drop
      - 2.25% on VDD and 2.39% on VSS at sign-off against 2.4%, at the workload, without the top's own share
-     - signoff-11
+     - signoff-12
    * - port register arrivals
-     - every port register within 24.8 ps of its group's mean at SS in the flow, against sign-off's 34 ps from
-       the mean; clock-pin slew at most 38.1 ps in the flow; sign-off's clocks check had not reported
-     - route-14
+     - every ``core_clk`` port register within 23.7 / 20.3 / 18.4 ps of the mean at SS / TT / FF in func and
+       capture against 34 ps, and ``regs_clk``'s within 16.8 ps against 68 ps; in shift, where every scan flop
+       counts as a port register, 48.3 ps against 500 ps; clock-pin slew at most 27.7 ps at TT against 60 ps
+     - signoff-12
    * - timing views against flat timing
      - no port group better through the view by more than 0.2 ps; register inputs up to 24 ps worse
      - views-6
@@ -672,7 +674,7 @@ Limits that stand
      - typical Liberty only, with a 10% derate; every path through a macro, the BIST's included, is an estimate
      - all runs
 
-Release 1.3's record run (signoff-11) passed every group that had reported when this was written. Release 1.2's
+Release 1.3 passed its record run (signoff-12). Release 1.2's
 patched layout passed its record run (signoff-10), and layout r2 its record run (signoff-8) and the release run of
-release 1.1 (signoff-9, under the release bars).The pass rests on the typical-only macro views and on DRC of the windows
+release 1.1 (signoff-9, under the release bars). The pass rests on the typical-only macro views and on DRC of the windows
 that the command drew, as the table says.

@@ -3,8 +3,7 @@ Run table
 
 One row per run that decided something. Slack in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 20 ps of setup uncertainty; hold at the fast corner. Placement figures use estimated wires and ideal clocks.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run signoff-10 (release 1.2, the patched
-layout r2).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run signoff-12 (release 1.3, route-14).
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +542,7 @@ layout r2).
      - :doc:`views-6`
    * - signoff-11
      - 33ab3ea
-     - release 1.3 record run: every group that reported passed, routing among them; constraint audits, clocks and the record had not reported
+     - release 1.3 record run, ended with the session before its verdict: every group that reported passed, routing among them; constraint audits, clocks and the record had not reported
      - 0
      - 0
      - +1.6
@@ -551,3 +550,23 @@ layout r2).
      - DRC and LVS pass
      - 71,320
      - :doc:`signoff-11`
+   * - signoff-12
+     - 0215401
+     - release 1.3 record run: SIGNOFF PASS, 29 passed, figures written to signoff.csv
+     - 0
+     - 0
+     - +1.6
+     - 0
+     - DRC (default draw) and LVS pass
+     - 71,320
+     - :doc:`signoff-12`
+   * - drc-3
+     - 0215401
+     - release 1.3: DRC seeds 2 to 4 pass; 396 of 765 windows judged with the default draw
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in 396 windows
+     - 71,320
+     - :doc:`drc-3`

@@ -75,8 +75,9 @@ passed:
    PASS  drc          3 of 3 items passed, 4204 s
    PASS  routing      6 of 6 items passed, 8831 s
 
-Not reported at that point: sdc, constrained, exceptions, clocks, goals, faults and the record, so the run
-has no verdict here and ``runs/signoff.csv`` still holds release 1.2's figures (signoff-10).
+Not reported at that point: sdc, constrained, exceptions, clocks, goals, faults and the record. The run ended
+with the machine's session before these reported, so it has no verdict, and it wrote no figures to
+``runs/signoff.csv``. Run signoff-12 repeated it on the same layout.
 
 .. list-table:: Figures read from the run's reports
    :header-rows: 1
